@@ -1,0 +1,134 @@
+=================================
+ldpc_decoder design review
+=================================
+
+The plan was reviewed before design work by working concrete cases through it: area and pin counts against
+the floorplan, timing budgets across boundaries and corners, the clock, reset and power plans, and the
+hazards of the design itself. Rows DR-1 to DR-10 are faults in the plan as first written, and rows R2-1 to
+R2-4 faults in the plan after those fixes. Each fix is part of *ldpc_decoder specification* and
+*ldpc_decoder interface*. The bench runs are named as in the test plan of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 27 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A packet sets the limit to 3, the input goes idle and rst_n is held low for 20 cycles. The closed clock
+       gate of the configuration table keeps the limit at 3 where the reset should give 8, and the closed
+       gate of the packer leaves m_axis_tvalid at its power-up value.
+     - high
+     - Every clock gate is enabled while the internal reset is active, and rst_n lasts at least three
+       cycles.
+     - resets run (limit 8 and m_axis_tvalid low after a reset in each phase), four-state reset simulation.
+       Not run yet.
+   * - DR-2
+     - A packet ends early at beat 3, or has a zero coefficient in beat 5, after entries 0 to 31 were already
+       written, so the next frame decodes with a mixed matrix. A packet inside a frame changes the matrix of
+       that frame.
+     - medium
+     - Packets go to a staging copy, which is copied to the active table in one cycle only after a complete
+       valid packet and only between frames.
+     - errors run (each bad packet followed by a frame that must decode with the previous table, TUSER high
+       inside a frame). Not run yet.
+   * - DR-3
+     - rst_n falls 200 ps after an edge during load with both handshakes high. At the next edge the sender
+       counts beat 58 as delivered while the converter is reset and drops it.
+     - medium
+     - s_axis_tready and m_axis_tvalid are gated with the internal reset, which is registered and, since
+       R2-2, synchronized in both directions, so a beat transfers only at an edge where the logic behind the
+       port is running.
+     - resets run (rst_n falling between edges with TVALID high in load and unload, a beat in the first
+       cycle after each reset). Not run yet.
+   * - DR-4
+     - The kit's model of fakeram_256x128 writes the OR of the new and the old word and returns X while
+       ce_in is low, so layer 1 reads A OR B instead of B and no run can be bit-exact.
+     - medium
+     - The project has its own models of the three macros with a plain write.
+     - every bench run on the RTL against the model over several iterations, gate-level runs. Not run yet.
+   * - DR-5
+     - At ENTRIES 6 with the basis 0x07 (r1), 0x01 (r2), 0x04 (r3), 0x08 (r5), combinations 4 to 7 tie at
+       reliability 3. A cut by combination index keeps 0x04 and 0x03 where the tie rule keeps 0x02 and 0x03,
+       and at ENTRIES 10 the cut falls inside a group of eight.
+     - medium
+     - Combinations are ordered by their highest basis entry and then by final symbol, and the cut group
+       keeps its lowest final symbols.
+     - message generator bench at ENTRIES 6, 8 and 10 with equal reliabilities across basis entries. Not
+       run yet.
+   * - DR-6
+     - Frame N passes with the row-1 flag set, and frame N+1 satisfies row 0 with two errors that cancel in
+       one check. After layer 0 the stop rule uses the flag of frame N and passes a wrong payload, and the
+       check state still holds the messages of frame N.
+     - medium
+     - Flags and syndromes clear at each frame start, the old message is empty in both layers of iteration
+       1, and the earliest stop is after iteration 1.
+     - convergence run (a row-0-only frame after a passing frame), packets run (frames under two tables),
+       gate-level runs from random memory contents. Not run yet.
+   * - DR-7
+     - Layer 15 changes one decision and makes the word a codeword. A stop rule of no changed decision
+       reports fail at eight iterations, and every stop comes one layer late.
+     - low
+     - All 64 syndromes are kept current by updating the check of the other row with the coefficient times
+       the change of hard decision, and decoding stops with pass when all are zero.
+     - convergence run (a frame that converges in layer 15 must pass), iteration count of every frame
+       against the model in every run. Not run yet.
+   * - DR-8
+     - Banks 0 and 1 hold six payload columns each, so the unload needs 192 reads and not 176, and the stop
+       decision lands after the first reads of the next layer.
+     - low
+     - The budget is 7,297 cycles at D = 47 and 7,393 at D = 53, and reads issued before the stop decision
+       are dropped.
+     - workload run, figure codeword_cycles at eight iterations. Not run yet.
+   * - DR-9
+     - With the check-state macro flush south under the banks, 6.8 um remain between them, where the centre
+       logic needs 1,100 um2.
+     - medium
+     - The check-state macro stands in the north row between the bank pairs, and every region has
+       coordinates.
+     - floorplan check, placement density and global-route overflow of the placed run. Not run yet.
+   * - DR-10
+     - Every SRAM input needs 58 ps of hold at FF against 34 ps from a local flop, about five buffers each
+       and 4,500 cells that the area budget left out. Sizing ENTRIES on placed cells would cut function to
+       pay for them.
+     - medium
+     - Hold buffers are budgeted and placed in the bank channels, ENTRIES is set on logic cells, the SRAM
+       clock pins are driven from the register tree, and the outline includes taps and buffers.
+     - cell count at first synthesis and after placement, hold at FF after the clock tree. Not run yet.
+   * - R2-1
+     - With 2 um halos, the 12 um channel between banks 0 and 1 and the 8 um channel beside the check-state
+       macro leave rows of 8 um and 4 um. Rows narrower than 14 um get no well taps, so the bank registers
+       and hold buffers placed there sit in untapped rows.
+     - high
+     - Every channel that holds cells is kept wider than 14 um after the halos (20 um between macros, 16 um
+       of rows), or it is blocked.
+     - floorplan check (a tap in every occupied row piece), CI floorplan check of the blocked gaps. Not run
+       yet.
+   * - R2-2
+     - rst_n falls 100 ps before an edge with s_axis_tvalid high. The asynchronously asserted reset drops
+       s_axis_tready and moves the clock-gate enables inside the cycle, so whether the beat transfers depends
+       on a race in the sender, and a gate can clip a clock pulse.
+     - medium
+     - The assertion of the reset passes through the two synchronizer flops as the release does, and that
+       registered reset gates the ports and the clock-gate enables.
+     - resets run (rst_n falling between edges with both handshakes high), four-state reset simulation. Not
+       run yet.
+   * - R2-3
+     - A valid packet waits in the staging copy while a frame decodes. A second packet overwrites part of
+       the staging copy and is rejected, and the commit at the end of the frame applies a mix of both.
+     - medium
+     - s_axis_tready is low from the last beat of a frame until its status beat is accepted, so packets
+       arrive only between frames, and each valid packet is copied in the cycle after its last beat.
+     - packets run (a packet offered right behind the last beat of a frame), flow_control run (s_axis_tready
+       low until the status beat). Not run yet.
+   * - R2-4
+     - The sign of the input LLRs was not defined. A generator that sends ln(P(1)/P(0)) inverts every hard
+       bit and every frame fails, while the bench and the model still agree with each other.
+     - high
+     - LLR = ln(P(0)/P(1)), so a positive LLR favours bit 0, and the nibble layout of each lane is
+       fixed.
+     - limits run (a codeword at full confidence must pass after iteration 1), every run against the model.
+       Not run yet.
