@@ -222,12 +222,7 @@ module output_packer
   assign m_axis_tlast = slot_beat[0][64];
 
   // Report the accepted status beat
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      unload_done <= 1'b0;
-    end else begin
-      unload_done <= pop && m_axis_tlast;
-    end
-  end
+  // This is combinational so that the input opens in the cycle right after the status beat.
+  assign unload_done = pop && m_axis_tlast && !rst;
 
 endmodule
