@@ -5,7 +5,7 @@ package ldpc_pkg;
 `ifdef LDPC_ENTRIES
   localparam int ENTRIES = `LDPC_ENTRIES;
 `else
-  localparam int ENTRIES = 8;
+  localparam int ENTRIES = 6;
 `endif
 
   localparam int SYMBOL_BITS = 6;

@@ -219,7 +219,7 @@ module output_packer
 
   assign m_axis_tvalid = slot_valid[0] && !rst;
   assign m_axis_tdata = slot_beat[0][63:0];
-  assign m_axis_tlast = slot_beat[0][64];
+  assign m_axis_tlast = slot_valid[0] && slot_beat[0][64];
 
   // Report the accepted status beat
   // This is combinational so that the input opens in the cycle right after the status beat.
