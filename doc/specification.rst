@@ -73,9 +73,10 @@ Candidate lists
 A candidate is 11 bits, with the reliability in bits 10:6 and the symbol in bits 5:0. Reliability 0 is the
 most likely, and every reliability saturates at 31.
 
-ENTRIES is the number of candidates kept per posterior and per edge message. It is 8 now. After the first
-synthesis it is set, within 6 to 10, to the value whose logic cell count (buffers and ties aside) comes
-nearest 50,000, because hold and repair buffers follow the floorplan and not the function. No cycle count
+ENTRIES is the number of candidates kept per posterior and per edge message. It was set to 6 after the
+first synthesis, as the value within 6 to 10 whose logic cell count (buffers and ties aside) comes nearest
+50,000: 49,500 cells at 6, 54,631 at 7, 60,667 at 8 and 76,446 at 10. Cells are counted without hold and
+repair buffers because those follow the floorplan and not the function. No cycle count
 depends on it. The RTL and the model must work at 6, 8 and 10.
 
 A vector (a posterior P or an edge input Q) has ENTRIES candidates, entry n in bits [11n+10 : 11n]. Its
@@ -327,7 +328,7 @@ sorted list in one cycle. When the last edge of a check has been inserted, the l
 stage and the next check starts an empty list in the same cycle. Each edge then reads Q back from the FIFO
 for generation and merge.
 
-The write of the updated posterior is issued at t + D, where D is PIPELINE_DEPTH in ``ldpc_pkg`` and is 47.
+The write of the updated posterior is issued at t + D, where D is PIPELINE_DEPTH in ``ldpc_pkg`` and is 45.
 Nothing stalls inside a layer. D must be odd so that the four bank accesses of a cycle are distinct (see
 `Bank schedule`_). A check's first posterior read and its last posterior write span 24 + D cycles, and that
 span is bounded at 78 cycles, so D is at most 54 and, being odd, at most 53. Each stage in D delays all 16
@@ -397,15 +398,15 @@ Cycle budget
      - Cycles
    * - Load: 192 beats, converter and write latency
      - 200
-   * - Decode: 16 layers of 384 edge cycles and a drain of D = 47
-     - 6,896
+   * - Decode: 16 layers of 384 edge cycles and a drain of D = 45
+     - 6,864
    * - Unload: 192 reads, status beat, latency
-     - 201
+     - 199
    * - Total, within the budget of 7,500
-     - 7,297
+     - 7,263
 
 At 1.125 GHz this is about 0.65 Gb/s of payload per instance. Each stage added to D costs 16 cycles, so
-D = 53 gives 7,393. The iteration rate without the drains is 768 cycles. The load of the next frame starts
+D = 53 would give 7,391. The iteration rate without the drains is 768 cycles. The load of the next frame starts
 only after the status beat of the current one has been accepted, so these phases do not overlap.
 
 The bench measures this budget as the figure ``codeword_cycles``: the largest cycle count of a codeword that

@@ -279,7 +279,8 @@ module check_unit
   );
 
   // Load the check state. A hard decision is written after the previous check's message for its column has read the
-  // old one, and before this check's message reads it.
+  // old one, and before this check's message reads it. The column is decoded with constant slices, because a
+  // variable part-select write was lost in synthesis.
   always_ff @(posedge clk) begin
     edge_hard[9] <= hard;
     for (int stage = 10; stage <= HARD_STAGE; stage++) begin
@@ -289,8 +290,10 @@ module check_unit
       check_state[BASIS_SIZE*BASIS_ENTRY_BITS-1:0] <= basis;
       check_state[HARD_LOW-1:BASIS_SIZE*BASIS_ENTRY_BITS] <= syndrome_hold;
     end
-    if (edge_valid[HARD_STAGE]) begin
-      check_state[HARD_LOW + SYMBOL_BITS * edge_column[HARD_STAGE] +: SYMBOL_BITS] <= edge_hard[HARD_STAGE];
+    for (int column = 0; column < COLUMNS; column++) begin
+      if (edge_valid[HARD_STAGE] && edge_column[HARD_STAGE] == 5'(column)) begin
+        check_state[HARD_LOW + SYMBOL_BITS * column +: SYMBOL_BITS] <= edge_hard[HARD_STAGE];
+      end
     end
   end
 

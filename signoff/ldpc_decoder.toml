@@ -1,0 +1,68 @@
+include = "signoff/ldpc_decoder.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+# functional mode, the main one
+[[mode]]
+name = "func"
+sdc = ["constraints/ldpc_decoder_func.sdc"]
+
+# scan shift at 100 MHz
+[[mode]]
+name = "shift"
+sdc = ["constraints/ldpc_decoder_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.v"]
+
+# scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched by placement; scan_in and scan_out are unused in the RTL"
+
+# reset synchroniser
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous; reset_sync synchronises its assertion and release through two flops"
+
+# message cut at ENTRIES 6
+[[extra_bench]]
+top = "message_generator_tb"
+files = ["tb/message_generator_tb.sv"]
+defines = ["LDPC_ENTRIES=6"]
+timescale = "1ns/1ps"
+plusargs = ["+entries=6"]
+
+# message cut at ENTRIES 8
+[[extra_bench]]
+top = "message_generator_tb"
+files = ["tb/message_generator_tb.sv"]
+defines = ["LDPC_ENTRIES=8"]
+timescale = "1ns/1ps"
+plusargs = ["+entries=8"]
+
+# message cut at ENTRIES 10
+[[extra_bench]]
+top = "message_generator_tb"
+files = ["tb/message_generator_tb.sv"]
+defines = ["LDPC_ENTRIES=10"]
+timescale = "1ns/1ps"
+plusargs = ["+entries=10"]
