@@ -74,8 +74,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/ldpc_decoder_func.sdc",
-      "constraints/ldpc_decoder_shift.sdc"
+      "constraints/ldpc_decoder_func.sdc"
     ]
   },
   "goal": {

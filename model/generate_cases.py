@@ -312,6 +312,24 @@ def case_saturated(entries):
     return case
 
 
+def case_variety(entries):
+    """Frames under several base matrices, noisy and with confident symbol errors."""
+    rng = make_rng(24)
+    case = Case(entries)
+    for number in range(3):
+        config = random_config(rng, 8)
+        case.packet(config)
+        for sigma in (0.40, 0.42, 0.44):
+            case.frame(config, noisy_frame(config, rng, sigma), f"matrix {number}, sigma {sigma}")
+        codeword = encode(config, random_payload(rng))
+        for _ in range(3):
+            column = rng.randrange(COLUMNS)
+            index = rng.randrange(CIRCULANT)
+            codeword[column][index] ^= rng.randrange(1, 64)
+        case.frame(config, saturated_llrs(codeword), f"matrix {number}, three confident symbol errors")
+    return case
+
+
 ALL = {
     "workload": case_workload,
     "packets": case_packets,
@@ -326,6 +344,7 @@ ALL = {
     "last_layer": case_last_layer,
     "row0_only": case_row0_only,
     "saturated": case_saturated,
+    "variety": case_variety,
 }
 
 

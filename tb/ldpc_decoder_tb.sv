@@ -403,9 +403,11 @@ module ldpc_decoder_tb;
     if (mid_cycle) begin
       #(period_ns * 0.2);
       rst_n = 1'b0;
+      // Offer a one-beat packet as the filler. A beat taken before the reset acts is lost with the reset, so
+      // a rejected-packet flag in the next status word shows a beat taken after it.
       s_axis_tdata = '0;
-      s_axis_tuser = 1'b0;
-      s_axis_tlast = 1'b0;
+      s_axis_tuser = 1'b1;
+      s_axis_tlast = 1'b1;
       s_axis_tvalid = 1'b1;
       low_cycles++;
     end else begin
@@ -486,7 +488,7 @@ module ldpc_decoder_tb;
     case (test_name)
       "errors":      cases = '{"packet_errors", "frame_errors"};
       "reset":       cases = '{"reset_idle", "reset_load", "reset_decode", "reset_unload"};
-      "convergence": cases = '{"last_layer", "row0_only", "saturated"};
+      "convergence": cases = '{"last_layer", "row0_only", "saturated", "variety"};
       "mixed":       cases = '{"packets", "packet_errors", "frame_errors", "reset_idle", "reset_load", "reset_decode",
                               "reset_unload", "limits"};
       default:       cases = '{test_name};

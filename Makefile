@@ -1,0 +1,48 @@
+# LDPC decoder build and checks
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/ldpc_decoder.toml
+THREADS ?= 4
+SIGNOFF_CORES ?= 4
+
+export TMPDIR := /tmp
+
+.PHONY: all ci ci-parallel model-test cases bench mutants early floorplan-check clean
+
+all: place
+
+include flow/flow.mk
+
+# Run what CI runs: the model, the bench, then the mutants beside the flow through global placement
+ci: model-test bench
+	$(MAKE) ci-parallel -j 2 --no-print-directory --output-sync=target
+
+ci-parallel: mutants flow-checks
+
+.PHONY: flow-checks
+flow-checks: flow-ci flow-ci-bad-input floorplan-check early
+
+# Test the reference model
+model-test:
+	$(PYTHON) -m pytest -q model/tests
+
+# Regenerate the bench cases from the model
+cases:
+	$(PYTHON) model/generate_cases.py
+	$(PYTHON) model/generate_message_cases.py
+
+# Run the bench on the RTL under sign-off
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
+
+# Run the mutants under sign-off
+mutants:
+	$(SIGNOFF) run $(CONFIG) --only mutants -j $(SIGNOFF_CORES) --out build/signoff/mutants
+
+# Judge constraints and taps on the globally placed database
+early: $(BUILD)/3_1_global_place.odb
+	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/3_1_global_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early
+
+clean:
+	rm -rf build/flow build/signoff

@@ -1,0 +1,105 @@
+# Implementation flow through placement
+
+BUILD ?= build/flow
+THREADS ?= 4
+PYTHON ?= python3
+YOSYS ?= yosys
+OPENROAD ?= openroad
+
+# Design inputs
+FLOW_RTL ?= rtl/ldpc_pkg.sv $(sort $(filter-out rtl/ldpc_pkg.sv,$(wildcard rtl/*.sv)))
+FUNC_SDC ?= constraints/ldpc_decoder_func.sdc
+SHIFT_SDC ?= constraints/ldpc_decoder_shift.sdc
+
+# Floorplan and placement settings
+CLOCK_PERIOD_PS ?= 889
+UTILIZATION ?= 0.56
+PLACE_DENSITY ?= 0.60
+
+export BUILD THREADS FLOW_RTL FUNC_SDC SHIFT_SDC CLOCK_PERIOD_PS UTILIZATION PLACE_DENSITY
+export FLOW_DIR := flow
+
+ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
+CELL_LEFS := $(foreach flavour,R L SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+MACRO_LEFS := $(foreach macro,fakeram_256x128 fakeregfile_64x64 fakeram7_64x256,$(ASAP7_LEF)/$(macro).lef)
+OPENROAD_RUN = $(OPENROAD) -no_init -threads $(THREADS) -exit
+SESSION_SCRIPTS := flow/platform.tcl flow/timing_setup.tcl flow/parasitics.tcl $(FUNC_SDC)
+
+.PHONY: synth floorplan pdn global-place place flow-ci flow-ci-bad-input flow-image floorplan-check
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_1_floorplan.odb
+pdn: $(BUILD)/2_2_pdn.odb
+global-place: $(BUILD)/3_1_global_place.odb
+place: $(BUILD)/3_place.odb
+
+$(BUILD)/logs $(BUILD)/reports:
+	mkdir -p $@
+
+# Synthesis
+$(BUILD)/1_synth.v: $(FLOW_RTL) flow/synth.tcl flow/clock_gate_icg.v flow/cell_report.py | $(BUILD)/logs $(BUILD)/reports
+	@echo "flow: synthesis of $(words $(FLOW_RTL)) files, log in $(BUILD)/logs/1_synth.log"
+	$(YOSYS) -c flow/synth.tcl > $(BUILD)/logs/1_synth.log 2>&1
+	$(PYTHON) flow/cell_report.py $@ --lef $(CELL_LEFS) $(MACRO_LEFS) --json $(BUILD)/reports/1_synth_cells.json \
+	  > $(BUILD)/reports/1_synth_cells.txt
+	@cat $(BUILD)/reports/1_synth_cells.txt
+
+# Floorplan, scan swap, macros, taps and pins
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl $(SESSION_SCRIPTS)
+	@echo "flow: floorplan, log in $(BUILD)/logs/2_1_floorplan.log"
+	$(OPENROAD_RUN) flow/floorplan.tcl > $(BUILD)/logs/2_1_floorplan.log 2>&1
+
+# Power grid
+$(BUILD)/2_2_pdn.odb: $(BUILD)/2_1_floorplan.odb flow/pdn.tcl $(SESSION_SCRIPTS)
+	@echo "flow: power grid, log in $(BUILD)/logs/2_2_pdn.log"
+	$(OPENROAD_RUN) flow/pdn.tcl > $(BUILD)/logs/2_2_pdn.log 2>&1
+
+# Global placement
+$(BUILD)/3_1_global_place.odb: $(BUILD)/2_2_pdn.odb flow/place_global.tcl flow/pins.tcl $(SESSION_SCRIPTS)
+	@echo "flow: global placement, log in $(BUILD)/logs/3_1_global_place.log"
+	$(OPENROAD_RUN) flow/place_global.tcl > $(BUILD)/logs/3_1_global_place.log 2>&1
+
+# Detailed placement with repair
+$(BUILD)/3_place.odb: $(BUILD)/3_1_global_place.odb flow/place.tcl $(SESSION_SCRIPTS)
+	@echo "flow: detailed placement and repair, log in $(BUILD)/logs/3_place.log"
+	$(OPENROAD_RUN) flow/place.tcl > $(BUILD)/logs/3_place.log 2>&1
+	@grep '^flow:' $(BUILD)/logs/3_place.log
+
+# Layout picture of the placed design
+flow-image: $(BUILD)/3_place.png
+$(BUILD)/3_place.png: $(BUILD)/3_place.odb flow/image.tcl
+	@echo "flow: layout picture $@"
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -threads 1 -exit flow/image.tcl > $(BUILD)/logs/3_place_image.log 2>&1
+
+# Design report for the floorplan check
+$(BUILD)/reports/3_1_global_place.json: $(BUILD)/3_1_global_place.odb flow/design_report.tcl
+	DESIGN_DB=$< DESIGN_REPORT=$@ $(OPENROAD_RUN) flow/design_report.tcl > $(BUILD)/logs/design_report.log 2>&1
+
+# Checks through global placement
+# The session logs must hold no STA warning: a constraint that matches nothing is one.
+flow-ci: $(BUILD)/3_1_global_place.odb flow/ci_checks.tcl $(SESSION_SCRIPTS) $(SHIFT_SDC)
+	@for mode in func shift; do \
+	  echo "flow: $$mode checks on the globally placed design, log in $(BUILD)/logs/ci_checks_$$mode.log"; \
+	  CHECK_MODE=$$mode DESIGN_DB=$< $(OPENROAD_RUN) flow/ci_checks.tcl > $(BUILD)/logs/ci_checks_$$mode.log 2>&1 \
+	    || { grep -E '^(flow|Error|unconnected)|^  ' $(BUILD)/logs/ci_checks_$$mode.log | head -40; exit 1; }; \
+	  if grep -E '\[WARNING (STA|ODB|ORD)-' $(BUILD)/logs/ci_checks_$$mode.log; then \
+	    echo "flow: FAIL, warnings while reading the $$mode design and constraints"; exit 1; fi; \
+	  grep '^flow:' $(BUILD)/logs/ci_checks_$$mode.log; \
+	done
+
+# The same checks on constraints that name a missing port, which must fail
+flow-ci-bad-input: $(BUILD)/3_1_global_place.odb flow/ci_checks.tcl tests/flow/unmatched_constraint.sdc
+	@echo "flow: func checks with tests/flow/unmatched_constraint.sdc, which must fail"
+	@CHECK_MODE=func FUNC_SDC=tests/flow/unmatched_constraint.sdc DESIGN_DB=$< \
+	  $(OPENROAD_RUN) flow/ci_checks.tcl > $(BUILD)/logs/ci_checks_bad.log 2>&1 || true
+	@if grep -E '\[WARNING (STA|ODB|ORD)-' $(BUILD)/logs/ci_checks_bad.log; then \
+	  echo "flow: the unmatched constraint was detected as expected"; \
+	else echo "flow: FAIL, the unmatched constraint went unnoticed"; exit 1; fi
+
+# Floorplan and scan targets, first on a bad input that must fail
+floorplan-check: $(BUILD)/reports/3_1_global_place.json scripts/check_floorplan.py
+	@echo "flow: floorplan check on tests/flow/bad_floorplan.json, which must fail"
+	@if $(PYTHON) scripts/check_floorplan.py tests/flow/bad_floorplan.json; then \
+	  echo "flow: FAIL, the bad floorplan passed the check"; exit 1; \
+	else echo "flow: the bad floorplan was rejected as expected"; fi
+	$(PYTHON) scripts/check_floorplan.py $<

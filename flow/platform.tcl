@@ -1,0 +1,30 @@
+# Session setup
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+set build $::env(BUILD)
+set flow_dir $::env(FLOW_DIR)
+set macro_masters {fakeram_256x128 fakeregfile_64x64 fakeram7_64x256}
+set_thread_count $::env(THREADS)
+
+# Silence timing groups on outputs
+# The kit's Liberty files carry timing groups on output pins, which OpenSTA reports once per cell and ignores.
+suppress_message STA 1212
+
+# Slow corner libraries
+foreach flavour {R L SL} {
+  set vt [expr {$flavour eq "SL" ? "SLVT" : "${flavour}VT"}]
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+foreach macro $macro_masters {
+  read_liberty $lib_dir/$macro.lib
+}
+
+# Report progress
+proc stage_message {text} {
+  puts "flow: $text"
+}

@@ -1,0 +1,84 @@
+# Synthesis
+yosys -import
+
+set design ldpc_decoder
+set build $::env(BUILD)
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set period $::env(CLOCK_PERIOD_PS)
+
+# Slow corner libraries in three threshold flavours
+set liberty_files {}
+foreach flavour {R L SL} {
+  set vt [expr {$flavour eq "SL" ? "SLVT" : "${flavour}VT"}]
+  lappend liberty_files \
+    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+set macro_files {}
+foreach macro {fakeram_256x128 fakeregfile_64x64 fakeram7_64x256} {
+  lappend macro_files $lib_dir/$macro.lib
+}
+
+# Cells kept out of mapping
+# DFFHQx4 has no scan twin, and the scan and gate cells are placed by the flow or by the clock gate wrapper only.
+set dont_use {}
+foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DFFLQN* SDF* ICG* DHL* DLL*} {
+  lappend dont_use -dont_use $pattern
+}
+
+# Read cell and macro views
+foreach file [concat $liberty_files $macro_files] {
+  read_liberty -lib $file
+}
+
+# Elaborate the RTL
+# The clock gate wrapper is replaced by the ICG cell, so its behavioural latch is never elaborated.
+read_slang -D SYNTHESIS --top $design --keep-hierarchy --ignore-assertions \
+  --blackboxed-module clock_gate {*}$::env(FLOW_RTL)
+setattr -unset init
+read_verilog -overwrite $::env(FLOW_DIR)/clock_gate_icg.v
+hierarchy -check -top $design
+
+# Generic synthesis
+synth -top $design -flatten -noabc
+opt_clean -purge
+
+# Name registers after their signals
+splitnets -format _
+yosys rename -wire -suffix _reg {t:$_*DFF*}
+opt_clean -purge
+
+# Map registers to the slow LVT library
+dfflibmap -liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib {*}$dont_use
+opt -purge
+setundef -zero
+
+# Map logic for the clock period
+# ABC's default script had not finished after an hour on this design, nor one with its &fraig sweep but no
+# retiming after half an hour. Without the sweep, this script maps for the period in under a minute.
+set abc_args {}
+foreach file $liberty_files {
+  lappend abc_args -liberty $file
+}
+set abc_script "+strash;dc2;&get,-n;&dch;&nf,-D,$period;&put"
+abc -script $abc_script -D $period {*}$abc_args {*}$dont_use
+splitnets
+opt_clean -purge
+
+# Tie constants
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
+opt_clean -purge
+
+# Check and report
+check -assert -mapped
+set stat_args {}
+foreach file [concat $liberty_files $macro_files] {
+  lappend stat_args -liberty $file
+}
+tee -o $build/reports/1_synth_stat.txt stat {*}$stat_args
+
+# Write netlist
+write_verilog -noattr -noexpr -nohex -nodec $build/1_synth.v
