@@ -286,7 +286,7 @@ Each bank takes at most one request per cycle, and no phase asks for more.
    * - Unload
      - the packer reads all four banks at one address
 
-D (45) is odd, so the decode reads go to banks of the parity of t and the writes to banks of the other
+D (49) is odd, so the decode reads go to banks of the parity of t and the writes to banks of the other
 parity, and the four requests never share a bank. The bank multiplexer has no arbitration, and a second
 request to a bank in one cycle is a design fault that a bench assertion must flag. Reads and writes pass
 through the same request register, so a read issued after a write to the same address returns the new data.

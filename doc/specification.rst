@@ -328,7 +328,7 @@ sorted list in one cycle. When the last edge of a check has been inserted, the l
 stage and the next check starts an empty list in the same cycle. Each edge then reads Q back from the FIFO
 for generation and merge.
 
-The write of the updated posterior is issued at t + D, where D is PIPELINE_DEPTH in ``ldpc_pkg`` and is 45.
+The write of the updated posterior is issued at t + D, where D is PIPELINE_DEPTH in ``ldpc_pkg`` and is 49.
 Nothing stalls inside a layer. D must be odd so that the four bank accesses of a cycle are distinct (see
 `Bank schedule`_). A check's first posterior read and its last posterior write span 24 + D cycles, and that
 span is bounded at 78 cycles, so D is at most 54 and, being odd, at most 53. Each stage in D delays all 16
@@ -398,12 +398,12 @@ Cycle budget
      - Cycles
    * - Load: 192 beats, converter and write latency
      - 200
-   * - Decode: 16 layers of 384 edge cycles and a drain of D = 45
-     - 6,864
+   * - Decode: 16 layers of 384 edge cycles and a drain of D = 49
+     - 6,928
    * - Unload: 192 reads, status beat, latency
      - 199
    * - Total, within the budget of 7,500
-     - 7,263
+     - 7,327
 
 At 1.125 GHz this is about 0.65 Gb/s of payload per instance. Each stage added to D costs 16 cycles, so
 D = 53 would give 7,391. The iteration rate without the drains is 768 cycles. The load of the next frame starts

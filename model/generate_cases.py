@@ -62,14 +62,15 @@ class Case:
         else:
             self.notes.append(f"{note}: not decoded")
 
-    def reset(self, idle_cycles=0, outputs_before=0, low_cycles=4, mid_cycle=False, keep_outputs=None):
+    def reset(self, idle_cycles=0, outputs_before=0, low_cycles=4, mid_cycle=False, keep_outputs=None,
+              idle_after=0):
         """A reset; keep_outputs cuts the expected stream to that many beats before the reset."""
         if keep_outputs is not None:
             beats = [item for item in self.outputs if item[0] == "beat"]
             while len(beats) > keep_outputs:
                 self.outputs.pop()
                 beats.pop()
-        self.inputs.append(("reset", (idle_cycles, outputs_before, low_cycles, mid_cycle)))
+        self.inputs.append(("reset", (idle_cycles, outputs_before, low_cycles, mid_cycle, idle_after)))
         self.outputs.append(("reset", None))
         self.decoder.reset()
 
@@ -80,8 +81,9 @@ class Case:
                 tuser, tlast, data = value
                 lines.append(f"{tuser << 97 | tlast << 96 | data:025x}")
             else:
-                idle_cycles, outputs_before, low_cycles, mid_cycle = value
-                word = 1 << 98 | int(mid_cycle) << 72 | low_cycles << 64 | outputs_before << 32 | idle_cycles
+                idle_cycles, outputs_before, low_cycles, mid_cycle, idle_after = value
+                word = (1 << 98 | idle_after << 80 | int(mid_cycle) << 72 | low_cycles << 64 | outputs_before << 32
+                        | idle_cycles)
                 lines.append(f"{word:025x}")
         lines.append("f" * 25)
         (CASES / f"{name}.in.hex").write_text("\n".join(lines) + "\n")
@@ -204,7 +206,7 @@ def case_reset_idle(entries):
     config = random_config(rng, 3)
     case.packet(config)
     case.frame(config, noisy_frame(config, rng, 0.47), "frame at limit 3")
-    case.reset(idle_cycles=5, outputs_before=output_count(case), low_cycles=20)
+    case.reset(idle_cycles=5, outputs_before=output_count(case), low_cycles=20, idle_after=12)
     default = default_config()
     case.frame(default, noisy_frame(default, rng, 0.47), "frame after reset, limit 8")
     return case

@@ -18,106 +18,86 @@ module basis_builder
   localparam int KEY_EDGE = SYMBOL_BITS;
   localparam int KEY_RELIABILITY = SYMBOL_BITS + 5;
 
-  // The test matrix maps a delta to zero exactly when the taken entries span it
+  // Each waiting entry keeps its residue: its delta reduced by the entries taken so far, zero when they span it.
+  // A taken residue clears its highest bit from every later residue, so the taken residues keep distinct pivots.
   typedef struct packed {
-    logic [SYMBOL_BITS-1:0][SYMBOL_BITS-1:0]     matrix;
+    logic [BASIS_ENTRY_BITS-1:0] entry;
+    logic [SYMBOL_BITS-1:0]      residue;
+  } waiting_t;
+
+  typedef struct packed {
     logic [BASIS_SIZE-1:0][BASIS_ENTRY_BITS-1:0] slots;
     logic [2:0]                                  count;
   } progress_t;
 
-  localparam progress_t INITIAL = '{
-    matrix: '{6'b100000, 6'b010000, 6'b001000, 6'b000100, 6'b000010, 6'b000001},
-    slots: {BASIS_SIZE{EMPTY_ENTRY}},
-    count: 3'd0
-  };
+  localparam waiting_t EMPTY_WAITING = '{entry: EMPTY_ENTRY, residue: '0};
+  localparam progress_t INITIAL = '{slots: {BASIS_SIZE{EMPTY_ENTRY}}, count: 3'd0};
 
-  logic [LIST_SIZE-1:0][BASIS_ENTRY_BITS-1:0] pending;
+  waiting_t [LIST_SIZE-1:0]                   pending;
+  waiting_t [LIST_SIZE-1:0]                   fresh;
+  waiting_t [LIST_SIZE-1:0]                   reduced;
   progress_t                                  progress;
-  progress_t                                  first_progress;
-  progress_t                                  later_progress;
   progress_t                                  progress_next;
   logic [3:0]                                 step;
   logic                                       busy;
 
-  // Test and take the entries of one step in list order
-  function automatic progress_t take_entries(input progress_t current,
-                                             input logic [ENTRIES_PER_STEP-1:0][BASIS_ENTRY_BITS-1:0] entries);
-    progress_t                                     result;
-    logic [ENTRIES_PER_STEP-1:0][SYMBOL_BITS-1:0] reduced;
-    logic [SYMBOL_BITS-1:0]                        pivot;
-    logic [SYMBOL_BITS-1:0]                        pivot_row;
-    logic                                          higher;
-    result = current;
-
-    // Reduce every delta through the starting matrix
-    for (int index = 0; index < ENTRIES_PER_STEP; index++) begin
-      for (int row = 0; row < SYMBOL_BITS; row++) begin
-        reduced[index][row] = ^(current.matrix[row] & entries[index][SYMBOL_BITS-1:0]);
-      end
-      if (entries[index][KEY_EDGE +: 5] == INVALID_EDGE) begin
-        reduced[index] = '0;
+  // Load the list, an invalid entry with a zero residue
+  always_comb begin
+    for (int index = 0; index < LIST_SIZE; index++) begin
+      fresh[index].entry = list[index];
+      fresh[index].residue = list[index][SYMBOL_BITS-1:0];
+      if (list[index][KEY_EDGE +: 5] == INVALID_EDGE) begin
+        fresh[index].residue = '0;
       end
     end
+  end
 
+  // Test and take the entries of one step in list order
+  always_comb begin
+    logic [SYMBOL_BITS-1:0] pivot;
+    logic                   higher;
+    reduced = pending;
+    progress_next = progress;
     for (int index = 0; index < ENTRIES_PER_STEP; index++) begin
 
-      // Find the highest bit of the remainder
+      // Find the highest bit of the residue
       higher = 1'b0;
       for (int row = SYMBOL_BITS - 1; row >= 0; row--) begin
-        pivot[row] = reduced[index][row] && !higher;
-        higher = higher | reduced[index][row];
-      end
-      pivot_row = '0;
-      for (int row = 0; row < SYMBOL_BITS; row++) begin
-        if (pivot[row]) begin
-          pivot_row = pivot_row | result.matrix[row];
-        end
+        pivot[row] = reduced[index].residue[row] && !higher;
+        higher = higher | reduced[index].residue[row];
       end
 
-      // Remove the new direction from the matrix and from the later remainders
-      for (int row = 0; row < SYMBOL_BITS; row++) begin
-        if (reduced[index][row]) begin
-          result.matrix[row] = result.matrix[row] ^ pivot_row;
-        end
-      end
-      for (int later = index + 1; later < ENTRIES_PER_STEP; later++) begin
-        if ((reduced[later] & pivot) != '0) begin
-          reduced[later] = reduced[later] ^ reduced[index];
+      // Clear the pivot from the later residues
+      for (int later = index + 1; later < LIST_SIZE; later++) begin
+        if ((reduced[later].residue & pivot) != '0) begin
+          reduced[later].residue = reduced[later].residue ^ reduced[index].residue;
         end
       end
 
       // Store a taken entry as edge, reliability and delta
       for (int slot = 0; slot < BASIS_SIZE; slot++) begin
-        if (reduced[index] != '0 && result.count == 3'(slot)) begin
-          result.slots[slot] = {entries[index][KEY_EDGE +: 5], entries[index][KEY_RELIABILITY +: 5],
-                                entries[index][SYMBOL_BITS-1:0]};
+        if (higher && progress_next.count == 3'(slot)) begin
+          progress_next.slots[slot] = {reduced[index].entry[KEY_EDGE +: 5], reduced[index].entry[KEY_RELIABILITY +: 5],
+                                       reduced[index].entry[SYMBOL_BITS-1:0]};
         end
       end
-      if (reduced[index] != '0) begin
-        result.count = result.count + 3'd1;
+      if (higher) begin
+        progress_next.count = progress_next.count + 3'd1;
       end
     end
-    return result;
-  endfunction
-
-  // Take the first entries straight from the list, the others from the held copy
-  always_comb begin
-    first_progress = take_entries(INITIAL, list[ENTRIES_PER_STEP-1:0]);
-    later_progress = take_entries(progress, pending[ENTRIES_PER_STEP-1:0]);
-    progress_next = start ? first_progress : later_progress;
   end
 
-  assign done = (STEPS == 1) ? start : busy && step == 4'(STEPS - 1);
+  assign done = busy && step == 4'(STEPS - 1);
   assign basis = progress_next.slots;
 
-  // Step through the list
+  // Step through the list in the cycles after the start
   always_ff @(posedge clk) begin
     if (rst) begin
       busy <= 1'b0;
       step <= '0;
     end else if (start) begin
-      busy <= STEPS > 1;
-      step <= 4'd1;
+      busy <= 1'b1;
+      step <= '0;
     end else if (busy) begin
       busy <= step != 4'(STEPS - 1);
       step <= step + 4'd1;
@@ -125,22 +105,18 @@ module basis_builder
   end
 
   // Hold the rest of the list and the partial basis
+  // Outside a build the registers run on freely, since the start reloads them all.
   always_ff @(posedge clk) begin
     for (int index = 0; index < LIST_SIZE; index++) begin
-      if (start || busy) begin
-        pending[index] <= EMPTY_ENTRY;
-      end
-      if (index + ENTRIES_PER_STEP < LIST_SIZE) begin
-        if (start) begin
-          pending[index] <= list[index + ENTRIES_PER_STEP];
-        end else if (busy) begin
-          pending[index] <= pending[index + ENTRIES_PER_STEP];
-        end
+      if (start) begin
+        pending[index] <= fresh[index];
+      end else if (index + ENTRIES_PER_STEP < LIST_SIZE) begin
+        pending[index] <= reduced[index + ENTRIES_PER_STEP];
+      end else begin
+        pending[index] <= EMPTY_WAITING;
       end
     end
-    if (start || busy) begin
-      progress <= progress_next;
-    end
+    progress <= start ? INITIAL : progress_next;
   end
 
 endmodule

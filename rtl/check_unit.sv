@@ -37,29 +37,29 @@ module check_unit
   // Basis entries tested per cycle, which sets the pipeline depth
   localparam int BASIS_ENTRIES_PER_STEP = 2;
   localparam int BASIS_STEPS = (LIST_SIZE + BASIS_ENTRIES_PER_STEP - 1) / BASIS_ENTRIES_PER_STEP;
-  localparam int DEPTH = 37 + BASIS_STEPS;
+  localparam int DEPTH = 41 + BASIS_STEPS;
 
   // Offsets from a check's first issue
   localparam int FIRST_COLUMN = 2 * SLOT;
   localparam int FIRST_CHECK = 16 * SLOT;
   localparam int READ_OFFSET = 21 + SLOT;
-  localparam int HARD_STAGE = 9 + BASIS_STEPS + SLOT;
-  localparam int FIFO_DISTANCE = 25 + BASIS_STEPS;
+  localparam int HARD_STAGE = 11 + BASIS_STEPS + SLOT;
+  localparam int FIFO_DISTANCE = 27 + BASIS_STEPS;
   localparam int FIFO_PAD = 128 - VECTOR_BITS - SYMBOL_BITS;
   localparam int HARD_LOW = BASIS_SIZE * BASIS_ENTRY_BITS + SYMBOL_BITS;
 
   // Edge pipeline, indexed by cycles after issue
   logic [HARD_STAGE:1]                        edge_valid;
-  logic [9:1]                                 edge_first;
-  logic [9:1]                                 edge_last;
+  logic [10:1]                                edge_first;
+  logic [10:1]                                edge_last;
   logic [HARD_STAGE:1][4:0]                   edge_column;
-  logic [9:1]                                 edge_layer;
-  logic [9:1][4:0]                            edge_check;
+  logic [10:1]                                edge_layer;
+  logic [10:1][4:0]                           edge_check;
   logic [2:1]                                 edge_first_iteration;
   logic [7:1][SYMBOL_BITS-1:0]                edge_coefficient;
   logic [3:2][SYMBOL_BITS-1:0]                edge_inverse;
   logic [7:5][SYMBOL_BITS-1:0]                edge_hard_old;
-  logic [HARD_STAGE:9][SYMBOL_BITS-1:0]       edge_hard;
+  logic [HARD_STAGE:10][SYMBOL_BITS-1:0]      edge_hard;
 
   // Check-state reads
   logic [6:0]                                 read_countdown;
@@ -96,8 +96,8 @@ module check_unit
   logic [SYMBOL_BITS-1:0]                      generate_inverse;
   logic [ENTRIES-1:0][CANDIDATE_BITS:0]        new_message;
   logic [RELIABILITY_BITS-1:0]                 new_default;
-  logic [5:1]                                  write_pipe;
-  logic [3:1][SYMBOL_BITS-1:0]                 hard_old_pipe;
+  logic [7:1]                                  write_pipe;
+  logic [5:1][SYMBOL_BITS-1:0]                 hard_old_pipe;
 
   // Edge FIFO
   logic [5:0]                                  fifo_write_address;
@@ -117,7 +117,7 @@ module check_unit
       for (int stage = 2; stage <= HARD_STAGE; stage++) begin
         edge_valid[stage] <= edge_valid[stage - 1];
       end
-      for (int stage = 2; stage <= 9; stage++) begin
+      for (int stage = 2; stage <= 10; stage++) begin
         edge_first[stage] <= edge_first[stage - 1];
         edge_last[stage] <= edge_last[stage - 1];
       end
@@ -134,7 +134,7 @@ module check_unit
     for (int stage = 2; stage <= HARD_STAGE; stage++) begin
       edge_column[stage] <= edge_column[stage - 1];
     end
-    for (int stage = 2; stage <= 9; stage++) begin
+    for (int stage = 2; stage <= 10; stage++) begin
       edge_layer[stage] <= edge_layer[stage - 1];
       edge_check[stage] <= edge_check[stage - 1];
     end
@@ -246,26 +246,26 @@ module check_unit
   // Insert four deltas per cycle
   sorted_list u_list (
     .clk     (clk),
-    .insert  (edge_valid[8]),
-    .restart (edge_first[8]),
+    .insert  (edge_valid[9]),
+    .restart (edge_first[9]),
     .deltas  (deltas),
     .list    (list)
   );
 
   // Accumulate the syndrome of the check
   always_ff @(posedge clk) begin
-    if (edge_valid[8]) begin
-      syndrome_sum <= edge_first[8] ? syndrome_term : syndrome_sum ^ syndrome_term;
+    if (edge_valid[9]) begin
+      syndrome_sum <= edge_first[9] ? syndrome_term : syndrome_sum ^ syndrome_term;
     end
     if (basis_start) begin
       syndrome_hold <= syndrome_sum;
-      check_layer <= edge_layer[9];
-      check_index <= edge_check[9];
+      check_layer <= edge_layer[10];
+      check_index <= edge_check[10];
     end
   end
 
   // Build the basis once the list is complete
-  assign basis_start = edge_last[9];
+  assign basis_start = edge_last[10];
 
   basis_builder #(
     .ENTRIES_PER_STEP (BASIS_ENTRIES_PER_STEP)
@@ -282,8 +282,8 @@ module check_unit
   // old one, and before this check's message reads it. The column is decoded with constant slices, because a
   // variable part-select write was lost in synthesis.
   always_ff @(posedge clk) begin
-    edge_hard[9] <= hard;
-    for (int stage = 10; stage <= HARD_STAGE; stage++) begin
+    edge_hard[10] <= hard;
+    for (int stage = 11; stage <= HARD_STAGE; stage++) begin
       edge_hard[stage] <= edge_hard[stage - 1];
     end
     if (basis_done) begin
@@ -364,7 +364,7 @@ module check_unit
       write_pipe <= '0;
     end else begin
       write_pipe[1] <= generate_active;
-      for (int stage = 2; stage <= 5; stage++) begin
+      for (int stage = 2; stage <= 7; stage++) begin
         write_pipe[stage] <= write_pipe[stage - 1];
       end
     end
@@ -372,12 +372,13 @@ module check_unit
 
   always_ff @(posedge clk) begin
     hard_old_pipe[1] <= fifo_read_data[VECTOR_BITS +: SYMBOL_BITS];
-    hard_old_pipe[2] <= hard_old_pipe[1];
-    hard_old_pipe[3] <= hard_old_pipe[2];
+    for (int stage = 2; stage <= 5; stage++) begin
+      hard_old_pipe[stage] <= hard_old_pipe[stage - 1];
+    end
   end
 
-  assign write_valid = write_pipe[5];
-  assign write_hard_old = hard_old_pipe[3];
+  assign write_valid = write_pipe[7];
+  assign write_hard_old = hard_old_pipe[5];
 
   // Check the issue order and the check-state slots
   logic       issue_in_check;

@@ -32,7 +32,7 @@ package ldpc_pkg;
   localparam int STATE_BITS = BASIS_SIZE * BASIS_ENTRY_BITS + SYMBOL_BITS + COLUMNS * SYMBOL_BITS;
 
   // Pipeline timing from issue to write issue, odd and at most 53
-  localparam int PIPELINE_DEPTH = 45;
+  localparam int PIPELINE_DEPTH = 49;
   localparam int READ_LATENCY = 3;
 
   // Iteration limit after reset

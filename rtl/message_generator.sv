@@ -128,6 +128,7 @@ module message_generator
       .OUTPUTS  (KEPT),
       .KEY_BITS (SYMBOL_BITS)
     ) u_sorter (
+      .clk         (clk),
       .keys        (member_symbol),
       .sorted_keys (sorted_symbol)
     );

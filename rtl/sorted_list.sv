@@ -25,10 +25,12 @@ module sorted_list
   end
 
   // Compare each new delta with each old entry by reliability and edge
+  // A delta's edge is below 31, so it comes before every empty entry: the restart joins after the comparison.
   always_comb begin
     for (int position = 0; position < LIST_SIZE; position++) begin
       for (int index = 0; index < DELTAS_PER_EDGE; index++) begin
-        new_first[position][index] = deltas[index][BASIS_ENTRY_BITS-1:KEY_LOW] < current[position][BASIS_ENTRY_BITS-1:KEY_LOW];
+        new_first[position][index] = restart
+                                  || deltas[index][BASIS_ENTRY_BITS-1:KEY_LOW] < list[position][BASIS_ENTRY_BITS-1:KEY_LOW];
       end
     end
   end

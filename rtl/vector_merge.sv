@@ -23,7 +23,11 @@ module vector_merge
   logic [5:0]                              added_minimum_next;
   logic [ENTRIES:0][6:0]                   ordered;
   logic [ENTRIES:0]                        is_minimum;
+  logic [5:0]                              minimum_next;
   logic [5:0]                              minimum;
+  logic [CANDIDATES-1:0]                   held_valid;
+  logic [CANDIDATES-1:0][5:0]              held_sum;
+  logic [CANDIDATES-1:0][SYMBOL_BITS-1:0]  held_symbol;
   logic [CANDIDATES-1:0][5:0]              offset;
   logic [CANDIDATES-1:0][CANDIDATE_BITS:0] keys;
   logic [CANDIDATES-1:0][CANDIDATE_BITS:0] keys_next;
@@ -106,22 +110,30 @@ module vector_merge
         end
       end
     end
-    minimum = '0;
+    minimum_next = '0;
     for (int index = 0; index <= ENTRIES; index++) begin
       if (is_minimum[index]) begin
-        minimum = minimum | ordered[index][5:0];
+        minimum_next = minimum_next | ordered[index][5:0];
       end
     end
+  end
+
+  // Hold the sums beside the minimum
+  always_ff @(posedge clk) begin
+    minimum <= minimum_next;
+    held_valid <= sum_valid;
+    held_sum <= sum;
+    held_symbol <= sum_symbol;
   end
 
   // Renormalize and saturate, invalid candidates last
   always_comb begin
     for (int index = 0; index < CANDIDATES; index++) begin
-      offset[index] = sum[index] - minimum;
+      offset[index] = held_sum[index] - minimum;
       if (offset[index] > 6'd31) begin
-        keys_next[index] = {!sum_valid[index], RELIABILITY_MAX, sum_symbol[index]};
+        keys_next[index] = {!held_valid[index], RELIABILITY_MAX, held_symbol[index]};
       end else begin
-        keys_next[index] = {!sum_valid[index], offset[index][4:0], sum_symbol[index]};
+        keys_next[index] = {!held_valid[index], offset[index][4:0], held_symbol[index]};
       end
     end
   end
@@ -130,12 +142,14 @@ module vector_merge
     keys <= keys_next;
   end
 
-  // Keep the smallest by reliability, then symbol
+  // Keep the smallest by reliability, then symbol, comparing in one cycle and placing in the next
   candidate_sorter #(
-    .INPUTS   (CANDIDATES),
-    .OUTPUTS  (ENTRIES),
-    .KEY_BITS (CANDIDATE_BITS + 1)
+    .INPUTS     (CANDIDATES),
+    .OUTPUTS    (ENTRIES),
+    .KEY_BITS   (CANDIDATE_BITS + 1),
+    .REGISTERED (1'b1)
   ) u_sorter (
+    .clk         (clk),
     .keys        (keys),
     .sorted_keys (sorted_keys)
   );

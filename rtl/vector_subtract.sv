@@ -18,6 +18,15 @@ module vector_subtract
   logic [ENTRIES-1:0][6:0]                offset;
   logic [ENTRIES-1:0][CANDIDATE_BITS-1:0] keys;
   logic [ENTRIES-1:0][CANDIDATE_BITS-1:0] keys_next;
+  logic [ENTRIES-1:0][ENTRIES-1:0]        below;
+  logic [ENTRIES-1:0][ENTRIES-1:0]        below_next;
+  logic [ENTRIES-1:0][ENTRIES-1:0]        same;
+  logic [ENTRIES-1:0][ENTRIES-1:0]        same_next;
+  logic [ENTRIES-1:0][ENTRIES-1:0]        symbol_order;
+  logic [ENTRIES-1:0][ENTRIES-1:0]        symbol_order_next;
+  logic [ENTRIES-1:0]                     full;
+  logic [ENTRIES-1:0][ENTRIES-1:0]        precedes;
+  logic [ENTRIES-1:0][3:0]                rank;
   logic [ENTRIES-1:0][CANDIDATE_BITS-1:0] sorted_keys;
 
   // Look up each symbol in the message and subtract its reliability
@@ -82,19 +91,64 @@ module vector_subtract
     end
   end
 
-  always_ff @(posedge clk) begin
-    keys <= keys_next;
+  // Compare the differences and symbols of every pair beside the minimum
+  // The renormalized order follows the differences, except that all saturated entries tie on reliability.
+  always_comb begin
+    below_next = '0;
+    same_next = '0;
+    symbol_order_next = '0;
+    for (int first = 0; first < ENTRIES; first++) begin
+      for (int second = first + 1; second < ENTRIES; second++) begin
+        below_next[second][first] = biased[first] < biased[second];
+        same_next[second][first] = difference[first] == difference[second];
+        symbol_order_next[second][first] = difference_symbol[first] <= difference_symbol[second];
+      end
+    end
   end
 
-  // Sort by reliability, then symbol
-  candidate_sorter #(
-    .INPUTS   (ENTRIES),
-    .OUTPUTS  (ENTRIES),
-    .KEY_BITS (CANDIDATE_BITS)
-  ) u_sorter (
-    .keys        (keys),
-    .sorted_keys (sorted_keys)
-  );
+  always_ff @(posedge clk) begin
+    keys <= keys_next;
+    below <= below_next;
+    same <= same_next;
+    symbol_order <= symbol_order_next;
+  end
+
+  // Order every pair by reliability, then symbol, the lower index first on a tie
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      full[entry] = keys[entry][CANDIDATE_BITS-1:SYMBOL_BITS] == RELIABILITY_MAX;
+    end
+    precedes = '0;
+    for (int first = 0; first < ENTRIES; first++) begin
+      for (int second = first + 1; second < ENTRIES; second++) begin
+        precedes[second][first] = (below[second][first] && !full[first])
+                               || ((same[second][first] || (full[first] && full[second])) && symbol_order[second][first]);
+        precedes[first][second] = !precedes[second][first];
+      end
+    end
+  end
+
+  // Rank each key by its predecessors
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      rank[entry] = '0;
+      for (int other = 0; other < ENTRIES; other++) begin
+        rank[entry] = rank[entry] + 4'(precedes[entry][other]);
+      end
+    end
+  end
+
+  // Place each key at its rank
+  always_comb begin
+    sorted_keys = '0;
+    for (int position = 0; position < ENTRIES; position++) begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (rank[entry] == 4'(position)) begin
+          sorted_keys[position] = sorted_keys[position] | keys[entry];
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     vector <= sorted_keys;

@@ -382,11 +382,13 @@ module ldpc_decoder_tb;
     int outputs_before;
     int low_cycles;
     bit mid_cycle;
+    int idle_after;
     string timing;
     idle_cycles = int'(item[31:0]);
     outputs_before = int'(item[63:32]);
     low_cycles = int'(item[71:64]);
     mid_cycle = item[72];
+    idle_after = int'(item[87:80]);
 
     // Wait for the idle time and the output beats
     s_axis_tvalid = 1'b0;
@@ -419,6 +421,15 @@ module ldpc_decoder_tb;
     rst_n = 1'b1;
     s_axis_tvalid = 1'b0;
     hold_ready = 1'b0;
+
+    // Keep the input idle with a one-beat packet on its lines, which no cycle may take
+    if (idle_after > 0) begin
+      s_axis_tdata = '0;
+      s_axis_tuser = 1'b1;
+      s_axis_tlast = 1'b1;
+      repeat (idle_after) tick();
+      $display("[cycle %0d] input idle for %0d cycles after the reset", cycle, idle_after);
+    end
     last_progress_cycle = cycle;
     if (expected[expected_index][67:65] != 3'b001) begin
       fail($sformatf("case %s: reset reached with expected beat %0d of output frame %0d still missing",
