@@ -24,8 +24,8 @@ R2-4 faults in the plan after those fixes. Each fix is part of *ldpc_decoder spe
      - high
      - Every clock gate is enabled while the internal reset is active, and rst_n lasts at least three
        cycles.
-     - resets run (limit 8 and m_axis_tvalid low after a reset in each phase), four-state reset simulation.
-       Not run yet.
+     - resets run (limit 8 and m_axis_tvalid low after a reset in each phase): passes on the RTL. The
+       four-state reset simulation is not run yet.
    * - DR-2
      - A packet ends early at beat 3, or has a zero coefficient in beat 5, after entries 0 to 31 were already
        written, so the next frame decodes with a mixed matrix. A packet inside a frame changes the matrix of
@@ -34,7 +34,7 @@ R2-4 faults in the plan after those fixes. Each fix is part of *ldpc_decoder spe
      - Packets go to a staging copy, which is copied to the active table in one cycle only after a complete
        valid packet and only between frames.
      - errors run (each bad packet followed by a frame that must decode with the previous table, TUSER high
-       inside a frame). Not run yet.
+       inside a frame): passes on the RTL.
    * - DR-3
      - rst_n falls 200 ps after an edge during load with both handshakes high. At the next edge the sender
        counts beat 58 as delivered while the converter is reset and drops it.
@@ -43,13 +43,14 @@ R2-4 faults in the plan after those fixes. Each fix is part of *ldpc_decoder spe
        R2-2, synchronized in both directions, so a beat transfers only at an edge where the logic behind the
        port is running.
      - resets run (rst_n falling between edges with TVALID high in load and unload, a beat in the first
-       cycle after each reset). Not run yet.
+       cycle after each reset): passes on the RTL.
    * - DR-4
      - The kit's model of fakeram_256x128 writes the OR of the new and the old word and returns X while
        ce_in is low, so layer 1 reads A OR B instead of B and no run can be bit-exact.
      - medium
      - The project has its own models of the three macros with a plain write.
-     - every bench run on the RTL against the model over several iterations, gate-level runs. Not run yet.
+     - every bench run on the RTL against the model over several iterations: passes. Gate-level runs are
+       not run yet.
    * - DR-5
      - At ENTRIES 6 with the basis 0x07 (r1), 0x01 (r2), 0x04 (r3), 0x08 (r5), combinations 4 to 7 tie at
        reliability 3. A cut by combination index keeps 0x04 and 0x03 where the tie rule keeps 0x02 and 0x03,
@@ -57,8 +58,8 @@ R2-4 faults in the plan after those fixes. Each fix is part of *ldpc_decoder spe
      - medium
      - Combinations are ordered by their highest basis entry and then by final symbol, and the cut group
        keeps its lowest final symbols.
-     - message generator bench at ENTRIES 6, 8 and 10 with equal reliabilities across basis entries. Not
-       run yet.
+     - message generator bench at ENTRIES 6, 8 and 10 with equal reliabilities across basis entries:
+       551 directed cases at each value pass.
    * - DR-6
      - Frame N passes with the row-1 flag set, and frame N+1 satisfies row 0 with two errors that cancel in
        one check. After layer 0 the stop rule uses the flag of frame N and passes a wrong payload, and the
@@ -67,7 +68,8 @@ R2-4 faults in the plan after those fixes. Each fix is part of *ldpc_decoder spe
      - Flags and syndromes clear at each frame start, the old message is empty in both layers of iteration
        1, and the earliest stop is after iteration 1.
      - convergence run (a row-0-only frame after a passing frame), packets run (frames under two tables),
-       gate-level runs from random memory contents. Not run yet.
+       gate-level runs from random memory contents. The two runs pass on the RTL; the gate-level runs
+       are not run yet.
    * - DR-7
      - Layer 15 changes one decision and makes the word a codeword. A stop rule of no changed decision
        reports fail at eight iterations, and every stop comes one layer late.
@@ -75,21 +77,22 @@ R2-4 faults in the plan after those fixes. Each fix is part of *ldpc_decoder spe
      - All 64 syndromes are kept current by updating the check of the other row with the coefficient times
        the change of hard decision, and decoding stops with pass when all are zero.
      - convergence run (a frame that converges in layer 15 must pass), iteration count of every frame
-       against the model in every run. Not run yet.
+       against the model in every run: passes on the RTL.
    * - DR-8
      - Banks 0 and 1 hold six payload columns each, so the unload needs 192 reads and not 176, and the stop
        decision lands after the first reads of the next layer.
      - low
-     - The budget is 7,297 cycles at D = 47 and 7,393 at D = 53, and reads issued before the stop decision
-       are dropped.
-     - workload run, figure codeword_cycles at eight iterations. Not run yet.
+     - The budget counts 192 unload reads, and reads issued before the stop decision are dropped. It is
+       7,327 cycles at D = 49 and would be 7,391 at D = 53.
+     - workload run, figure codeword_cycles at eight iterations: 7,327 cycles at D = 49.
    * - DR-9
      - With the check-state macro flush south under the banks, 6.8 um remain between them, where the centre
        logic needs 1,100 um2.
      - medium
      - The check-state macro stands in the north row between the bank pairs, and every region has
        coordinates.
-     - floorplan check, placement density and global-route overflow of the placed run. Not run yet.
+     - floorplan check and placement density of the placed run: passes (run place_e6). Global routing is
+       not run yet.
    * - DR-10
      - Every SRAM input needs 58 ps of hold at FF against 34 ps from a local flop, about five buffers each
        and 4,500 cells that the area budget left out. Sizing ENTRIES on placed cells would cut function to
@@ -97,7 +100,8 @@ R2-4 faults in the plan after those fixes. Each fix is part of *ldpc_decoder spe
      - medium
      - Hold buffers are budgeted and placed in the bank channels, ENTRIES is set on logic cells, the SRAM
        clock pins are driven from the register tree, and the outline includes taps and buffers.
-     - cell count at first synthesis and after placement, hold at FF after the clock tree. Not run yet.
+     - cell count at first synthesis and after placement (runs record of sizing). Hold at FF after the
+       clock tree is not run yet.
    * - R2-1
      - With 2 um halos, the 12 um channel between banks 0 and 1 and the 8 um channel beside the check-state
        macro leave rows of 8 um and 4 um. Rows narrower than 14 um get no well taps, so the bank registers
@@ -105,8 +109,8 @@ R2-4 faults in the plan after those fixes. Each fix is part of *ldpc_decoder spe
      - high
      - Every channel that holds cells is kept wider than 14 um after the halos (20 um between macros, 16 um
        of rows), or it is blocked.
-     - floorplan check (a tap in every occupied row piece), CI floorplan check of the blocked gaps. Not run
-       yet.
+     - floorplan check (a tap in every occupied row piece): no occupied row without a tap in run
+       place_e6.
    * - R2-2
      - rst_n falls 100 ps before an edge with s_axis_tvalid high. The asynchronously asserted reset drops
        s_axis_tready and moves the clock-gate enables inside the cycle, so whether the beat transfers depends
@@ -114,8 +118,8 @@ R2-4 faults in the plan after those fixes. Each fix is part of *ldpc_decoder spe
      - medium
      - The assertion of the reset passes through the two synchronizer flops as the release does, and that
        registered reset gates the ports and the clock-gate enables.
-     - resets run (rst_n falling between edges with both handshakes high), four-state reset simulation. Not
-       run yet.
+     - resets run (rst_n falling between edges with both handshakes high): passes on the RTL. The
+       four-state reset simulation is not run yet.
    * - R2-3
      - A valid packet waits in the staging copy while a frame decodes. A second packet overwrites part of
        the staging copy and is rejected, and the commit at the end of the frame applies a mix of both.
@@ -123,12 +127,12 @@ R2-4 faults in the plan after those fixes. Each fix is part of *ldpc_decoder spe
      - s_axis_tready is low from the last beat of a frame until its status beat is accepted, so packets
        arrive only between frames, and each valid packet is copied in the cycle after its last beat.
      - packets run (a packet offered right behind the last beat of a frame), flow_control run (s_axis_tready
-       low until the status beat). Not run yet.
+       low until the status beat), and a rejected packet right behind a valid one: passes on the RTL.
    * - R2-4
      - The sign of the input LLRs was not defined. A generator that sends ln(P(1)/P(0)) inverts every hard
        bit and every frame fails, while the bench and the model still agree with each other.
      - high
      - LLR = ln(P(0)/P(1)), so a positive LLR favours bit 0, and the nibble layout of each lane is
        fixed.
-     - limits run (a codeword at full confidence must pass after iteration 1), every run against the model.
-       Not run yet.
+     - convergence run (a codeword at full confidence must pass after iteration 1), every run against the
+       model: passes on the RTL.

@@ -152,7 +152,9 @@ generate(state, k, h) forms the message to edge k:
   for the empty set. Its reliability is the reliability of its highest member, and 0 for the empty set.
 * The symbol of a combination is hard[k] XOR h^-1 x (S XOR eta). The empty set gives the symbol that
   satisfies the check together with the hard decisions of the other 23 edges.
-* The combinations are ordered by (group, symbol), and the first ENTRIES are kept.
+* The combinations are ordered by (group, symbol), and the first ENTRIES are kept. Only which entries are
+  kept is defined: subtraction and merge look entries up by symbol, so the order of the kept entries is not
+  visible, and the RTL lists the groups below the cut in combination order.
 
 Groups follow the basis order, which is the list order, so the message order applies the tie rule to the
 highest member of each combination. The members of one group share its reliability and are ordered by their
@@ -562,7 +564,9 @@ Floorplan
 
 The outline is a rectangle of 1.5:1 (width to height) at 56% utilization, counted as the cells and macros
 over the core area. The outline is fixed at RTL freeze from the measured area. The sizes below come from the
-estimate.
+estimate. The floorplan stage sizes the core from the synthesized cells after the scan swap: at commit
+82d60c1 these take 8,433 um2, and with the macros' 8,110 um2 the core is 210.49 x 140.40 um (run place_d49
+of the runs record). Clock tree, repair and hold buffers are not in that count yet.
 
 .. list-table:: Area estimate
    :header-rows: 1

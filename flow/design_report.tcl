@@ -3,7 +3,7 @@ read_db $::env(DESIGN_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Format helpers
+# Formatting procedures
 proc microns {value} {
   return [format %.3f [expr {double($value) / $::dbu}]]
 }

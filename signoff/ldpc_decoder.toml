@@ -94,3 +94,10 @@ files = ["tb/message_generator_tb.sv"]
 defines = ["LDPC_ENTRIES=10"]
 timescale = "1ns/1ps"
 plusargs = ["+entries=10"]
+
+# check unit alone, two units over six layers with many equal reliabilities
+[[extra_bench]]
+top = "check_unit_tb"
+files = ["tests/unit/check_unit/check_unit_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+vectors=tests/cases/check_unit_e6_seed2 +layers=6", "+vectors=tests/cases/check_unit_e6_seed3 +layers=6"]

@@ -1,0 +1,52 @@
+Runs
+====
+
+One row for each run of the flow that decided something. Setup slack is at the SS corner in mode ``func``,
+with 5% derates, 27 ps uncertainty and ideal clocks, from ``report_worst_slack`` and ``report_tns`` of the
+stage. Hold is not judged before the clock tree, and routing figures (overflow, DRC) do not exist before
+global routing. Area is the design area that OpenROAD reports after the stage, standard cells and macros,
+with the utilization that it gives (taps, ties and buffers included).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - place_e8
+     - ENTRIES 8, D 45, before the check-state fix
+     - detailed placement
+     - -129.5
+     - -34,645
+     - not run
+     - not run
+     - not run
+     - 19,555 (61%)
+     - place_e8.rst
+   * - place_e6
+     - ENTRIES 6, D 45, commit 1add558
+     - detailed placement
+     - -4.0
+     - -16.9
+     - not run
+     - not run
+     - not run
+     - 17,361 (60%)
+     - place_e6.rst
+   * - place_d49
+     - ENTRIES 6, D 49, commit 82d60c1
+     - detailed placement
+     - +2.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 17,416 (59%)
+     - place_d49.rst
