@@ -8,14 +8,14 @@ SIGNOFF_CORES ?= 4
 
 export TMPDIR := /tmp
 
-.PHONY: all ci ci-parallel model-test cases bench mutants early floorplan-check clean
+.PHONY: all ci ci-parallel model-test cases bench coverage mutants early floorplan-check clean
 
 all: place
 
 include flow/flow.mk
 
-# Run what CI runs: the model, the bench, then the mutants beside the flow through global placement
-ci: model-test bench
+# Run what CI runs: the model, the bench and coverage, then the mutants beside the flow through global placement
+ci: model-test bench coverage
 	$(MAKE) ci-parallel -j 2 --no-print-directory --output-sync=target
 
 ci-parallel: mutants flow-checks
@@ -35,6 +35,10 @@ cases:
 # Run the bench on the RTL under sign-off
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
+
+# Measure line and branch coverage of the benches under sign-off
+coverage:
+	$(SIGNOFF) run $(CONFIG) --only coverage -j $(SIGNOFF_CORES) --out build/signoff/coverage
 
 # Run the mutants under sign-off
 mutants:

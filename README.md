@@ -32,7 +32,7 @@ Figures come from commit 82d60c1. Every SRAM timing figure rests on the macros' 
 | clock gates on each unit | | 5 ICG cells (converter, two check units, packer, configuration table) | place_d49 | met |
 | static IR drop | 2% per rail | not run | | open |
 | Vt mix at sign-off | SLVT at most 35%, RVT at least 30% | LVT 83.7%, RVT 16.3%, SLVT 0.0% after placement | place_d49 | open: leakage recovery not built |
-| sign-off | SIGNOFF PASS | lock, design, bench and mutants pass (90% of all, 95% of control mutants caught); `--early` passes | CI | open: not signed off |
+| sign-off | SIGNOFF PASS | lock, design, bench, coverage (97.4% of lines, 98.4% of branches) and mutants (90% of all, 95% of control mutants caught) pass; `--early` passes | CI | open: not signed off |
 
 ## What is closed and what is open
 
@@ -48,15 +48,16 @@ their cause. The design is not signed off.
 ## Using the repository
 
 `make ci` is the test command, and `.ci/run` calls it. It runs the model's tests, the bench under
-`signoff`, the mutant check, the flow through global placement with its checks (unconstrained endpoints,
+`signoff`, line and branch coverage, the mutant check, the flow through global placement with its checks (unconstrained endpoints,
 constraints that match nothing, macro placement, supply connections, the floorplan and scan check) and
-`signoff run --early` on the placed database. It took 21 minutes on this machine at commit 82d60c1.
+`signoff run --early` on the placed database. It took 21 minutes on this machine at commit 82d60c1, before coverage (about 90 seconds) joined it.
 
 | target | what it does |
 |---|---|
 | `make model-test` | tests of the reference model |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make bench` | `signoff run --only lock,design,bench` |
+| `make coverage` | `signoff run --only coverage` |
 | `make mutants` | `signoff run --only mutants` |
 | `make synth`, `floorplan`, `pdn`, `global-place`, `place` | the flow, one database a stage under `build/flow` |
 | `make flow-image` | the placed layout picture |
