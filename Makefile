@@ -20,8 +20,8 @@ ci: model-test bench coverage
 
 ci-parallel: mutants flow-checks
 
-.PHONY: flow-checks
-flow-checks: flow-ci flow-ci-bad-input floorplan-check early
+.PHONY: flow-checks reset-sim reset-sim-bad-input
+flow-checks: flow-ci flow-ci-bad-input floorplan-check early reset-sim reset-sim-bad-input
 
 # Test the reference model
 model-test:
@@ -47,6 +47,17 @@ mutants:
 # Judge constraints and taps on the globally placed database
 early: $(BUILD)/3_1_global_place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/3_1_global_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early
+
+# Four-state simulation of the synthesized netlist: no control output unknown after reset
+reset-sim: $(BUILD)/1_synth.v
+	tests/reset/run.sh $<
+
+# The same simulation without a reset, which must fail
+reset-sim-bad-input: $(BUILD)/1_synth.v reset-sim
+	@echo "four_state: a run without a reset, which must fail"
+	@if tests/reset/run.sh $< +no_reset > build/reset_sim_bad.log 2>&1; then \
+	  echo "four_state: FAIL, unknown outputs went unnoticed"; exit 1; \
+	else echo "four_state: the unknown outputs were detected as expected"; fi
 
 clean:
 	rm -rf build/flow build/signoff

@@ -25,7 +25,7 @@ R2-4 faults in the plan after those fixes. Each fix is part of *ldpc_decoder spe
      - Every clock gate is enabled while the internal reset is active, and rst_n lasts at least three
        cycles.
      - resets run (limit 8 and m_axis_tvalid low after a reset in each phase): passes on the RTL. The
-       four-state reset simulation is not run yet.
+       four-state reset simulation of the synthesized netlist passes.
    * - DR-2
      - A packet ends early at beat 3, or has a zero coefficient in beat 5, after entries 0 to 31 were already
        written, so the next frame decodes with a mixed matrix. A packet inside a frame changes the matrix of
@@ -119,7 +119,7 @@ R2-4 faults in the plan after those fixes. Each fix is part of *ldpc_decoder spe
      - The assertion of the reset passes through the two synchronizer flops as the release does, and that
        registered reset gates the ports and the clock-gate enables.
      - resets run (rst_n falling between edges with both handshakes high): passes on the RTL. The
-       four-state reset simulation is not run yet.
+       four-state reset simulation of the synthesized netlist passes.
    * - R2-3
      - A valid packet waits in the staging copy while a frame decodes. A second packet overwrites part of
        the staging copy and is rejected, and the commit at the end of the frame applies a mix of both.

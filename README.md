@@ -48,9 +48,12 @@ their cause. The design is not signed off.
 ## Using the repository
 
 `make ci` is the test command, and `.ci/run` calls it. It runs the model's tests, the bench under
-`signoff`, line and branch coverage, the mutant check, the flow through global placement with its checks (unconstrained endpoints,
-constraints that match nothing, macro placement, supply connections, the floorplan and scan check) and
-`signoff run --early` on the placed database. It took 21 minutes on this machine at commit 82d60c1, before coverage (about 90 seconds) joined it.
+`signoff`, line and branch coverage, the mutant check, the flow through global placement with its checks
+(unconstrained endpoints, constraints that match nothing, macro placement, supply connections, the
+floorplan and scan check), `signoff run --early` on the placed database, and a four-state Icarus
+simulation of the synthesized netlist in which no control output may be unknown after reset. It took 21
+minutes on this machine at commit 82d60c1, before coverage and the reset simulation (about two minutes
+together) joined it.
 
 | target | what it does |
 |---|---|
@@ -62,6 +65,7 @@ constraints that match nothing, macro placement, supply connections, the floorpl
 | `make synth`, `floorplan`, `pdn`, `global-place`, `place` | the flow, one database a stage under `build/flow` |
 | `make flow-image` | the placed layout picture |
 | `make early` | `signoff run --early` on the globally placed database |
+| `make reset-sim` | the four-state reset simulation of the synthesized netlist (Icarus) |
 
 `THREADS` sets the thread count of every OpenROAD session (4 by default), and `build/` may be a link to a
 cache folder.
@@ -74,6 +78,7 @@ cache folder.
 | Yosys 0.69 with read_slang | synthesis |
 | OpenROAD 26Q2 with OpenSTA | floorplan, power grid, placement, timing |
 | Verilator 5.046 | the bench, through `signoff` |
+| Icarus Verilog 13 | the four-state reset simulation |
 | Python 3.11 with pytest | the reference model, case generation, flow reports |
 | the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME` | cell and macro views, read in place |
 
