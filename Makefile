@@ -13,6 +13,7 @@ export TMPDIR := /tmp
 all: place
 
 include flow/flow.mk
+include flow/scan.mk
 
 # Run what CI runs: the model, the bench and coverage, then the mutants beside the flow through global placement
 ci: model-test bench coverage

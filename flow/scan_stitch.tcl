@@ -1,0 +1,271 @@
+# Scan chain stitching
+source $::env(FLOW_DIR)/platform.tcl
+read_db $build/3_place.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chain_count 8
+
+# Collect the scan flops
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+set flop_total [llength $flops]
+stage_message "scan: $flop_total scan flops"
+
+# Split the die into vertical bands
+# Each band holds an equal share of the flops, so the chain lengths differ by one, or by two if the
+# synchronizer's second stage lies in another band than its first.
+set flops [lsort -integer -index 1 $flops]
+set bands {}
+set start 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set end [expr {($chain + 1) * $flop_total / $chain_count}]
+  lappend bands [lrange $flops $start [expr {$end - 1}]]
+  set start $end
+}
+
+# Order one half band by rows
+# Strips ten rows high are walked in alternate directions, northwards or southwards.
+proc snake {flops northwards} {
+  set strip_height 2700
+  set keyed {}
+  foreach flop $flops {
+    set strip [expr {[lindex $flop 2] / $strip_height}]
+    set x [lindex $flop 1]
+    if {$strip % 2 == 1} {
+      set x [expr {-$x}]
+    }
+    if {!$northwards} {
+      set strip [expr {-$strip}]
+    }
+    lappend keyed [list $strip $x $flop]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+# Order each band
+# A chain runs north along the west half of its band and back south along the east half,
+# so that both of its ends lie near the south edge with the scan ports.
+set chains {}
+foreach band $bands {
+  set half [expr {[llength $band] / 2}]
+  set west [snake [lrange $band 0 [expr {$half - 1}]] 1]
+  set east [snake [lrange $band $half end] 0]
+  set chain {}
+  foreach flop [concat $west $east] {
+    lappend chain [lindex $flop 0]
+  }
+  lappend chains $chain
+}
+
+# Start a chain with the reset synchronizer
+# Its first stage must not end a chain, where it would drive a port. Placed first, with the second stage
+# right behind it, its output reaches only the second stage, on D and on SI alike.
+set sync_first [$block findInst u_reset_sync.stage_first_reg]
+set sync_second [$block findInst u_reset_sync.stage_second_reg]
+if {$sync_first eq "NULL" || $sync_second eq "NULL"} {
+  error "scan: the reset synchronizer flops are missing"
+}
+set reordered {}
+foreach chain $chains {
+  set rest {}
+  foreach inst $chain {
+    if {$inst ne $sync_first && $inst ne $sync_second} {
+      lappend rest $inst
+    }
+  }
+  if {[lsearch -exact $chain $sync_first] >= 0} {
+    set rest [concat [list $sync_first $sync_second] $rest]
+  }
+  lappend reordered $rest
+}
+set chains $reordered
+
+# Remove the scan input ties
+# Each SI was tied low by a cell of its own at the swap; any other driver there is an error.
+set removed 0
+foreach chain $chains {
+  foreach inst $chain {
+    set si [$inst findITerm SI]
+    set net [$si getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $si} {
+        continue
+      }
+      set driver [$iterm getInst]
+      if {![string match TIELO* [[$driver getMaster] getName]] || [llength [$net getITerms]] != 2} {
+        error "scan: [$inst getName]/SI is driven by [$driver getName], not by a tie of its own"
+      }
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+stage_message "scan: $removed scan input ties removed"
+
+# Find the south edge pin slots
+# Scan ports move under the ends of their chains, clear of the other south pins and of the south macros.
+set die [$block getDieArea]
+set south_used {}
+foreach bterm [$block getBTerms] {
+  if {[string match scan_in* [$bterm getName]] || [string match scan_out* [$bterm getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  if {[$box yMin] == [$die yMin]} {
+    lappend south_used [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+}
+set south_macros {}
+set halo 2000
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$box yMin] < [[$block getCoreArea] yMin] + $halo} {
+    lappend south_macros [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}]]
+  }
+}
+set pin_layer [[$db getTech] findLayer M5]
+set pin_pitch [lindex [[$block findTrackGrid $pin_layer] getGridPatternX 0] 2]
+
+# Pick a free pin position near x
+proc pin_slot {x} {
+  global south_used south_macros pin_pitch die
+  set spacing 1000
+  foreach span $south_macros {
+    if {$x > [lindex $span 0] && $x < [lindex $span 1]} {
+      set x [expr {$x - [lindex $span 0] < [lindex $span 1] - $x ? [lindex $span 0] : [lindex $span 1]}]
+    }
+  }
+  set x [expr {max($x, [$die xMin] + 5000)}]
+  set x [expr {min($x, [$die xMax] - 5000)}]
+  set free 0
+  while {!$free} {
+    set free 1
+    foreach used $south_used {
+      if {abs($x - $used) < $spacing} {
+        set free 0
+        set x [expr {$x + $pin_pitch}]
+        break
+      }
+    }
+  }
+  lappend south_used $x
+  return $x
+}
+
+# Place one scan port under a flop
+proc place_scan_pin {block name x} {
+  set box [[[$block findBTerm $name] getBPins] getBBox]
+  set width [expr {([$box xMax] - [$box xMin]) / 1000.0}]
+  set height [expr {([$box yMax] - [$box yMin]) / 1000.0}]
+  place_pin -pin_name $name -layer M5 -location [list [expr {[pin_slot $x] / 1000.0}] 0] \
+    -pin_size [list $width $height] -force_to_die_boundary -placed_status
+}
+
+# Create a port buffer beside a flop
+proc port_buffer {block name inst input output} {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
+  set box [$inst getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+}
+
+# Stitch the chains
+# SDFH has only QN, so every stage inverts. Each flop's QN net also feeds the next SI, and the ports
+# get buffers of their own like the other ports.
+set report [open $build/reports/3_2_scan_chains.txt w]
+puts $report "chain length first last"
+set chain 0
+foreach flops $chains {
+  set first [lindex $flops 0]
+  set last [lindex $flops end]
+  set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set head_net [odb::dbNet_create $block "scan_head_$chain"]
+  port_buffer $block "scan_in_buffer_$chain" $first $in_net $head_net
+  [$first findITerm SI] connect $head_net
+  set previous $first
+  foreach inst [lrange $flops 1 end] {
+    set output [[$previous findITerm QN] getNet]
+    if {$output eq "NULL"} {
+      set output [odb::dbNet_create $block "scan_link_[$previous getName]"]
+      [$previous findITerm QN] connect $output
+    }
+    [$inst findITerm SI] connect $output
+    set previous $inst
+  }
+
+  # Replace the constant on scan_out
+  set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  foreach iterm [$out_net getITerms] {
+    odb::dbInst_destroy [$iterm getInst]
+  }
+  set tail_net [[$last findITerm QN] getNet]
+  if {$tail_net eq "NULL"} {
+    set tail_net [odb::dbNet_create $block "scan_tail_$chain"]
+    [$last findITerm QN] connect $tail_net
+  }
+  port_buffer $block "scan_out_buffer_$chain" $last $tail_net $out_net
+
+  # Move the ports under the chain ends
+  set first_box [$first getBBox]
+  set last_box [$last getBBox]
+  place_scan_pin $block "scan_in\[$chain\]" [$first_box xMin]
+  place_scan_pin $block "scan_out\[$chain\]" [$last_box xMin]
+
+  # Measure the chain
+  set length 0
+  set previous $first
+  foreach inst [lrange $flops 1 end] {
+    set a [$previous getBBox]
+    set b [$inst getBBox]
+    set length [expr {$length + abs([$a xMin] - [$b xMin]) + abs([$a yMin] - [$b yMin])}]
+    set previous $inst
+  }
+  puts $report "$chain [llength $flops] [$first getName] [$last getName]"
+  stage_message [format "scan: chain %d, %d flops, %.0f um between flops, from %s to %s" \
+    $chain [llength $flops] [expr {$length / 1000.0}] [$first getName] [$last getName]]
+  incr chain
+}
+close $report
+
+# Check that every scan flop sits in exactly one chain
+set stitched 0
+foreach flops $chains {
+  incr stitched [llength $flops]
+}
+if {$stitched != $flop_total} {
+  error "scan: $stitched flops stitched out of $flop_total"
+}
+foreach inst [$block getInsts] {
+  if {[string match TIELO* [[$inst getMaster] getName]]} {
+    foreach iterm [[[$inst findITerm L] getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        error "scan: [[$iterm getInst] getName]/SI is still tied low"
+      }
+    }
+  }
+}
+
+# Legalize the port buffers
+detailed_placement
+check_placement -verbose
+global_connect
+stage_message "scan: placement legal after stitching"
+
+# Save
+write_db $build/3_2_scan.odb
+write_verilog $build/3_2_scan.v
