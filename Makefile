@@ -14,6 +14,7 @@ all: place
 
 include flow/flow.mk
 include flow/scan.mk
+include flow/backend.mk
 
 # Run what CI runs: the model, the bench and coverage, then the mutants beside the flow through global placement
 ci: model-test bench coverage

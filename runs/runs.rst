@@ -50,3 +50,13 @@ with the utilization that it gives (taps, ties and buffers included).
      - not run
      - 17,416 (59%)
      - place_d49.rst
+   * - cts_grt run 5
+     - ENTRIES 6, D 49, commit 82d60c1, no scan stitching
+     - global route (repaired)
+     - -25.1
+     - -151.9
+     - +11.0 ps at FF
+     - 0
+     - not run
+     - 17,999 (61%) after the tree
+     - cts_grt.rst

@@ -1,0 +1,66 @@
+# Global routing
+source $::env(FLOW_DIR)/corners.tcl
+read_db $build/4_cts.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+source $flow_dir/timing_setup.tcl
+source $flow_dir/parasitics.tcl
+
+# Reduce the layer capacities
+# M2 carries the cell pins' access and most short nets, and the bank channels crowd M3 and M4 at their mouths.
+# Upper layers keep most of their tracks for the long runs between the banks and the check units.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.30
+set_global_routing_layer_adjustment M5 0.20
+set_global_routing_layer_adjustment M6 0.15
+set_global_routing_layer_adjustment M7 0.15
+
+# Route
+set reports $build/reports
+file mkdir $reports
+stage_message "global route: routing"
+global_route \
+  -congestion_iterations 50 \
+  -congestion_report_file $reports/5_1_grt_congestion.rpt \
+  -allow_congestion \
+  -verbose
+
+# Check antennas
+# The kit's technology LEF gives no antenna rule, so this check finds nothing to repair.
+check_antennas -report_file $reports/5_1_grt_antennas.txt
+
+# Time the routed estimate
+estimate_parasitics -global_routing
+proc corner_slacks {label} {
+  foreach corner {slow fast} {
+    stage_message [format "global route: %s, %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
+      $label $corner [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+  }
+}
+corner_slacks "before repair"
+
+# Repair on the routed estimate
+# The wires are longer than the placement estimate, mostly on the check units' regeneration paths.
+# Hold keeps 15 ps of margin, because rerouting the repaired nets cost up to 12 ps of fast-corner hold.
+set before_repair [llength [$block getInsts]]
+global_route -start_incremental
+repair_timing -setup -repair_tns 50 -max_passes 8
+repair_timing -hold -hold_margin 15 -max_buffer_percent 5
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_incremental.rpt
+stage_message "global route: [expr {[llength [$block getInsts]] - $before_repair}] cells added by repair"
+estimate_parasitics -global_routing
+corner_slacks "after repair"
+report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap fanout} -digits 1 > $reports/5_1_grt_setup_paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap fanout} -digits 1 > $reports/5_1_grt_hold_paths.txt
+
+# Save
+write_db $build/5_1_grt.odb
+
+# Draw the congestion map
+save_image -width 1600 -display_option {{Heat Maps/Routing Congestion} true} $reports/5_1_grt_congestion.png
+stage_message "global route: congestion picture written to $reports/5_1_grt_congestion.png"

@@ -19,8 +19,8 @@ Figures come from commit 82d60c1. Every SRAM timing figure rests on the macros' 
 
 | target | required | measured | run | state |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C with 5% OCV | 889 ps | WNS +2.7 ps, TNS 0 after placement, ideal clocks | place_d49 | met at placement; open after the clock tree and routing, which are not built |
-| hold at FF, 8 ps uncertainty | no violation | not run | | open |
+| core clock at SS, 0.63 V, 100 C with 5% OCV | 889 ps | WNS +2.7 ps after placement (ideal clocks); +5.1 ps after the tree; -25.1 ps after global routing | place_d49, cts_grt run 5 | open: not met after global routing, no detailed route |
+| hold at FF, 8 ps uncertainty | no violation | +4.9 ps after the tree, +11.0 ps after global routing (estimates) | cts_grt run 5 | open: no routed figure |
 | codeword at eight iterations, load and unload included | at most 7,500 cycles | 7,327 cycles (`bench_codeword_cycles`) | bench, workload | met on RTL |
 | cycles per iteration without drains | 768 | 768 (two layers of 384 edge cycles) | by schedule | met |
 | ENTRIES set from the first synthesis, logic cells nearest 50,000 | 6 to 10 | 6: 49,500 logic cells at the first synthesis, 48,772 now | sizing.rst, place_d49 | closed |
@@ -28,7 +28,8 @@ Figures come from commit 82d60c1. Every SRAM timing figure rests on the macros' 
 | outline | 1.5:1 | 210.49 x 140.40 um core, 1.499 | place_d49 | met at placement; fixed at RTL freeze |
 | pins by edge | inputs west, outputs east, clock, reset and scan south | as required | floorplan check | met |
 | signal routing M2 to M7, power on M8 and M9 | | set in the flow; straps on M8 and M9 | floorplan check | routing not run |
-| full scan, eight chains | | 10,329 scan flops, chains not stitched | place_d49 | open |
+| full scan, eight chains | | 10,329 scan flops in chains of 1,291 or 1,292, shift simulation passes | scan.rst | met on the placed design; not yet in CI |
+| clock skew and insertion delay | | 69.6 ps skew at SS (54.6 at FF), insertion 340 to 409 ps at SS, SRAM clocks 2 to 35 ps early | cts_grt run 5 | measured on estimates |
 | clock gates on each unit | | 5 ICG cells (converter, two check units, packer, configuration table) | place_d49 | met |
 | static IR drop | 2% per rail | not run | | open |
 | Vt mix at sign-off | SLVT at most 35%, RVT at least 30% | LVT 83.7%, RVT 16.3%, SLVT 0.0% after placement | place_d49 | open: leakage recovery not built |
@@ -41,8 +42,10 @@ RTL at ENTRIES 6, the bench (twelve runs, bit-exact against the model), the mess
 6, 8 and 10 and the check-unit bench, the mutant check, the constraints of both modes, and the flow through detailed placement with
 its checks.
 
-Open: scan stitching, the clock tree, routing, GDS, hold repair at FF, leakage recovery, the power and IR
-analysis, and a complete sign-off run. Four mutants survive the benches; `runs/mutants.rst` lists them with
+Open: the clock tree and global routing stages run (runs/cts_grt.rst) but setup at SS misses by 25 ps after
+global routing, and detailed routing, GDS, leakage recovery, the power and IR analysis and a complete
+sign-off run are not built. Scan stitching and the shift simulation run on the placed design
+(runs/scan.rst) but are not in CI. Four mutants survive the benches; `runs/mutants.rst` lists them with
 their cause. The design is not signed off.
 
 ## Using the repository
@@ -64,6 +67,8 @@ together) joined it.
 | `make mutants` | `signoff run --only mutants` |
 | `make synth`, `floorplan`, `pdn`, `global-place`, `place` | the flow, one database a stage under `build/flow` |
 | `make flow-image` | the placed layout picture |
+| `make scan`, `make scan-sim` | scan stitching after placement, and the shift simulation with its broken-chain run |
+| `make cts`, `make global-route` | the clock tree with setup and hold repair, and global routing |
 | `make early` | `signoff run --early` on the globally placed database |
 | `make reset-sim` | the four-state reset simulation of the synthesized netlist (Icarus) |
 
