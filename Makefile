@@ -15,6 +15,7 @@ all: place
 include flow/flow.mk
 include flow/scan.mk
 include flow/backend.mk
+include flow/targets.mk
 
 # Run what CI runs: the model, the bench and coverage, then the mutants beside the flow through global placement
 ci: model-test bench coverage
@@ -60,6 +61,29 @@ reset-sim-bad-input: $(BUILD)/1_synth.v reset-sim
 	@if tests/reset/run.sh $< +no_reset > build/reset_sim_bad.log 2>&1; then \
 	  echo "four_state: FAIL, unknown outputs went unnoticed"; exit 1; \
 	else echo "four_state: the unknown outputs were detected as expected"; fi
+
+# Full sign-off from a clean checkout
+# The flow runs to GDS and the hand-off views, then the project's own checks and every sign-off check run,
+# each to its end, and the recipe fails if any of them failed. The own checks cover what sign-off does not:
+# the scan shift through every chain, the four-state reset simulation, and the targets of the specification.
+SIGNOFF_STEPS := scan-sim-final reset-sim reset-sim-bad-input targets clock-report-final signoff-run
+.PHONY: signoff signoff-run signoff-record clock-report-final
+signoff: $(BUILD)/6_final.gds views
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: make $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step finished without a failure"
+
+signoff-run: $(BUILD)/6_final.gds
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full
+
+# Record the main figures of a full run in runs/signoff.csv
+signoff-record: $(BUILD)/6_final.gds
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full --record
+
+clock-report-final: $(BUILD)/reports/6_final_clock_slow.txt $(BUILD)/reports/6_final_clock_fast.txt
 
 clean:
 	rm -rf build/flow build/signoff

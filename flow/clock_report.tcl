@@ -4,12 +4,21 @@ if {[llength $corners] != 1} {
   error "clock report: CORNERS must name exactly one corner, not '$corners'"
 }
 set corner $corners
-read_db $build/4_cts.odb
+set stage $::env(CLOCK_STAGE)
+read_db $build/$stage.odb
 set ::clock_tree_built 1
 source $flow_dir/timing_setup.tcl
 source $flow_dir/parasitics.tcl
-estimate_parasitics -placement
-stage_message "clock report: clock tree at the $corner corner"
+
+# Read the extracted parasitics where the stage has them
+if {[file exists $build/$stage.spef]} {
+  read_spef $build/$stage.spef
+  set parasitics "extracted parasitics"
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement estimates"
+}
+stage_message "clock report: clock tree of $stage at the $corner corner, $parasitics"
 
 # Collect the register clock arrivals
 # Clock gates and SRAMs are left out of the register figures, and each SRAM clock pin is listed apart.
@@ -38,8 +47,8 @@ set early_min [tcl::mathfunc::min {*}$early]
 set early_max [tcl::mathfunc::max {*}$early]
 
 # Write the report
-set report [open $build/reports/4_cts_$corner.txt w]
-puts $report "corner $corner, clock tree database"
+set report [open $build/reports/${stage}_clock_$corner.txt w]
+puts $report "corner $corner, $stage database, $parasitics"
 puts $report [format "setup WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
 puts $report [format "hold WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -min] [sta::total_negative_slack -min]]
 puts $report [format "registers %d" $count]

@@ -156,13 +156,18 @@ corner_slacks "after the tree"
 repair_design
 
 # Repair setup
-repair_timing -setup -repair_tns 20 -max_passes 4
+# The 15 ps margin is for global routing, which took 25 to 30 ps of slow-corner setup in the first runs.
+repair_timing -setup -setup_margin 15 -repair_tns 50 -max_passes 6
 corner_slacks "after setup repair"
 
 # Repair hold
-# The 10 ps margin is not enough yet: global routing took 14 to 24 ps of fast-corner hold in the runs so far.
+# The 15 ps margin covers most of what global routing took from fast-corner hold in the first runs (14 to 24 ps),
+# and the global routing stage repairs the rest.
+# The HB delay cells give the most delay for their area. The fractional sizes are barred in general because
+# they crowd the pins, but these sit on short scan and SRAM input paths.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 15
+repair_timing -hold -hold_margin 15 -max_buffer_percent 15
 set hold_buffers [expr {[llength [$block getInsts]] - $before_hold}]
 stage_message "cts: $hold_buffers hold buffers"
 

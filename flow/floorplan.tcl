@@ -33,14 +33,13 @@ foreach inst [$block getInsts] {
 }
 stage_message [format "floorplan: standard cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 
-# Size the core
-set utilization $::env(UTILIZATION)
+# Size the outline
+# The die is fixed at RTL freeze: 56% utilization of the measured area of the routed design (cells, taps,
+# hold buffers and macros) at 1.5:1. The 2.16 um margin keeps the rows on the M4 track grid of the macros.
+set utilization 0.56
 set aspect 1.5
-set site_width 0.054
-set row_height 0.270
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_width / $aspect / (2 * $row_height)) * 2 * $row_height}]
+set core_width 219.240
+set core_height 144.720
 set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -48,7 +47,8 @@ initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
-stage_message [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+stage_message [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, synthesized utilization %.1f%%" \
+  $core_width $core_height $die_width $die_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Find the macros
 proc find_macro {block master_name instance_pattern} {

@@ -13,10 +13,9 @@ SHIFT_SDC ?= constraints/ldpc_decoder_shift.sdc
 
 # Floorplan and placement settings
 CLOCK_PERIOD_PS ?= 889
-UTILIZATION ?= 0.56
 PLACE_DENSITY ?= 0.60
 
-export BUILD THREADS FLOW_RTL FUNC_SDC SHIFT_SDC CLOCK_PERIOD_PS UTILIZATION PLACE_DENSITY
+export BUILD THREADS FLOW_RTL FUNC_SDC SHIFT_SDC CLOCK_PERIOD_PS PLACE_DENSITY
 export FLOW_DIR := flow
 
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
@@ -33,11 +32,23 @@ pdn: $(BUILD)/2_2_pdn.odb
 global-place: $(BUILD)/3_1_global_place.odb
 place: $(BUILD)/3_place.odb
 
-$(BUILD)/logs $(BUILD)/reports:
+$(BUILD)/logs $(BUILD)/reports $(BUILD)/stamps:
 	mkdir -p $@
 
+# Record the content of a stage's inputs
+# Each stage depends on a stamp that is rewritten only when the content of its committed inputs changes,
+# so that a fresh checkout with new file dates reruns only what it changes. Outputs of earlier stages
+# stay ordinary prerequisites.
+STAGE_STAMP = $(BUILD)/stamps/$(1).sha
+.PHONY: FORCE
+FORCE:
+$(BUILD)/stamps/%.sha: FORCE | $(BUILD)/stamps
+	@sha256sum $(sort $(STAGE_INPUTS_$*)) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $* changed"; fi
+
 # Synthesis
-$(BUILD)/1_synth.v: $(FLOW_RTL) flow/synth.tcl flow/clock_gate_icg.v flow/cell_report.py | $(BUILD)/logs $(BUILD)/reports
+STAGE_INPUTS_synth := $(FLOW_RTL) flow/synth.tcl flow/clock_gate_icg.v flow/cell_report.py
+$(BUILD)/1_synth.v: $(call STAGE_STAMP,synth) | $(BUILD)/logs $(BUILD)/reports
 	@echo "flow: synthesis of $(words $(FLOW_RTL)) files, log in $(BUILD)/logs/1_synth.log"
 	$(YOSYS) -c flow/synth.tcl > $(BUILD)/logs/1_synth.log 2>&1
 	$(PYTHON) flow/cell_report.py $@ --lef $(CELL_LEFS) $(MACRO_LEFS) --json $(BUILD)/reports/1_synth_cells.json \
@@ -45,22 +56,26 @@ $(BUILD)/1_synth.v: $(FLOW_RTL) flow/synth.tcl flow/clock_gate_icg.v flow/cell_r
 	@cat $(BUILD)/reports/1_synth_cells.txt
 
 # Floorplan, scan swap, macros, taps and pins
-$(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl $(SESSION_SCRIPTS)
+STAGE_INPUTS_floorplan := flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl $(SESSION_SCRIPTS)
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.v $(call STAGE_STAMP,floorplan)
 	@echo "flow: floorplan, log in $(BUILD)/logs/2_1_floorplan.log"
 	$(OPENROAD_RUN) flow/floorplan.tcl > $(BUILD)/logs/2_1_floorplan.log 2>&1
 
 # Power grid
-$(BUILD)/2_2_pdn.odb: $(BUILD)/2_1_floorplan.odb flow/pdn.tcl $(SESSION_SCRIPTS)
+STAGE_INPUTS_pdn := flow/pdn.tcl $(SESSION_SCRIPTS)
+$(BUILD)/2_2_pdn.odb: $(BUILD)/2_1_floorplan.odb $(call STAGE_STAMP,pdn)
 	@echo "flow: power grid, log in $(BUILD)/logs/2_2_pdn.log"
 	$(OPENROAD_RUN) flow/pdn.tcl > $(BUILD)/logs/2_2_pdn.log 2>&1
 
 # Global placement
-$(BUILD)/3_1_global_place.odb: $(BUILD)/2_2_pdn.odb flow/place_global.tcl flow/pins.tcl $(SESSION_SCRIPTS)
+STAGE_INPUTS_global_place := flow/place_global.tcl flow/pins.tcl $(SESSION_SCRIPTS)
+$(BUILD)/3_1_global_place.odb: $(BUILD)/2_2_pdn.odb $(call STAGE_STAMP,global_place)
 	@echo "flow: global placement, log in $(BUILD)/logs/3_1_global_place.log"
 	$(OPENROAD_RUN) flow/place_global.tcl > $(BUILD)/logs/3_1_global_place.log 2>&1
 
 # Detailed placement with repair
-$(BUILD)/3_place.odb: $(BUILD)/3_1_global_place.odb flow/place.tcl $(SESSION_SCRIPTS)
+STAGE_INPUTS_place := flow/place.tcl $(SESSION_SCRIPTS)
+$(BUILD)/3_place.odb: $(BUILD)/3_1_global_place.odb $(call STAGE_STAMP,place)
 	@echo "flow: detailed placement and repair, log in $(BUILD)/logs/3_place.log"
 	$(OPENROAD_RUN) flow/place.tcl > $(BUILD)/logs/3_place.log 2>&1
 	@grep '^flow:' $(BUILD)/logs/3_place.log

@@ -46,7 +46,7 @@ corner_slacks "before repair"
 # Hold keeps 15 ps of margin, because rerouting the repaired nets cost up to 12 ps of fast-corner hold.
 set before_repair [llength [$block getInsts]]
 global_route -start_incremental
-repair_timing -setup -repair_tns 50 -max_passes 8
+repair_timing -setup -setup_margin 5 -repair_tns 50 -max_passes 10
 repair_timing -hold -hold_margin 15 -max_buffer_percent 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_incremental.rpt
