@@ -73,8 +73,9 @@ bypasses the reset synchronizer, and shift at up to 100 MHz through the eight ch
 Power and routing
 =================
 
-The block routes its signals on M1 to M7 and its power on M8 and M9. Connect the parent's grid to the
-block's M8 and M9 straps.
+The block routes its signals on M2 to M7 and its power up to M8 and M9. Its IR analysis assumes the bump
+plan of the specification (section Power grid): each rail fed from its own bumps at a 50 um pitch, landing on
+16 um pads over the M9 straps. A chip that feeds the block more sparsely needs a new analysis.
 
 The static IR drop inside the block is held to 2% of the supply on each rail, from its straps to its cells
 and macros. In a hierarchy the drops of the levels add, so the IR limit of the chip is shared out between

@@ -666,10 +666,62 @@ scan 20 on the south edge. Pins lie on M4 on the west and east edges and on M5 o
 1 um apart and 4 um clear of the corners. The west edge, about 132 um long without the corners, gives each
 pin 1.3 um, so a quarter of it is spare at the minimum spacing.
 
-Signals are routed on M1 to M7. The power grid uses M8 and M9 straps over the standard-cell rails and
-connects to the M4 power straps of the macros. The static IR drop is limited to 2% of the supply on each rail.
+Signals are routed on M2 to M7, and M1 holds only the cells' pins and rails.
+
+
+Power grid
+==========
+
+The grid carries VDD and VSS from M9 down to the M1 and M2 rails of the rows. The static IR drop is limited to
+2% of the supply on each rail.
+
+.. list-table:: Straps
+   :header-rows: 1
+   :widths: 12 18 18 52
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails along the rows
+   * - M5
+     - 0.12
+     - 10.8
+     - vertical straps over the rows, and straps at 2.16 um over each macro, which cross its M4 supply pins
+   * - M6
+     - 0.288
+     - 10.8
+     - horizontal straps
+   * - M7
+     - 0.544
+     - 21.6
+     - vertical straps
+   * - M8
+     - 1.6
+     - 21.6
+     - horizontal straps
+   * - M9
+     - 1.6
+     - 21.6
+     - vertical top straps, where the bumps land
+
+Each pitch holds one strap of each rail. The cuts between M6 and M7 are 78 nm apart and those between M8 and
+M9 114 nm, because the default via arrays break the cut spacing of the layout rules.
+
+The supply reaches the block through flip-chip bumps over it. Each rail has its own bump array at a 50 um
+pitch, and the VSS array is offset from the VDD array by 25 um in both directions, so neighbouring bumps are
+35 um apart. This is the pitch of the fine-pitch copper-pillar bumps of an advanced-node controller die. Each
+bump lands on a 16 um pad, which joins the M9 straps of its rail below it. The IR analysis therefore feeds each
+rail at points every 4 um along those strap pieces, and not along the whole length of every top strap, which
+would hide the drop across the strap between bumps. The points are generated from the grid
+(``make power-sources``) and listed with the sign-off configuration. A bump plan with fewer bumps over the
+block needs a new analysis.
+
 For IR analysis each fakeram_256x128 draws 6 mW, the fakeram7_64x256 5 mW and each fakeregfile_64x64 3 mW,
-41 mW in all.
+41 mW in all. The standard cells draw the power of the sign-off workload at the signed-off period.
 
 
 Timing plan

@@ -4,24 +4,76 @@ BACKEND_SCRIPTS := flow/corners.tcl flow/timing_setup.tcl flow/parasitics.tcl $(
 
 .PHONY: cts global-route
 
-cts: $(BUILD)/4_cts.odb $(BUILD)/reports/4_cts_slow.txt $(BUILD)/reports/4_cts_fast.txt
+cts: $(BUILD)/4_cts.odb $(BUILD)/reports/4_cts_clock_slow.txt $(BUILD)/reports/4_cts_clock_fast.txt
 global-route: $(BUILD)/5_1_grt.odb
 
 # Clock tree with setup and hold repair, on the stitched database
-$(BUILD)/4_cts.odb: $(BUILD)/3_2_scan.odb flow/cts.tcl $(BACKEND_SCRIPTS) | $(BUILD)/logs $(BUILD)/reports
+STAGE_INPUTS_cts := flow/cts.tcl $(BACKEND_SCRIPTS)
+$(BUILD)/4_cts.odb: $(BUILD)/3_2_scan.odb $(call STAGE_STAMP,cts) | $(BUILD)/logs $(BUILD)/reports
 	@echo "flow: clock tree and repair, log in $(BUILD)/logs/4_cts.log"
 	$(OPENROAD_RUN) $(FLOW_DIR)/cts.tcl > $(BUILD)/logs/4_cts.log 2>&1
 	@grep '^flow:' $(BUILD)/logs/4_cts.log
 
 # Timing, skew and insertion delay of the tree, one corner a session
-$(BUILD)/reports/4_cts_%.txt: $(BUILD)/4_cts.odb flow/clock_report.tcl $(BACKEND_SCRIPTS)
-	@echo "flow: $* corner report of the tree, log in $(BUILD)/logs/4_cts_$*.log"
-	CORNERS=$* $(OPENROAD_RUN) $(FLOW_DIR)/clock_report.tcl > $(BUILD)/logs/4_cts_$*.log 2>&1
+$(BUILD)/reports/4_cts_clock_%.txt: $(BUILD)/4_cts.odb flow/clock_report.tcl $(BACKEND_SCRIPTS)
+	@echo "flow: $* corner report of the tree, log in $(BUILD)/logs/4_cts_clock_$*.log"
+	CLOCK_STAGE=4_cts CORNERS=$* $(OPENROAD_RUN) $(FLOW_DIR)/clock_report.tcl > $(BUILD)/logs/4_cts_clock_$*.log 2>&1
+	@cat $@
+$(BUILD)/reports/6_final_clock_%.txt: $(BUILD)/6_final.odb flow/clock_report.tcl $(BACKEND_SCRIPTS)
+	@echo "flow: $* corner report of the final tree, log in $(BUILD)/logs/6_final_clock_$*.log"
+	CLOCK_STAGE=6_final CORNERS=$* $(OPENROAD_RUN) $(FLOW_DIR)/clock_report.tcl > $(BUILD)/logs/6_final_clock_$*.log 2>&1
 	@cat $@
 
 # Global routing with the congestion picture
 # The picture needs the GUI library, which runs without a display on the offscreen platform.
-$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb flow/route_global.tcl $(BACKEND_SCRIPTS)
+STAGE_INPUTS_global_route := flow/route_global.tcl $(BACKEND_SCRIPTS)
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(call STAGE_STAMP,global_route)
 	@echo "flow: global routing, log in $(BUILD)/logs/5_1_grt.log"
 	QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) $(FLOW_DIR)/route_global.tcl > $(BUILD)/logs/5_1_grt.log 2>&1
 	@grep -E '^flow:|^Total +[0-9]' $(BUILD)/logs/5_1_grt.log
+
+# Detailed routing
+STAGE_INPUTS_route := flow/route_detail.tcl flow/platform.tcl flow/parasitics.tcl
+$(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(call STAGE_STAMP,route)
+	@echo "flow: detailed routing, log in $(BUILD)/logs/5_2_route.log"
+	$(OPENROAD_RUN) $(FLOW_DIR)/route_detail.tcl > $(BUILD)/logs/5_2_route.log 2>&1
+	@grep '^flow:' $(BUILD)/logs/5_2_route.log
+
+# ECO on the routed database: leakage recovery, then setup and hold repair on extracted parasitics
+STAGE_INPUTS_eco := flow/eco.tcl flow/leakage_recovery.tcl $(BACKEND_SCRIPTS)
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(call STAGE_STAMP,eco)
+	@echo "flow: ECO on the routed database, log in $(BUILD)/logs/5_3_eco.log"
+	$(OPENROAD_RUN) $(FLOW_DIR)/eco.tcl > $(BUILD)/logs/5_3_eco.log 2>&1
+	@grep '^flow:' $(BUILD)/logs/5_3_eco.log
+
+# Fill, final database, DEF, netlist and parasitics
+STAGE_INPUTS_final := flow/final.tcl flow/platform.tcl flow/parasitics.tcl
+$(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb $(call STAGE_STAMP,final)
+	@echo "flow: fill and final views, log in $(BUILD)/logs/6_final.log"
+	$(OPENROAD_RUN) $(FLOW_DIR)/final.tcl > $(BUILD)/logs/6_final.log 2>&1
+	@grep '^flow:' $(BUILD)/logs/6_final.log
+$(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef: $(BUILD)/6_final.odb
+
+# GDS with the platform's layer map
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/stream_gds.py
+	@echo "flow: GDS stream-out, log in $(BUILD)/logs/6_gds.log"
+	$(KLAYOUT_PYTHON) flow/stream_gds.py $< $@ > $(BUILD)/logs/6_gds.log 2>&1 || { tail -20 $(BUILD)/logs/6_gds.log; exit 1; }
+	@tail -1 $(BUILD)/logs/6_gds.log
+
+# Hand-off views: abstract, timing models, constraints, one corner a session
+.PHONY: views
+views: $(BUILD)/6_final.gds $(BUILD)/6_final_slow.lib $(BUILD)/6_final_fast.lib
+$(BUILD)/6_final_%.lib: $(BUILD)/6_final.odb flow/views.tcl $(BACKEND_SCRIPTS)
+	@echo "flow: $* corner views, log in $(BUILD)/logs/6_views_$*.log"
+	CORNERS=$* $(OPENROAD_RUN) $(FLOW_DIR)/views.tcl > $(BUILD)/logs/6_views_$*.log 2>&1
+	@grep '^flow:' $(BUILD)/logs/6_views_$*.log
+$(BUILD)/6_final.lef $(BUILD)/6_final.sdc: $(BUILD)/6_final_slow.lib
+
+# Power sources of the IR analysis, from the bump plan over the power grid
+# The file is committed with the sign-off configuration; run this after a change of the outline or the grid.
+.PHONY: power-sources
+power-sources: $(BUILD)/2_2_pdn.odb flow/power_sources.tcl
+	DESIGN_DB=$< POWER_SOURCES=signoff/power_sources.toml $(OPENROAD_RUN) $(FLOW_DIR)/power_sources.tcl \
+	  > $(BUILD)/logs/power_sources.log 2>&1
+	@grep '^flow:' $(BUILD)/logs/power_sources.log

@@ -1,4 +1,4 @@
-include = "signoff/ldpc_decoder.limits.toml"
+include = ["signoff/ldpc_decoder.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 

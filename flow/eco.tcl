@@ -1,0 +1,109 @@
+# Routed-database ECO
+source $::env(FLOW_DIR)/corners.tcl
+read_db $build/5_2_route.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+source $flow_dir/timing_setup.tcl
+source $flow_dir/parasitics.tcl
+set reports $build/reports
+file mkdir $reports
+
+# Extract the routed wires
+# The kit's extraction rules have one corner, so both timing corners read the same file.
+define_process_corner -ext_model_index 0 typical
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/5_2_route.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/5_2_route.spef
+}
+proc corner_slacks {label} {
+  foreach corner {slow fast} {
+    stage_message [format "eco: %s, %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $label $corner \
+      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+  }
+}
+corner_slacks "routed"
+
+# Record the placement and the connections before the edits
+proc net_pins {net} {
+  set pins {}
+  foreach pin [$net getITerms] {
+    lappend pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# Recover leakage
+# LVT cells with slack to spare become RVT, which keeps the footprint and the wires.
+source $flow_dir/leakage_recovery.tcl
+recover_leakage 10 0.32
+corner_slacks "after leakage recovery"
+
+# Repair setup and hold
+# Hold keeps 5 ps of margin for the rerouting of the repaired nets.
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+detailed_placement
+corner_slacks "after repair"
+
+# Release the wires of every changed net
+# A net is rerouted when one of its cells moved, changed size or is new, or when its pins changed. A swap
+# between flavours keeps the footprint and the pins, so it leaves the wires in place.
+set touched {}
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] old_master old_location
+    set same_footprint [string equal [regsub {_(L|R|SL)$} $old_master {}] [regsub {_(L|R|SL)$} $master {}]]
+    if {$same_footprint && $old_location eq [$inst getLocation]} {
+      continue
+    }
+  }
+  incr changed_cells
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
+    dict set touched $name $net
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+stage_message "eco: $changed_cells cells moved, resized or added, [dict size $touched] nets to reroute"
+
+# Route the released nets again
+global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
+detailed_route \
+  -output_drc $reports/5_3_eco_drc.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
+if {![design_is_routed]} {
+  error "eco: some nets are not routed"
+}
+global_connect
+
+# Save
+write_db $build/5_3_eco.odb

@@ -1,0 +1,203 @@
+# Leakage recovery by threshold-voltage swap
+proc leakage_message {text} {
+  puts "flow: leakage recovery: $text"
+}
+
+# Count the flavours
+# Taps, fillers, decaps and macros stay out of the mix.
+proc leakage_vt_mix {} {
+  set counts {L 0 R 0 SL 0}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+      continue
+    }
+    if {![regexp {_ASAP7_75t_(L|R|SL)$} $name -> flavour]} {
+      error "leakage recovery: [$inst getName] ($name) has no threshold-voltage flavour"
+    }
+    dict incr counts $flavour
+  }
+  return $counts
+}
+proc leakage_rvt_fraction {counts} {
+  return [expr {double([dict get $counts R]) / ([dict get $counts L] + [dict get $counts R] + [dict get $counts SL])}]
+}
+proc leakage_mix_text {counts} {
+  set total [expr {[dict get $counts L] + [dict get $counts R] + [dict get $counts SL]}]
+  set shares {}
+  foreach {flavour label} {L LVT R RVT SL SLVT} {
+    lappend shares [format "%s %.1f%%" $label [expr {100.0 * [dict get $counts $flavour] / $total}]]
+  }
+  return [join $shares ", "]
+}
+proc leakage_elapsed {start_time} {
+  return "[expr {[clock seconds] - $start_time}] s"
+}
+proc leakage_slacks_text {} {
+  return [format "slow setup WNS %.1f ps, fast hold WNS %.1f ps" \
+    [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
+}
+
+# Take the worst slack of a cell over its pins
+# An unconstrained pin reports no number and is skipped.
+proc leakage_cell_slack {pins min_max} {
+  set worst 1e30
+  foreach pin $pins {
+    set slack [get_property $pin slack_$min_max]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Swap cells to one flavour
+proc leakage_swap {insts flavour} {
+  set db [ord::get_db]
+  foreach inst $insts {
+    set name [regsub {_(L|R)$} [[$inst getMaster] getName] "_$flavour"]
+    $inst swapMaster [$db findMaster $name]
+  }
+}
+
+# Estimate the swapped cells' wires again
+# A swap drops the estimated parasitics of the cell's nets, which would leave them without wire load.
+# Extracted parasitics stay, so only an estimating session needs this.
+proc leakage_refresh_parasitics {} {
+  if {![est::have_estimated_parasitics]} {
+    return
+  }
+  if {[grt::have_routes]} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+proc recover_leakage {setup_margin_ps target_rvt_fraction} {
+  set db [ord::get_db]
+  set start_time [clock seconds]
+
+  # Record the starting point
+  # Setup must not end below the margin, or below its start if it began there. Hold must not end below its start.
+  set start_setup [sta::worst_slack -corner slow -max]
+  set start_hold [sta::worst_slack -corner fast -min]
+  set setup_floor [expr {min($setup_margin_ps, $start_setup)}]
+  set counts [leakage_vt_mix]
+  leakage_message "start, [leakage_mix_text $counts], [leakage_slacks_text]"
+
+  # Collect the candidates and the pins that carry their slack
+  # A combinational cell's paths all pass its outputs, while a register also ends paths at its inputs.
+  # A cell on a clock net belongs to the tree (its buffers and dummy loads, the clock gates, the SRAM clock
+  # buffers) and keeps its flavour. Registers only load the clock and are candidates.
+  set candidates {}
+  set clock_cells 0
+  foreach cell [get_cells *] {
+    set inst [sta::sta_to_db_inst $cell]
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {![string match *_ASAP7_75t_L $name] || [$inst isDoNotTouch]} {
+      continue
+    }
+    if {[$db findMaster [regsub {_L$} $name _R]] eq "NULL"} {
+      continue
+    }
+    set on_clock 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && ([$iterm isOutputSignal] || ![$master isSequential])} {
+        set on_clock 1
+      }
+    }
+    if {$on_clock} {
+      incr clock_cells
+      continue
+    }
+    if {[$master isSequential]} {
+      dict set candidates $inst [get_pins -of_objects $cell]
+    } else {
+      dict set candidates $inst [get_pins -of_objects $cell -filter "direction == output"]
+    }
+  }
+  leakage_message "[dict size $candidates] LVT candidates, $clock_cells LVT clock-tree cells kept, [leakage_elapsed $start_time]"
+
+  # Go two points past the target
+  # Hold buffers and repairs after this step are LVT and dilute the mix again.
+  set goal [expr {$target_rvt_fraction + 0.02}]
+  set batch_size [expr {max(1, int(0.05 * ([dict get $counts L] + [dict get $counts R] + [dict get $counts SL])))}]
+  set swapped 0
+  set batch 0
+  while {[leakage_rvt_fraction $counts] < $goal} {
+    incr batch
+
+    # Rank the candidates by slack
+    # A cell at or below the margin can only lose slack from here, so it leaves the list.
+    set ranked {}
+    dict for {inst pins} $candidates {
+      set slack [leakage_cell_slack $pins max]
+      if {$slack > $setup_margin_ps} {
+        lappend ranked [list $inst $slack]
+      } else {
+        dict unset candidates $inst
+      }
+    }
+    if {[llength $ranked] == 0} {
+      leakage_message "batch $batch: no candidate left"
+      break
+    }
+    set chosen {}
+    foreach entry [lrange [lsort -real -decreasing -index 1 $ranked] 0 [expr {$batch_size - 1}]] {
+      lappend chosen [lindex $entry 0]
+    }
+    set lowest [lindex $entry 1]
+
+    # Swap the batch and time it again
+    leakage_swap $chosen R
+    leakage_refresh_parasitics
+
+    # Undo swaps on paths below the margin or below the starting hold
+    set undone {}
+    foreach inst $chosen {
+      set pins [dict get $candidates $inst]
+      if {[leakage_cell_slack $pins max] < $setup_margin_ps || [leakage_cell_slack $pins min] < $start_hold} {
+        dict set undone $inst 1
+      }
+    }
+    if {[dict size $undone] > 0} {
+      leakage_swap [dict keys $undone] L
+      leakage_refresh_parasitics
+    }
+
+    # Undo the whole batch if a worst slack still fell
+    # A swap also changes the input load that the cell's drivers see, which a per-cell check can miss.
+    set setup [sta::worst_slack -corner slow -max]
+    set hold [sta::worst_slack -corner fast -min]
+    if {$setup < $setup_floor || $hold < $start_hold} {
+      leakage_message [format "batch %d: setup WNS %.2f ps or hold WNS %.2f ps fell, undoing the batch" $batch $setup $hold]
+      set kept {}
+      foreach inst $chosen {
+        if {![dict exists $undone $inst]} {
+          lappend kept $inst
+          dict set undone $inst 1
+        }
+      }
+      leakage_swap $kept L
+      leakage_refresh_parasitics
+    }
+
+    # Report the batch
+    foreach inst $chosen {
+      dict unset candidates $inst
+    }
+    set kept_count [expr {[llength $chosen] - [dict size $undone]}]
+    incr swapped $kept_count
+    set counts [leakage_vt_mix]
+    leakage_message [format "batch %d: %d swapped, %d undone, lowest slack tried %.1f ps, %s, %s, %s" \
+      $batch $kept_count [dict size $undone] $lowest [leakage_mix_text $counts] [leakage_slacks_text] \
+      [leakage_elapsed $start_time]]
+  }
+
+  leakage_message "$swapped cells swapped to RVT in $batch batches, [leakage_mix_text $counts], [leakage_slacks_text], [leakage_elapsed $start_time]"
+  return $swapped
+}
