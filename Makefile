@@ -66,7 +66,7 @@ reset-sim-bad-input: $(BUILD)/1_synth.v reset-sim
 # The flow runs to GDS and the hand-off views, then the project's own checks and every sign-off check run,
 # each to its end, and the recipe fails if any of them failed. The own checks cover what sign-off does not:
 # the scan shift through every chain, the four-state reset simulation, and the targets of the specification.
-SIGNOFF_STEPS := scan-sim-final reset-sim reset-sim-bad-input targets clock-report-final signoff-run
+SIGNOFF_STEPS := scan-sim-final reset-sim reset-sim-bad-input targets clock-report-final leakage-report signoff-run
 .PHONY: signoff signoff-run signoff-record clock-report-final
 signoff: $(BUILD)/6_final.gds views
 	@failed=""; for step in $(SIGNOFF_STEPS); do \

@@ -77,3 +77,11 @@ power-sources: $(BUILD)/2_2_pdn.odb flow/power_sources.tcl
 	DESIGN_DB=$< POWER_SOURCES=signoff/power_sources.toml $(OPENROAD_RUN) $(FLOW_DIR)/power_sources.tcl \
 	  > $(BUILD)/logs/power_sources.log 2>&1
 	@grep '^flow:' $(BUILD)/logs/power_sources.log
+
+# Leakage at TT by Vt class, before and after the recovery of the ECO stage
+.PHONY: leakage-report
+leakage-report: $(BUILD)/reports/5_2_route_leakage.json $(BUILD)/reports/6_final_leakage.json
+$(BUILD)/reports/%_leakage.json: $(BUILD)/%.odb flow/leakage_report.tcl
+	@echo "flow: leakage of $* at TT, log in $(BUILD)/logs/$*_leakage.log"
+	DESIGN_DB=$< LEAKAGE_REPORT=$@ $(OPENROAD_RUN) $(FLOW_DIR)/leakage_report.tcl > $(BUILD)/logs/$*_leakage.log 2>&1
+	@grep '^flow:' $(BUILD)/logs/$*_leakage.log

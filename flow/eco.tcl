@@ -51,9 +51,10 @@ recover_leakage 10 0.32
 corner_slacks "after leakage recovery"
 
 # Repair setup and hold
-# Hold keeps 5 ps of margin for the rerouting of the repaired nets.
+# Hold keeps 5 ps of margin for the rerouting of the repaired nets, and may use the HB delay cells as at the tree.
 global_route -start_incremental
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2
 detailed_placement
 corner_slacks "after repair"
@@ -95,11 +96,14 @@ foreach net [dict values $touched] {
 stage_message "eco: $changed_cells cells moved, resized or added, [dict size $touched] nets to reroute"
 
 # Route the released nets again
+# Where only flavours changed, no net lost its wires and the detailed router has nothing to do.
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
-detailed_route \
-  -output_drc $reports/5_3_eco_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
+if {[dict size $touched] > 0} {
+  detailed_route \
+    -output_drc $reports/5_3_eco_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+}
 if {![design_is_routed]} {
   error "eco: some nets are not routed"
 }

@@ -4,8 +4,10 @@ read_db $build/5_3_eco.odb
 source $flow_dir/parasitics.tcl
 
 # Fill the rows
-# Plain fillers carry only the rails, so they cannot break spacing to the routed wires.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Plain fillers carry only the rails, so they cannot break spacing to the routed wires. Each flavour has its
+# own, so that a gap between cells of one flavour is filled with that flavour's implant.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 

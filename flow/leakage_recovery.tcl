@@ -1,6 +1,23 @@
 # Leakage recovery by threshold-voltage swap
+
+# Report progress
 proc leakage_message {text} {
   puts "flow: leakage recovery: $text"
+}
+proc leakage_mix_text {counts} {
+  set total [expr {[dict get $counts L] + [dict get $counts R] + [dict get $counts SL]}]
+  set shares {}
+  foreach {flavour label} {L LVT R RVT SL SLVT} {
+    lappend shares [format "%s %.1f%%" $label [expr {100.0 * [dict get $counts $flavour] / $total}]]
+  }
+  return [join $shares ", "]
+}
+proc leakage_slacks_text {} {
+  return [format "slow setup WNS %.1f ps, fast hold WNS %.1f ps" \
+    [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
+}
+proc leakage_elapsed {start_time} {
+  return "[expr {[clock seconds] - $start_time}] s"
 }
 
 # Count the flavours
@@ -23,31 +40,13 @@ proc leakage_vt_mix {} {
 proc leakage_rvt_fraction {counts} {
   return [expr {double([dict get $counts R]) / ([dict get $counts L] + [dict get $counts R] + [dict get $counts SL])}]
 }
-proc leakage_mix_text {counts} {
-  set total [expr {[dict get $counts L] + [dict get $counts R] + [dict get $counts SL]}]
-  set shares {}
-  foreach {flavour label} {L LVT R RVT SL SLVT} {
-    lappend shares [format "%s %.1f%%" $label [expr {100.0 * [dict get $counts $flavour] / $total}]]
-  }
-  return [join $shares ", "]
-}
-proc leakage_elapsed {start_time} {
-  return "[expr {[clock seconds] - $start_time}] s"
-}
-proc leakage_slacks_text {} {
-  return [format "slow setup WNS %.1f ps, fast hold WNS %.1f ps" \
-    [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
-}
 
 # Take the worst slack of a cell over its pins
-# An unconstrained pin reports no number and is skipped.
+# An unconstrained pin reports INF, which Tcl reads as infinity.
 proc leakage_cell_slack {pins min_max} {
-  set worst 1e30
+  set worst INF
   foreach pin $pins {
-    set slack [get_property $pin slack_$min_max]
-    if {[string is double -strict $slack] && $slack < $worst} {
-      set worst $slack
-    }
+    set worst [expr {min($worst, [get_property $pin slack_$min_max])}]
   }
   return $worst
 }
@@ -80,7 +79,8 @@ proc recover_leakage {setup_margin_ps target_rvt_fraction} {
   set start_time [clock seconds]
 
   # Record the starting point
-  # Setup must not end below the margin, or below its start if it began there. Hold must not end below its start.
+  # The worst setup slack may not fall below the margin, or below its start if it began lower, and every path
+  # through a swapped cell keeps the margin. The worst hold slack may not fall below its start.
   set start_setup [sta::worst_slack -corner slow -max]
   set start_hold [sta::worst_slack -corner fast -min]
   set setup_floor [expr {min($setup_margin_ps, $start_setup)}]
@@ -126,13 +126,13 @@ proc recover_leakage {setup_margin_ps target_rvt_fraction} {
   # Hold buffers and repairs after this step are LVT and dilute the mix again.
   set goal [expr {$target_rvt_fraction + 0.02}]
   set batch_size [expr {max(1, int(0.05 * ([dict get $counts L] + [dict get $counts R] + [dict get $counts SL])))}]
-  set swapped 0
+  set recovered {}
   set batch 0
   while {[leakage_rvt_fraction $counts] < $goal} {
     incr batch
 
     # Rank the candidates by slack
-    # A cell at or below the margin can only lose slack from here, so it leaves the list.
+    # A cell at or below the margin leaves the list for good, because later swaps only take slack away.
     set ranked {}
     dict for {inst pins} $candidates {
       set slack [leakage_cell_slack $pins max]
@@ -146,40 +146,56 @@ proc recover_leakage {setup_margin_ps target_rvt_fraction} {
       leakage_message "batch $batch: no candidate left"
       break
     }
+    set best [lrange [lsort -real -decreasing -index 1 $ranked] 0 [expr {$batch_size - 1}]]
+    set lowest [lindex $best end 1]
     set chosen {}
-    foreach entry [lrange [lsort -real -decreasing -index 1 $ranked] 0 [expr {$batch_size - 1}]] {
+    foreach entry $best {
       lappend chosen [lindex $entry 0]
     }
-    set lowest [lindex $entry 1]
 
     # Swap the batch and time it again
     leakage_swap $chosen R
     leakage_refresh_parasitics
+    foreach inst $chosen {
+      dict set recovered $inst [dict get $candidates $inst]
+      dict unset candidates $inst
+    }
 
     # Undo swaps on paths below the margin or below the starting hold
+    # Earlier swaps are checked again, because a slower slew on a side input reaches their paths too. An undone
+    # cell loads its drivers more again, so the check repeats until it undoes nothing.
     set undone {}
-    foreach inst $chosen {
-      set pins [dict get $candidates $inst]
-      if {[leakage_cell_slack $pins max] < $setup_margin_ps || [leakage_cell_slack $pins min] < $start_hold} {
-        dict set undone $inst 1
+    while 1 {
+      set failing {}
+      dict for {inst pins} $recovered {
+        if {[leakage_cell_slack $pins max] < $setup_margin_ps || [leakage_cell_slack $pins min] < $start_hold} {
+          lappend failing $inst
+        }
       }
-    }
-    if {[dict size $undone] > 0} {
-      leakage_swap [dict keys $undone] L
+      if {[llength $failing] == 0} {
+        break
+      }
+      foreach inst $failing {
+        dict unset recovered $inst
+      }
+      leakage_swap $failing L
       leakage_refresh_parasitics
+      lappend undone {*}$failing
     }
 
     # Undo the whole batch if a worst slack still fell
-    # A swap also changes the input load that the cell's drivers see, which a per-cell check can miss.
+    # A path without a swapped cell can still slow down, through a slower slew on a side input or a lighter
+    # load on the clock tree.
     set setup [sta::worst_slack -corner slow -max]
     set hold [sta::worst_slack -corner fast -min]
     if {$setup < $setup_floor || $hold < $start_hold} {
       leakage_message [format "batch %d: setup WNS %.2f ps or hold WNS %.2f ps fell, undoing the batch" $batch $setup $hold]
       set kept {}
       foreach inst $chosen {
-        if {![dict exists $undone $inst]} {
+        if {[dict exists $recovered $inst]} {
           lappend kept $inst
-          dict set undone $inst 1
+          lappend undone $inst
+          dict unset recovered $inst
         }
       }
       leakage_swap $kept L
@@ -187,17 +203,12 @@ proc recover_leakage {setup_margin_ps target_rvt_fraction} {
     }
 
     # Report the batch
-    foreach inst $chosen {
-      dict unset candidates $inst
-    }
-    set kept_count [expr {[llength $chosen] - [dict size $undone]}]
-    incr swapped $kept_count
     set counts [leakage_vt_mix]
-    leakage_message [format "batch %d: %d swapped, %d undone, lowest slack tried %.1f ps, %s, %s, %s" \
-      $batch $kept_count [dict size $undone] $lowest [leakage_mix_text $counts] [leakage_slacks_text] \
-      [leakage_elapsed $start_time]]
+    leakage_message [format "batch %d: %d tried down to %.1f ps of slack, %d undone, %d kept in all, %s, %s, %s" \
+      $batch [llength $chosen] $lowest [llength $undone] [dict size $recovered] [leakage_mix_text $counts] \
+      [leakage_slacks_text] [leakage_elapsed $start_time]]
   }
 
-  leakage_message "$swapped cells swapped to RVT in $batch batches, [leakage_mix_text $counts], [leakage_slacks_text], [leakage_elapsed $start_time]"
-  return $swapped
+  leakage_message "[dict size $recovered] cells swapped to RVT in $batch batches, [leakage_mix_text $counts], [leakage_slacks_text], [leakage_elapsed $start_time]"
+  return [dict size $recovered]
 }

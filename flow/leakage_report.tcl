@@ -3,7 +3,7 @@ read_db $::env(DESIGN_DB)
 set block [ord::get_db_block]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-# Typical libraries
+# List the typical libraries
 set lib_files {}
 foreach vt {LVT RVT SLVT} {
   lappend lib_files $lib_dir/asap7sc7p5t_AO_${vt}_TT_nldm_211120.lib.gz
@@ -15,6 +15,9 @@ foreach vt {LVT RVT SLVT} {
 foreach macro {fakeram_256x128 fakeregfile_64x64 fakeram7_64x256} {
   lappend lib_files $lib_dir/$macro.lib
 }
+
+# Read the libraries
+# The kit's Liberty files carry timing groups on output pins, which OpenSTA reports once per cell and ignores.
 suppress_message STA 1212
 foreach file $lib_files {
   read_liberty $file
