@@ -63,21 +63,18 @@ reset-sim-bad-input: $(BUILD)/1_synth.v reset-sim
 	else echo "four_state: the unknown outputs were detected as expected"; fi
 
 # Full sign-off from a clean checkout
-# The flow runs to GDS and the hand-off views, then the project's own checks and every sign-off check run,
-# each to its end, and the recipe fails if any of them failed. The own checks cover what sign-off does not:
-# the scan shift through every chain, the four-state reset simulation, and the targets of the specification.
-SIGNOFF_STEPS := scan-sim-final reset-sim reset-sim-bad-input targets clock-report-final leakage-report signoff-run
+# The flow runs to GDS and the hand-off views. Then the sign-off command runs beside the project's own checks,
+# which cover what it does not: the scan shift through every chain of the final netlist, the four-state
+# reset simulation, the targets of the specification, the clock tree and the leakage by Vt class. Every
+# step runs to its end (make -k), and the recipe fails if any of them failed.
+OWN_CHECKS := scan-sim-final reset-sim reset-sim-bad-input targets clock-report-final leakage-report
+SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-run signoff-record clock-report-final
-signoff: $(BUILD)/6_final.gds views
-	@failed=""; for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: make $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every step finished without a failure"
+signoff: $(BUILD)/6_final.gds views $(BUILD)/6_final.png
+	$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-run $(OWN_CHECKS)
 
 signoff-run: $(BUILD)/6_final.gds
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full $(SIGNOFF_FLAGS)
 
 # Record the main figures of a full run in runs/signoff.csv
 signoff-record: $(BUILD)/6_final.gds

@@ -39,9 +39,15 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(call STAGE_STAMP,route)
 	$(OPENROAD_RUN) $(FLOW_DIR)/route_detail.tcl > $(BUILD)/logs/5_2_route.log 2>&1
 	@grep '^flow:' $(BUILD)/logs/5_2_route.log
 
+# Parasitics of the routed database, in a session of its own
+$(BUILD)/5_2_route.spef: $(BUILD)/5_2_route.odb flow/extract.tcl
+	@echo "flow: extraction of the routed database, log in $(BUILD)/logs/5_2_extract.log"
+	EXTRACT_STAGE=5_2_route $(OPENROAD_RUN) $(FLOW_DIR)/extract.tcl > $(BUILD)/logs/5_2_extract.log 2>&1
+	@grep '^flow:' $(BUILD)/logs/5_2_extract.log
+
 # ECO on the routed database: leakage recovery, then setup and hold repair on extracted parasitics
 STAGE_INPUTS_eco := flow/eco.tcl flow/leakage_recovery.tcl $(BACKEND_SCRIPTS)
-$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(call STAGE_STAMP,eco)
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef $(call STAGE_STAMP,eco)
 	@echo "flow: ECO on the routed database, log in $(BUILD)/logs/5_3_eco.log"
 	$(OPENROAD_RUN) $(FLOW_DIR)/eco.tcl > $(BUILD)/logs/5_3_eco.log 2>&1
 	@grep '^flow:' $(BUILD)/logs/5_3_eco.log

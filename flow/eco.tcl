@@ -5,14 +5,10 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 source $flow_dir/timing_setup.tcl
 source $flow_dir/parasitics.tcl
-set reports $build/reports
-file mkdir $reports
 
-# Extract the routed wires
-# The kit's extraction rules have one corner, so both timing corners read the same file.
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/5_2_route.spef
+# Read the extracted wires
+# Extraction runs in a session of its own, because it reorders the wires and drops the router's patches.
+# A detailed route after it in one session found hundreds of thousands of violations in the old wiring.
 foreach corner $corners {
   read_spef -corner $corner $build/5_2_route.spef
 }
@@ -52,15 +48,16 @@ corner_slacks "after leakage recovery"
 
 # Repair setup and hold
 # Hold keeps 5 ps of margin for the rerouting of the repaired nets, and may use the HB delay cells as at the tree.
-global_route -start_incremental
+# The repair runs outside an incremental global route, which would release the wires of every net on a cell
+# whose flavour changed (a clock leaf among them in the first run) and cost a whole detailed route.
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2
 detailed_placement
 corner_slacks "after repair"
 
-# Release the wires of every changed net
-# A net is rerouted when one of its cells moved, changed size or is new, or when its pins changed. A swap
+# Find the changed nets
+# A net needs new wires when one of its cells moved, changed size or is new, or when its pins changed. A swap
 # between flavours keeps the footprint and the pins, so it leaves the wires in place.
 set touched {}
 set changed_cells 0
@@ -88,21 +85,13 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-stage_message "eco: $changed_cells cells moved, resized or added, [dict size $touched] nets to reroute"
+stage_message "eco: $changed_cells cells moved, resized or added, [dict size $touched] nets changed"
 
-# Route the released nets again
-# Where only flavours changed, no net lost its wires and the detailed router has nothing to do.
-global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
+# Stop where the wires no longer fit
+# A repair that moves, resizes or adds cells needs an incremental route of those nets, which this stage does
+# not do yet, so it stops rather than write a database with open nets.
 if {[dict size $touched] > 0} {
-  detailed_route \
-    -output_drc $reports/5_3_eco_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
+  error "eco: the repair changed [dict size $touched] nets, which need routing"
 }
 if {![design_is_routed]} {
   error "eco: some nets are not routed"

@@ -80,11 +80,11 @@ $(BUILD)/3_place.odb: $(BUILD)/3_1_global_place.odb $(call STAGE_STAMP,place)
 	$(OPENROAD_RUN) flow/place.tcl > $(BUILD)/logs/3_place.log 2>&1
 	@grep '^flow:' $(BUILD)/logs/3_place.log
 
-# Layout picture of the placed design
+# Layout pictures of the placed and the final design
 flow-image: $(BUILD)/3_place.png
-$(BUILD)/3_place.png: $(BUILD)/3_place.odb flow/image.tcl
+$(BUILD)/%.png: $(BUILD)/%.odb flow/image.tcl
 	@echo "flow: layout picture $@"
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -threads 1 -exit flow/image.tcl > $(BUILD)/logs/3_place_image.log 2>&1
+	IMAGE_STAGE=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -threads 1 -exit flow/image.tcl > $(BUILD)/logs/$*_image.log 2>&1
 
 # Design report for the floorplan check
 $(BUILD)/reports/3_1_global_place.json: $(BUILD)/3_1_global_place.odb flow/design_report.tcl

@@ -1,5 +1,6 @@
-# Placed layout picture
-read_db $::env(BUILD)/3_place.odb
+# Layout picture of a stage
+set stage $::env(IMAGE_STAGE)
+read_db $::env(BUILD)/$stage.odb
 set block [ord::get_db_block]
 
 # Drop the power grid from this session's copy
@@ -11,5 +12,5 @@ foreach net_name {VDD VSS} {
 }
 
 # Save the picture
-save_image -width 1600 -display_option {Misc/Instances/names false} $::env(BUILD)/3_place.png
-puts "flow: layout picture written to $::env(BUILD)/3_place.png"
+save_image -width 1600 -display_option {Misc/Instances/names false} $::env(BUILD)/$stage.png
+puts "flow: layout picture written to $::env(BUILD)/$stage.png"
