@@ -46,15 +46,23 @@ source $flow_dir/leakage_recovery.tcl
 recover_leakage 10 0.32
 corner_slacks "after leakage recovery"
 
-# Repair setup and hold
-# Hold keeps 5 ps of margin for the rerouting of the repaired nets, and may use the HB delay cells as at the tree.
-# The repair runs outside an incremental global route, which would release the wires of every net on a cell
-# whose flavour changed (a clock leaf among them in the first run) and cost a whole detailed route.
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 2
-detailed_placement
-corner_slacks "after repair"
+# Repair setup and hold where they fail
+# repair_timing outside an incremental global route crashed in the router's callback on a flavour swap, and
+# inside one it releases the wires of every net on a swapped cell, which costs a whole detailed route. So the
+# repair runs, inside the incremental route, only where a slack is negative. Hold keeps 5 ps of margin for
+# the rerouting and may use the HB delay cells as at the tree.
+set repaired [expr {[sta::worst_slack -corner slow -max] < 0 || [sta::worst_slack -corner fast -min] < 0}]
+if {$repaired} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+  detailed_placement
+  global_route -end_incremental
+  corner_slacks "after repair"
+} else {
+  stage_message "eco: setup and hold met at both corners, no repair"
+}
 
 # Find the changed nets
 # A net needs new wires when one of its cells moved, changed size or is new, or when its pins changed. A swap
@@ -87,11 +95,27 @@ foreach net [$block getNets] {
 }
 stage_message "eco: $changed_cells cells moved, resized or added, [dict size $touched] nets changed"
 
-# Stop where the wires no longer fit
-# A repair that moves, resizes or adds cells needs an incremental route of those nets, which this stage does
-# not do yet, so it stops rather than write a database with open nets.
-if {[dict size $touched] > 0} {
-  error "eco: the repair changed [dict size $touched] nets, which need routing"
+# Route the changed nets again
+# The incremental global route can release nets of its own, so every signal net without wires is routed.
+if {$repaired} {
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
+    }
+  }
+  stage_message "eco: $unrouted nets to route"
+  if {$unrouted > 0} {
+    detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  }
+} elseif {[dict size $touched] > 0} {
+  error "eco: [dict size $touched] nets changed without a repair"
 }
 if {![design_is_routed]} {
   error "eco: some nets are not routed"
