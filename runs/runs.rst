@@ -5,7 +5,8 @@ One row for each run of the flow that decided something. Setup slack is at the S
 with 5% derates, 27 ps uncertainty and ideal clocks, from ``report_worst_slack`` and ``report_tns`` of the
 stage. Hold is not judged before the clock tree, and routing figures (overflow, DRC) do not exist before
 global routing. Area is the design area that OpenROAD reports after the stage, standard cells and macros,
-with the utilization that it gives (taps, ties and buffers included).
+with the utilization that it gives (taps, ties and buffers included). From the clock tree on, clocks are
+propagated, and the full pass gives its slack after the ECO on extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -60,3 +61,13 @@ with the utilization that it gives (taps, ties and buffers included).
      - not run
      - 17,999 (61%) after the tree
      - cts_grt.rst
+   * - full_pass
+     - ENTRIES 6, D 49, RTL of 82d60c1, scripts of 9b623dc, outline fixed at 223.56 x 149.04 um
+     - GDS and sign-off
+     - +4.1 (sign-off: met at every corner)
+     - 0
+     - +6.8 ps at FF (sign-off: met at every corner)
+     - 0
+     - 0 after detailed routing; sign-off drc passes
+     - 17,787 (56.06%) without fill
+     - full_pass.rst, signoff.rst

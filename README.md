@@ -6,47 +6,60 @@ min-max check processing in two check units. It takes 4-bit bit LLRs on a 96-bit
 returns the corrected payload and a status word on a 64-bit output stream. The block is hardened flat as
 `ldpc_decoder` on ASAP7 for 1.125 GHz at the SS corner, with nine SRAM macros.
 
-![placed layout](runs/place_small.png)
+![routed layout](runs/final_small.png)
 
-The picture shows the placed design of run `place_d49`: the four posterior banks and the check-state memory
-along the north edge, the four edge FIFOs of the two check units on the south edge, the input stream on the
-west edge and the output stream on the east edge.
+The picture shows the routed design of the first full pass (`runs/full_pass.rst`, larger in
+`runs/final.png`): the four posterior banks and the check-state memory along the north edge, the four edge
+FIFOs of the two check units on the south edge, the input stream on the west edge and the output stream on
+the east edge.
 
 ## Targets and results
 
-Figures come from commit 82d60c1. Every SRAM timing figure rests on the macros' typical-only views with a
-10% derate and is an estimate.
+Figures come from the build of commit 9b623dc (the first full pass) and from the sign-off run on it
+(`runs/signoff.rst`). The RTL is that of commit 82d60c1. Every SRAM timing, power and IR figure rests on the
+macros' typical-only views and is an estimate.
 
-| target | required | measured | run | state |
+| target | required | measured | source | state |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C with 5% OCV | 889 ps | WNS +2.7 ps after placement (ideal clocks); +5.1 ps after the tree; -25.1 ps after global routing | place_d49, cts_grt run 5 | open: not met after global routing, no detailed route |
-| hold at FF, 8 ps uncertainty | no violation | +4.9 ps after the tree, +11.0 ps after global routing (estimates) | cts_grt run 5 | open: no routed figure |
-| codeword at eight iterations, load and unload included | at most 7,500 cycles | 7,327 cycles (`bench_codeword_cycles`) | bench, workload | met on RTL |
+| core clock at SS, 0.63 V, 100 C with 5% OCV | 889 ps | setup slack met in both modes at SS, TT and FF (`slack`, 36 of 36 items); +4.1 ps at SS on the flow's own extraction | sign-off run, `flow/clock_report.tcl` | met |
+| hold at SS and FF, 8 ps uncertainty | no violation | met in both modes at every corner (`slack`); +6.4 ps at FF on the flow's own extraction | sign-off run | met |
+| codeword at eight iterations, load and unload included | at most 7,500 cycles | 7,327 cycles (`bench_codeword_cycles`) | bench, workload | met |
 | cycles per iteration without drains | 768 | 768 (two layers of 384 edge cycles) | by schedule | met |
-| ENTRIES set from the first synthesis, logic cells nearest 50,000 | 6 to 10 | 6: 49,500 logic cells at the first synthesis, 48,772 now | sizing.rst, place_d49 | closed |
-| utilization | 56% | 55.98% (cells after scan swap and macros over the core) | place_d49 | met at placement |
-| outline | 1.5:1 | 210.49 x 140.40 um core, 1.499 | place_d49 | met at placement; fixed at RTL freeze |
-| pins by edge | inputs west, outputs east, clock, reset and scan south | as required | floorplan check | met |
-| signal routing M2 to M7, power on M8 and M9 | | set in the flow; straps on M8 and M9 | floorplan check | routing not run |
-| full scan, eight chains | | 10,329 scan flops in chains of 1,291 or 1,292, shift simulation passes | scan.rst | met on the placed design; not yet in CI |
-| clock skew and insertion delay | | 69.6 ps skew at SS (54.6 at FF), insertion 340 to 409 ps at SS, SRAM clocks 2 to 35 ps early | cts_grt run 5 | measured on estimates |
-| clock gates on each unit | | 5 ICG cells (converter, two check units, packer, configuration table) | place_d49 | met |
-| static IR drop | 2% per rail | not run | | open |
-| Vt mix at sign-off | SLVT at most 35%, RVT at least 30% | LVT 83.7%, RVT 16.3%, SLVT 0.0% after placement | place_d49 | open: leakage recovery not built |
-| sign-off | SIGNOFF PASS | lock, design, bench, coverage (97.4% of lines, 98.4% of branches) and mutants (90% of all, 95% of control mutants caught) pass; `--early` passes | CI | open: not signed off |
+| utilization | 56% | 56.06% (cells, taps, tree, hold and repair buffers and macros, 17,787 um2, over a 31,728 um2 core) | `make targets` | met |
+| outline | 1.5:1 | die 223.56 x 149.04 um (1.5000), core 219.24 x 144.72 um | `make targets` | met, fixed at RTL freeze |
+| pins by edge | inputs west, outputs east, clock, reset and scan south | 100 west, 67 east, 20 south, none elsewhere | `make targets` | met |
+| signal routing M2 to M7, power on M8 and M9 | | routed with no violation; LVS passes | sign-off `routing`, `lvs` | see the sign-off row |
+| full scan, eight chains | | 10,329 scan flops in chains of 1,291 or 1,292; the shift simulation of the final netlist passes every chain | `make scan-sim-final` | met |
+| clock skew and insertion delay | | skew 100.5 ps at SS (80.2 at FF), insertion 340 to 440 ps at SS; port-register skew 44.6 ps against sign-off's 44.45 ps | `flow/clock_report.tcl`, sign-off `clocks` | open: port skew |
+| static IR drop | 2% per rail | 10.9% on VDD, 13.1% on VSS | sign-off `ir` | open |
+| Vt mix at sign-off | SLVT at most 35%, RVT at least 30% | LVT 61.7%, RVT 38.0%, SLVT 0.3% after leakage recovery (RVT 8.0% before) | `make targets` | met |
+| leakage at TT by Vt class | reported before and after recovery | cells 102.7 uW before, 74.9 uW after; macros 1,160 uW (estimate) | `make leakage-report` | reported |
+| sign-off | SIGNOFF PASS | see `runs/signoff.rst` | sign-off run | open: not signed off |
 
 ## What is closed and what is open
 
 Closed: the specification and review table (`doc/`), the Python reference model and its tests, the full
-RTL at ENTRIES 6, the bench (twelve runs, bit-exact against the model), the message-cut bench at ENTRIES
-6, 8 and 10 and the check-unit bench, the mutant check, the constraints of both modes, and the flow through detailed placement with
-its checks.
+RTL at ENTRIES 6, the bench (twelve runs, bit-exact against the model) with the message-cut and check-unit
+benches, coverage and mutants in CI, the constraints of both modes, and a flow that runs from synthesis to
+GDS and the hand-off views: floorplan at the frozen outline, power grid, placement, scan stitching, clock
+tree, global and detailed routing, an ECO stage with leakage recovery, fill and GDS. In the first full pass
+timing, placement, LVS, the power grid's connections, the gate-level simulations and the own checks pass.
 
-Open: the clock tree and global routing stages run (runs/cts_grt.rst) but setup at SS misses by 25 ps after
-global routing, and detailed routing, GDS, leakage recovery, the power and IR analysis and a complete
-sign-off run are not built. Scan stitching and the shift simulation run on the placed design
-(runs/scan.rst) but are not in CI. Four mutants survive the benches; `runs/mutants.rst` lists them with
-their cause. The design is not signed off.
+Open, each listed in `signoff/pending` with its figure: static IR drop (10.9% and 13.1% against 2%), 22 to
+34 pins over the Liberty slew limit of 320 ps, the clock skew at five port registers (0.15 ps over), and
+the checks that `runs/signoff.rst` lists. The design is not signed off.
+
+`make signoff` has run on this build, stage by stage as the pass went; a run from a clean checkout takes
+about three hours on this machine (detailed routing alone takes 80 minutes at eight threads) and has not
+been run in one piece. The design is flat, so flat timing across a hierarchy does not apply.
+
+## RTL freeze
+
+The RTL is frozen at commit 82d60c1, whose files are unchanged in this commit. Later RTL changes need a
+reason from a report, a review or a failing test. The outline is fixed with it: 56% of the measured area
+at 1.5:1, die 223.56 x 149.04 um with a 2.16 um margin (core 219.24 x 144.72 um). The routed design
+measures 17,787 um2 of cells, taps, tree, hold and repair buffers and macros (8,110 um2 of macros), which
+gives 56.06% on that core (`runs/full_pass.rst`).
 
 ## Using the repository
 
@@ -54,26 +67,27 @@ their cause. The design is not signed off.
 `signoff`, line and branch coverage, the mutant check, the flow through global placement with its checks
 (unconstrained endpoints, constraints that match nothing, macro placement, supply connections, the
 floorplan and scan check), `signoff run --early` on the placed database, and a four-state Icarus
-simulation of the synthesized netlist in which no control output may be unknown after reset. It took 21
-minutes on this machine at commit 82d60c1, before coverage and the reset simulation (about two minutes
-together) joined it.
+simulation of the synthesized netlist in which no control output may be unknown after reset. It took 18
+minutes on this machine at commit 29e1151.
 
 | target | what it does |
 |---|---|
 | `make model-test` | tests of the reference model |
 | `make cases` | regenerates `tests/cases/` from the model |
-| `make bench` | `signoff run --only lock,design,bench` |
-| `make coverage` | `signoff run --only coverage` |
-| `make mutants` | `signoff run --only mutants` |
+| `make bench`, `make coverage`, `make mutants` | `signoff run --only` those checks |
 | `make synth`, `floorplan`, `pdn`, `global-place`, `place` | the flow, one database a stage under `build/flow` |
-| `make flow-image` | the placed layout picture |
-| `make scan`, `make scan-sim` | scan stitching after placement, and the shift simulation with its broken-chain run |
+| `make scan`, `make scan-sim`, `make scan-sim-final` | scan stitching, and the shift simulation with its broken-chain run |
 | `make cts`, `make global-route` | the clock tree with setup and hold repair, and global routing |
+| `make build/flow/5_2_route.odb`, `5_3_eco.odb`, `6_final.odb` | detailed routing, the ECO stage, fill and the final database |
+| `make views` | GDS, abstract LEF, timing models at SS and FF, constraints, netlist and SPEF |
+| `make signoff` | the flow to GDS, then the sign-off command beside the own checks |
+| `make targets`, `make leakage-report`, `make clock-report-final` | the own measurements of the targets |
+| `make power-sources` | the IR analysis's feed points from the bump plan |
 | `make early` | `signoff run --early` on the globally placed database |
 | `make reset-sim` | the four-state reset simulation of the synthesized netlist (Icarus) |
 
-`THREADS` sets the thread count of every OpenROAD session (4 by default), and `build/` may be a link to a
-cache folder.
+`THREADS` sets the thread count of every OpenROAD session (4 by default; the first full pass used 8), and
+`build/` may be a link to a cache folder. Each stage reruns when the content of its inputs changes.
 
 ## Tools
 
@@ -81,9 +95,10 @@ cache folder.
 |---|---|
 | `signoff` 1.6 | the project's sign-off: only SIGNOFF PASS is signed off |
 | Yosys 0.69 with read_slang | synthesis |
-| OpenROAD 26Q2 with OpenSTA | floorplan, power grid, placement, timing |
+| OpenROAD 26Q2 with OpenSTA | floorplan, power grid, placement, clock tree, routing, extraction, timing |
+| KLayout 0.30 (Python module) | GDS stream-out |
 | Verilator 5.046 | the bench, through `signoff` |
-| Icarus Verilog 13 | the four-state reset simulation |
+| Icarus Verilog 13 | the scan shift and four-state reset simulations |
 | Python 3.11 with pytest | the reference model, case generation, flow reports |
 | the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME` | cell and macro views, read in place |
 
@@ -95,9 +110,10 @@ cache folder.
 | `macros/` | simulation models of the three SRAM macros |
 | `tb/` | the top-level bench and the message-cut bench |
 | `model/` | the reference model, the channel and encoder, the case generators and their tests |
-| `tests/cases/` | generated bench inputs and expected outputs |
+| `tests/` | generated bench inputs (`cases/`), unit benches, the scan, reset and flow checks |
 | `constraints/` | one SDC for each mode, `func` and `shift` |
-| `flow/` | the Yosys and OpenROAD scripts and `flow.mk` |
-| `signoff/` | the sign-off configuration and the locked limits |
+| `flow/` | the Yosys and OpenROAD scripts and their make files |
+| `scripts/` | the floorplan and target judges |
+| `signoff/` | the sign-off configuration, the locked limits, the power sources and the pending list |
 | `doc/` | specification, interface, integration notes and the review table |
 | `runs/` | the table of runs, a record of each run that decided something, and layout pictures |
