@@ -562,11 +562,12 @@ inverts the data shifted through it. In the RTL ``scan_in`` is unused and ``scan
 Floorplan
 =========
 
-The outline is a rectangle of 1.5:1 (width to height) at 56% utilization, counted as the cells and macros
-over the core area. The outline is fixed at RTL freeze from the measured area. The sizes below come from the
-estimate. The floorplan stage sizes the core from the synthesized cells after the scan swap: at commit
-82d60c1 these take 8,433 um2, and with the macros' 8,110 um2 the core is 210.49 x 140.40 um (run place_d49
-of the runs record). Clock tree, repair and hold buffers are not in that count yet.
+The outline is a rectangle of 1.5:1 (width to height) at 56% utilization, counted as the cells, taps and
+macros over the core area. It was fixed at RTL freeze from the measured area of the globally routed design:
+the die is 223.56 x 149.04 um, and the core 219.24 x 144.72 um inside a 2.16 um margin, which keeps the rows
+on the M4 track grid of the macros. The routed design of the first full pass fills 56.06% of that core. The
+sizes in the tables below come from the estimate made before the first synthesis, and the regions scale with
+the core.
 
 .. list-table:: Area estimate
    :header-rows: 1

@@ -57,4 +57,18 @@ Failed
        stream budgets in mode func, which the constraints already use.
 
 Every failed item stands in ``signoff/pending`` with its figure, except sdc, whose configuration was
-corrected after this run (see the second run below).
+corrected after this run.
+
+Second run
+----------
+
+``make signoff`` on the same build at commit 7a617e2, with the pending list and the corrected
+configuration: the own checks (scan shift of the final netlist, four-state reset simulation and its
+no-reset run, targets with their bad report, clock and leakage reports) passed, and the sign-off command
+took 22 minutes and found the same figures:
+
+::
+
+    PASS  sdc          20 of 20 items passed, 1004 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF OPEN ldpc_decoder (not signed off): 25 passed; open: rtl, ir, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults

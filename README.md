@@ -34,7 +34,7 @@ macros' typical-only views and is an estimate.
 | static IR drop | 2% per rail | 10.9% on VDD, 13.1% on VSS | sign-off `ir` | open |
 | Vt mix at sign-off | SLVT at most 35%, RVT at least 30% | LVT 61.7%, RVT 38.0%, SLVT 0.3% after leakage recovery (RVT 8.0% before) | `make targets` | met |
 | leakage at TT by Vt class | reported before and after recovery | cells 102.7 uW before, 74.9 uW after; macros 1,160 uW (estimate) | `make leakage-report` | reported |
-| sign-off | SIGNOFF PASS | see `runs/signoff.rst` | sign-off run | open: not signed off |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, rtl, ir, clocks and electrical are open in `signoff/pending` | `make signoff`, `runs/signoff.rst` | open: not signed off |
 
 ## What is closed and what is open
 
@@ -45,13 +45,16 @@ GDS and the hand-off views: floorplan at the frozen outline, power grid, placeme
 tree, global and detailed routing, an ECO stage with leakage recovery, fill and GDS. In the first full pass
 timing, placement, LVS, the power grid's connections, the gate-level simulations and the own checks pass.
 
-Open, each listed in `signoff/pending` with its figure: static IR drop (10.9% and 13.1% against 2%), 22 to
-34 pins over the Liberty slew limit of 320 ps, the clock skew at five port registers (0.15 ps over), and
-the checks that `runs/signoff.rst` lists. The design is not signed off.
+Open, each listed in `signoff/pending` with its figure: static IR drop (10.9% and 13.1% against 2%, so the
+M8 and M9 straps are not yet sized for the limit), 22 to 34 pins over the Liberty slew limit of 320 ps, the
+clock skew at five port registers (0.15 ps over), and the RTL correspondence, which breaks because
+synthesis recoded the control state machine. The design is not signed off.
 
-`make signoff` has run on this build, stage by stage as the pass went; a run from a clean checkout takes
-about three hours on this machine (detailed routing alone takes 80 minutes at eight threads) and has not
-been run in one piece. The design is flat, so flat timing across a hierarchy does not apply.
+The stages were built one after another with `make` in one build folder, and `make signoff` then ran on
+that build at commit 7a617e2 and ended in SIGNOFF OPEN. A run from a clean checkout in one piece takes about
+three hours on this machine (detailed routing alone takes 80 minutes at eight threads) and has not been
+made; the clock tree database of this build came from a four-thread run of the committed script, where
+`make` runs it at `THREADS`. The design is flat, so flat timing across a hierarchy does not apply.
 
 ## RTL freeze
 
