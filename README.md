@@ -70,8 +70,8 @@ gives 56.06% on that core (`runs/full_pass.rst`).
 `signoff`, line and branch coverage, the mutant check, the flow through global placement with its checks
 (unconstrained endpoints, constraints that match nothing, macro placement, supply connections, the
 floorplan and scan check), `signoff run --early` on the placed database, and a four-state Icarus
-simulation of the synthesized netlist in which no control output may be unknown after reset. It took 18
-minutes on this machine at commit 29e1151.
+simulation of the synthesized netlist in which no control output may be unknown after reset. It took 20
+minutes on this machine at commit edaf591, in a fresh clone with an empty HOME.
 
 | target | what it does |
 |---|---|
