@@ -689,32 +689,40 @@ The grid carries VDD and VSS from M9 down to the M1 and M2 rails of the rows. Th
      - 0.54
      - rails along the rows
    * - M5
-     - 0.12
+     - 0.216
      - 10.8
      - vertical straps over the rows, and straps at 2.16 um over each macro, which cross its M4 supply pins
    * - M6
-     - 0.288
+     - 0.544
      - 10.8
      - horizontal straps
    * - M7
      - 0.544
-     - 21.6
+     - 10.8
      - vertical straps
    * - M8
-     - 1.6
-     - 21.6
+     - 1.8
+     - 10.8
      - horizontal straps
    * - M9
-     - 1.6
-     - 21.6
+     - 1.8
+     - 10.8
      - vertical top straps, where the bumps land
 
-Each pitch holds one strap of each rail. The cuts between M6 and M7 are 78 nm apart and those between M8 and
-M9 114 nm, because the default via arrays break the cut spacing of the layout rules.
+Each pitch holds one strap of each rail. On M6 to M9 the two rails alternate every 5.4 um, and on M5 they run
+in pairs. The cuts between M6 and M7 are 78 nm apart and those between M8 and M9 114 nm, because the default
+via arrays break the cut spacing of the layout rules. The top straps stay under 1.805 um, the width at which
+M8 asks for two cuts in every via.
+
+The top straps are sized from the current of one bump. At about 115 mW, each bump feeds 11 to 14 mA, which
+spreads through the M8 and M9 mesh to the cells within 25 um of it. With 1.6 um straps at 21.6 um, the mesh
+has a sheet resistance of about 5.4 ohm per square for each rail (M9 at 0.401 ohm per square, 7.4% of it
+covered), and the first full pass measured a median drop of 2.7% on VDD, most of it in this spread. Straps of
+1.8 um at 10.8 um bring the sheet to about 2.4 ohm per square.
 
 The supply reaches the block through flip-chip bumps over it. Each rail has its own bump array at a 50 um
 pitch, and the VSS array is offset from the VDD array by 25 um in both directions, so neighbouring bumps are
-35 um apart. This is the pitch of the fine-pitch copper-pillar bumps of an advanced-node controller die. Each
+35 um apart. The two arrays are centred on the die, which gives 15 VDD and 12 VSS bumps. This is the pitch of the fine-pitch copper-pillar bumps of an advanced-node controller die. Each
 bump lands on a 16 um pad, which joins the M9 straps of its rail below it. The IR analysis therefore feeds each
 rail at points every 4 um along those strap pieces, and not along the whole length of every top strap, which
 would hide the drop across the strap between bumps. The points are generated from the grid

@@ -43,3 +43,12 @@ foreach corner $corners {
 proc stage_message {text} {
   puts "flow: $text"
 }
+
+# Report the worst slacks at both corners
+proc corner_slacks {stage label} {
+  foreach corner {slow fast} {
+    stage_message [format "%s: %s, %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $stage $label $corner \
+      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+  }
+}

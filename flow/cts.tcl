@@ -142,23 +142,17 @@ detailed_placement
 set ::clock_tree_built 1
 source $flow_dir/timing_setup.tcl
 estimate_parasitics -placement
-proc corner_slacks {label} {
-  foreach corner {slow fast} {
-    stage_message [format "cts: %s, %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $label $corner \
-      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
-      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
-  }
-}
-corner_slacks "after the tree"
+corner_slacks cts "after the tree"
 
 # Repair slew, capacitance and fanout
-# The moved clock gates lengthen their scan enable wires.
-repair_design
+# The moved clock gates lengthen their scan enable wires. The margins leave room for the routed wires, which
+# put a 97-load net of the first full pass over the slew limit.
+repair_design -slew_margin 20 -cap_margin 10
 
 # Repair setup
 # The 15 ps margin is for global routing, which took 25 to 30 ps of slow-corner setup in the first runs.
 repair_timing -setup -setup_margin 15 -repair_tns 50 -max_passes 6
-corner_slacks "after setup repair"
+corner_slacks cts "after setup repair"
 
 # Repair hold
 # The 15 ps margin covers most of what global routing took from fast-corner hold in the first runs (14 to 24 ps),
@@ -177,7 +171,7 @@ optimize_mirroring
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
-corner_slacks "after repair and placement"
+corner_slacks cts "after repair and placement"
 
 # Report
 set reports $build/reports

@@ -12,14 +12,7 @@ source $flow_dir/parasitics.tcl
 foreach corner $corners {
   read_spef -corner $corner $build/5_2_route.spef
 }
-proc corner_slacks {label} {
-  foreach corner {slow fast} {
-    stage_message [format "eco: %s, %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $label $corner \
-      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
-      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
-  }
-}
-corner_slacks "routed"
+corner_slacks eco "routed"
 
 # Record the placement and the connections before the edits
 proc net_pins {net} {
@@ -41,10 +34,12 @@ foreach net [$block getNets] {
 }
 
 # Recover leakage
-# LVT cells with slack to spare become RVT, which keeps the footprint and the wires.
+# LVT cells with slack to spare become RVT, which keeps the footprint and the wires. A swap may not take a slew
+# past 300 ps, 20 ps under the Liberty limit, since the first full pass swapped drivers to RVT until their
+# loads broke the limit at every corner.
 source $flow_dir/leakage_recovery.tcl
-recover_leakage 10 0.32
-corner_slacks "after leakage recovery"
+recover_leakage 10 300 0.32
+corner_slacks eco "after leakage recovery"
 
 # Repair setup and hold where they fail
 # repair_timing outside an incremental global route crashed in the router's callback on a flavour swap, and
@@ -59,7 +54,7 @@ if {$repaired} {
   repair_timing -hold -hold_margin 5 -max_buffer_percent 2
   detailed_placement
   global_route -end_incremental
-  corner_slacks "after repair"
+  corner_slacks eco "after repair"
 } else {
   stage_message "eco: setup and hold met at both corners, no repair"
 }

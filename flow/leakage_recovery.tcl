@@ -13,8 +13,8 @@ proc leakage_mix_text {counts} {
   return [join $shares ", "]
 }
 proc leakage_slacks_text {} {
-  return [format "slow setup WNS %.1f ps, fast hold WNS %.1f ps" \
-    [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
+  return [format "slow setup WNS %.1f ps, fast hold WNS %.1f ps, %d slew violations" \
+    [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min] [sta::max_slew_violation_count]]
 }
 proc leakage_elapsed {start_time} {
   return "[expr {[clock seconds] - $start_time}] s"
@@ -51,6 +51,25 @@ proc leakage_cell_slack {pins min_max} {
   return $worst
 }
 
+# Take the worst slew on a cell's outputs and their loads
+proc leakage_output_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $load slew_max])}]
+    }
+  }
+  return $worst
+}
+
 # Swap cells to one flavour
 proc leakage_swap {insts flavour} {
   set db [ord::get_db]
@@ -74,7 +93,7 @@ proc leakage_refresh_parasitics {} {
   }
 }
 
-proc recover_leakage {setup_margin_ps target_rvt_fraction} {
+proc recover_leakage {setup_margin_ps slew_limit_ps target_rvt_fraction} {
   set db [ord::get_db]
   set start_time [clock seconds]
 
@@ -83,6 +102,7 @@ proc recover_leakage {setup_margin_ps target_rvt_fraction} {
   # through a swapped cell keeps the margin. The worst hold slack may not fall below its start.
   set start_setup [sta::worst_slack -corner slow -max]
   set start_hold [sta::worst_slack -corner fast -min]
+  set start_slew_violations [sta::max_slew_violation_count]
   set setup_floor [expr {min($setup_margin_ps, $start_setup)}]
   set counts [leakage_vt_mix]
   leakage_message "start, [leakage_mix_text $counts], [leakage_slacks_text]"
@@ -93,6 +113,7 @@ proc recover_leakage {setup_margin_ps target_rvt_fraction} {
   # buffers) and keeps its flavour. Registers only load the clock and are candidates.
   set candidates {}
   set clock_cells 0
+  set slow_cells 0
   foreach cell [get_cells *] {
     set inst [sta::sta_to_db_inst $cell]
     set master [$inst getMaster]
@@ -115,12 +136,17 @@ proc recover_leakage {setup_margin_ps target_rvt_fraction} {
       continue
     }
     if {[$master isSequential]} {
-      dict set candidates $inst [get_pins -of_objects $cell]
+      set pins [get_pins -of_objects $cell]
     } else {
-      dict set candidates $inst [get_pins -of_objects $cell -filter "direction == output"]
+      set pins [get_pins -of_objects $cell -filter "direction == output"]
     }
+    if {[leakage_output_slew $pins] > $slew_limit_ps} {
+      incr slow_cells
+      continue
+    }
+    dict set candidates $inst $pins
   }
-  leakage_message "[dict size $candidates] LVT candidates, $clock_cells LVT clock-tree cells kept, [leakage_elapsed $start_time]"
+  leakage_message "[dict size $candidates] LVT candidates, $clock_cells LVT clock-tree cells and $slow_cells cells over the slew limit kept, [leakage_elapsed $start_time]"
 
   # Go two points past the target
   # Hold buffers and repairs after this step are LVT and dilute the mix again.
@@ -154,6 +180,10 @@ proc recover_leakage {setup_margin_ps target_rvt_fraction} {
     }
 
     # Swap the batch and time it again
+    set batch_set [dict create]
+    foreach inst $chosen {
+      dict set batch_set $inst 1
+    }
     leakage_swap $chosen R
     leakage_refresh_parasitics
     foreach inst $chosen {
@@ -161,14 +191,18 @@ proc recover_leakage {setup_margin_ps target_rvt_fraction} {
       dict unset candidates $inst
     }
 
-    # Undo swaps on paths below the margin or below the starting hold
+    # Undo swaps on paths below the margin or below the starting hold, and swaps that slow a slew past the limit
     # Earlier swaps are checked again, because a slower slew on a side input reaches their paths too. An undone
-    # cell loads its drivers more again, so the check repeats until it undoes nothing.
+    # cell loads its drivers more again, so the check repeats until it undoes nothing. Slews are checked on
+    # the batch, and on every swapped cell once the design has more slew violations than at the start.
     set undone {}
     while 1 {
+      set check_all_slews [expr {[sta::max_slew_violation_count] > $start_slew_violations}]
       set failing {}
       dict for {inst pins} $recovered {
         if {[leakage_cell_slack $pins max] < $setup_margin_ps || [leakage_cell_slack $pins min] < $start_hold} {
+          lappend failing $inst
+        } elseif {($check_all_slews || [dict exists $batch_set $inst]) && [leakage_output_slew $pins] > $slew_limit_ps} {
           lappend failing $inst
         }
       }

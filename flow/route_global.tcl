@@ -32,27 +32,22 @@ check_antennas -report_file $reports/5_1_grt_antennas.txt
 
 # Time the routed estimate
 estimate_parasitics -global_routing
-proc corner_slacks {label} {
-  foreach corner {slow fast} {
-    stage_message [format "global route: %s, %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
-      $label $corner [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
-      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
-  }
-}
-corner_slacks "before repair"
+corner_slacks "global route" "before repair"
 
 # Repair on the routed estimate
-# The wires are longer than the placement estimate, mostly on the check units' regeneration paths.
+# The wires are longer than the placement estimate, mostly on the check units' regeneration paths. Slews keep
+# a margin for extraction.
 # Hold keeps 15 ps of margin, because rerouting the repaired nets cost up to 12 ps of fast-corner hold.
 set before_repair [llength [$block getInsts]]
 global_route -start_incremental
+repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 50 -max_passes 10
 repair_timing -hold -hold_margin 15 -max_buffer_percent 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_incremental.rpt
 stage_message "global route: [expr {[llength [$block getInsts]] - $before_repair}] cells added by repair"
 estimate_parasitics -global_routing
-corner_slacks "after repair"
+corner_slacks "global route" "after repair"
 report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
   -fields {slew cap fanout} -digits 1 > $reports/5_1_grt_setup_paths.txt
 report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \

@@ -43,7 +43,9 @@ read_verilog -overwrite $::env(FLOW_DIR)/clock_gate_icg.v
 hierarchy -check -top $design
 
 # Generic synthesis
-synth -top $design -flatten -noabc
+# The state machines keep their RTL encoding. With Yosys's fsm pass, which recoded the phase register of the
+# decode control, the sign-off comparison with the RTL failed on s_axis_tready and 397 next states.
+synth -top $design -flatten -noabc -nofsm
 opt_clean -purge
 
 # Name registers after their signals
