@@ -763,8 +763,9 @@ registers small and the hold buffers few.
 
 The sorted-list insertion is the tightest loop and the main user of SLVT cells. Synthesis, placement and
 repair use RVT, LVT and SLVT. After routing, a leakage recovery stage swaps cells with slack toward RVT until
-SLVT is at most 35% and RVT at least 30% of the cells, and timing must still be met. Leakage at TT is reported
-by Vt class before and after the recovery.
+SLVT is at most 35% and RVT at least 30% of the cells, and timing must still be met. A swap may not take a
+slew past 300 ps, 20 ps under the Liberty limit. Leakage at TT is reported by Vt class before and after the
+recovery.
 
 
 Test plan

@@ -4,10 +4,17 @@ read_db $::env(BUILD)/$stage.odb
 set block [ord::get_db_block]
 
 # Drop the power grid from this session's copy
-# save_image takes one display option only, so the grid is removed from the picture by deleting its wires here.
+# save_image takes one display option only, so the grid is removed from the picture by deleting its wires and
+# its M9 pins, which cover the top straps, here.
 foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
+  set net [$block findNet $net_name]
+  foreach swire [$net getSWires] {
     odb::dbSWire_destroy $swire
+  }
+  foreach port [$net getBTerms] {
+    foreach pin [$port getBPins] {
+      odb::dbBPin_destroy $pin
+    }
   }
 }
 

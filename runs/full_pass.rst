@@ -75,7 +75,7 @@ wires setup came out 11 ps better than on the global-route estimate:
 The recovery undid three of its nine batches as a whole (1, 5 and 8), because the worst setup slack fell
 below its start. In batch 1 it fell to -585 ps at SS, which the per-cell check did not catch and the undo
 restored. The cause of that drop was not found. The recovery checks setup and hold but not slew, and three
-of the flops that it swapped now break the slew limit (``signoff.rst``).
+of the flops that it swapped now break the slew limit (``signoff_first.rst``).
 
 The stage took three tries. With extraction in the same session, the detailed router that followed found
 779,413 violations halfway through its first iteration, so extraction moved to a session of its own. A
@@ -128,4 +128,4 @@ FF     193.2 / 221.1 / 273.4 ps                     80.2 ps        +253.0 / +6.4
 
 The scan shift simulation of the final netlist passes on all eight chains (1,291 or 1,292 cycles each), and
 fails on one chain with a link cut, as it must. The GDS was streamed with the platform's layer map (167
-cells; the SRAM macros stay empty boxes). Sign-off of this build is in ``signoff.rst``.
+cells; the SRAM macros stay empty boxes). Sign-off of this build is in ``signoff_first.rst``.

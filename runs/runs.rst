@@ -70,4 +70,14 @@ propagated, and the full pass gives its slack after the ECO on extracted parasit
      - 0
      - 0 after detailed routing; sign-off drc passes
      - 17,787 (56.06%) without fill
-     - full_pass.rst, signoff.rst
+     - full_pass.rst, signoff_first.rst
+   * - clean_pass
+     - RTL of 82d60c1, scripts of f528b05, from a clean checkout with ``make signoff``
+     - GDS and sign-off
+     - +15.2 (sign-off: met at every corner)
+     - 0
+     - +5.4 ps at FF (sign-off: met at every corner)
+     - 0
+     - 0 after detailed routing; sign-off drc passes
+     - 17,808 (56.13%) without fill
+     - clean_pass.rst, signoff.rst

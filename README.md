@@ -8,33 +8,33 @@ returns the corrected payload and a status word on a 64-bit output stream. The b
 
 ![routed layout](runs/final_small.png)
 
-The picture shows the routed design of the first full pass (`runs/full_pass.rst`, larger in
+The picture shows the routed design of the clean-checkout pass (`runs/clean_pass.rst`, larger in
 `runs/final.png`): the four posterior banks and the check-state memory along the north edge, the four edge
 FIFOs of the two check units on the south edge, the input stream on the west edge and the output stream on
 the east edge.
 
 ## Targets and results
 
-Figures come from the build of commit 9b623dc (the first full pass) and from the sign-off run on it
-(`runs/signoff.rst`). The RTL is that of commit 82d60c1. Every SRAM timing, power and IR figure rests on the
-macros' typical-only views and is an estimate.
+Figures come from `make signoff` in a clean checkout of commit f528b05 (`runs/clean_pass.rst`) and from the
+sign-off runs on that build (`runs/signoff.rst`). The RTL is that of commit 82d60c1. Every SRAM timing,
+power and IR figure rests on the macros' typical-only views and is an estimate.
 
 | target | required | measured | source | state |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C with 5% OCV | 889 ps | setup slack met in both modes at SS, TT and FF (`slack`, 36 of 36 items); +4.1 ps at SS on the flow's own extraction | sign-off run, `flow/clock_report.tcl` | met |
-| hold at SS and FF, 8 ps uncertainty | no violation | met in both modes at every corner (`slack`); +6.4 ps at FF on the flow's own extraction | sign-off run | met |
+| core clock at SS, 0.63 V, 100 C with 5% OCV | 889 ps | setup met in both modes at SS, TT and FF (`slack`, 36 of 36 items), worst +15.2 ps at SS | sign-off run | met |
+| hold at SS and FF, 8 ps uncertainty | no violation | met in both modes at every corner (`slack`), worst +5.4 ps at FF | sign-off run | met |
 | codeword at eight iterations, load and unload included | at most 7,500 cycles | 7,327 cycles (`bench_codeword_cycles`) | bench, workload | met |
 | cycles per iteration without drains | 768 | 768 (two layers of 384 edge cycles) | by schedule | met |
-| utilization | 56% | 56.06% (cells, taps, tree, hold and repair buffers and macros, 17,787 um2, over a 31,728 um2 core) | `make targets` | met |
+| utilization | 56% | 56.13% (cells, taps, tree, hold and repair buffers and macros, 17,808 um2, over a 31,728 um2 core) | `make targets` | met |
 | outline | 1.5:1 | die 223.56 x 149.04 um (1.5000), core 219.24 x 144.72 um | `make targets` | met, fixed at RTL freeze |
 | pins by edge | inputs west, outputs east, clock, reset and scan south | 100 west, 67 east, 20 south, none elsewhere | `make targets` | met |
-| signal routing M2 to M7, power on M8 and M9 | | routed with no violation; LVS passes | sign-off `routing`, `lvs` | see the sign-off row |
-| full scan, eight chains | | 10,329 scan flops in chains of 1,291 or 1,292; the shift simulation of the final netlist passes every chain | `make scan-sim-final` | met |
-| clock skew and insertion delay | | skew 100.5 ps at SS (80.2 at FF), insertion 340 to 440 ps at SS; port-register skew 44.6 ps against sign-off's 44.45 ps | `flow/clock_report.tcl`, sign-off `clocks` | open: port skew |
-| static IR drop | 2% per rail | 10.9% on VDD, 13.1% on VSS | sign-off `ir` | open |
-| Vt mix at sign-off | SLVT at most 35%, RVT at least 30% | LVT 61.7%, RVT 38.0%, SLVT 0.3% after leakage recovery (RVT 8.0% before) | `make targets` | met |
-| leakage at TT by Vt class | reported before and after recovery | cells 102.7 uW before, 74.9 uW after; macros 1,160 uW (estimate) | `make leakage-report` | reported |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, rtl, ir, clocks and electrical are open in `signoff/pending` | `make signoff`, `runs/signoff.rst` | open: not signed off |
+| signal routing M2 to M7, power on M8 and M9 | | routed with no violation; DRC and LVS pass | sign-off `routing`, `drc`, `lvs` | met |
+| full scan, eight chains | | 10,323 scan flops in chains of 1,290 or 1,291; the shift simulation of the final netlist passes every chain | `make scan-sim-final` | met |
+| clock skew and insertion delay | | skew 75.6 ps at SS (57.8 at FF), insertion 321 to 397 ps at SS; port-register skew 34.3 ps against 44.45 ps | `flow/clock_report.tcl`, sign-off `clocks` | met |
+| static IR drop | 2% per rail | 3.34% on VDD, 3.12% on VSS (10.9% and 13.1% in the first pass) | sign-off `ir` | open |
+| Vt mix at sign-off | SLVT at most 35%, RVT at least 30% | LVT 61.4%, RVT 38.1%, SLVT 0.5% after leakage recovery (RVT 8.2% before) | `make targets` | met |
+| leakage at TT by Vt class | reported before and after recovery | cells 104.3 uW before, 76.1 uW after; macros 1,160 uW (estimate) | `make leakage-report` | reported |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, rtl, ir and electrical are open in `signoff/pending` | `make signoff`, `runs/signoff.rst` | open: not signed off |
 
 ## What is closed and what is open
 
@@ -42,27 +42,24 @@ Closed: the specification and review table (`doc/`), the Python reference model 
 RTL at ENTRIES 6, the bench (twelve runs, bit-exact against the model) with the message-cut and check-unit
 benches, coverage and mutants in CI, the constraints of both modes, and a flow that runs from synthesis to
 GDS and the hand-off views: floorplan at the frozen outline, power grid, placement, scan stitching, clock
-tree, global and detailed routing, an ECO stage with leakage recovery, fill and GDS. In the first full pass
-timing, placement, LVS, the power grid's connections, the gate-level simulations and the own checks pass.
+tree, global and detailed routing, an ECO stage with leakage recovery, fill and GDS. `make signoff` ran from
+a clean checkout of commit f528b05 in one piece, in 2 h 58 min at eight threads, to GDS, the views, the own
+checks and a verdict. Timing, port skew, placement, routing, DRC, LVS, the gate-level simulations and the
+own checks pass.
 
-Open, each listed in `signoff/pending` with its figure: static IR drop (10.9% and 13.1% against 2%, so the
-M8 and M9 straps are not yet sized for the limit), 22 to 34 pins over the Liberty slew limit of 320 ps, the
-clock skew at five port registers (0.15 ps over), and the RTL correspondence, which breaks because
-synthesis recoded the control state machine. The design is not signed off.
-
-The stages were built one after another with `make` in one build folder, and `make signoff` then ran on
-that build at commit 7a617e2 and ended in SIGNOFF OPEN. A run from a clean checkout in one piece takes about
-three hours on this machine (detailed routing alone takes 80 minutes at eight threads) and has not been
-made; the clock tree database of this build came from a four-thread run of the committed script, where
-`make` runs it at `THREADS`. The design is flat, so flat timing across a hierarchy does not apply.
+Open, each listed in `signoff/pending` with its figure: static IR drop (3.34% and 3.12% against 2%, local
+drops at a row end beside the macro row and along the south edge), 20 to 28 pins over the Liberty slew
+limit of 320 ps (mostly the scan enable at the check units' clock gates), and 46 register next states in
+the comparison with the RTL, which all come through three registers that synthesis merged with equal ones.
+The design is not signed off. The design is flat, so flat timing across a hierarchy does not apply.
 
 ## RTL freeze
 
 The RTL is frozen at commit 82d60c1, whose files are unchanged in this commit. Later RTL changes need a
 reason from a report, a review or a failing test. The outline is fixed with it: 56% of the measured area
-at 1.5:1, die 223.56 x 149.04 um with a 2.16 um margin (core 219.24 x 144.72 um). The routed design
-measures 17,787 um2 of cells, taps, tree, hold and repair buffers and macros (8,110 um2 of macros), which
-gives 56.06% on that core (`runs/full_pass.rst`).
+at 1.5:1, die 223.56 x 149.04 um with a 2.16 um margin (core 219.24 x 144.72 um). The routed design of the
+clean-checkout pass measures 17,808 um2 of cells, taps, tree, hold and repair buffers and macros (8,110 um2
+of macros), which gives 56.13% on that core (`runs/clean_pass.rst`).
 
 ## Using the repository
 
@@ -70,8 +67,9 @@ gives 56.06% on that core (`runs/full_pass.rst`).
 `signoff`, line and branch coverage, the mutant check, the flow through global placement with its checks
 (unconstrained endpoints, constraints that match nothing, macro placement, supply connections, the
 floorplan and scan check), `signoff run --early` on the placed database, and a four-state Icarus
-simulation of the synthesized netlist in which no control output may be unknown after reset. It took 20
-minutes on this machine at commit edaf591, in a fresh clone with an empty HOME.
+simulation of the synthesized netlist in which no control output may be unknown after reset. At commit
+f528b05 it passed in 20 minutes in a fresh clone with an empty HOME, at four threads and beside a
+detailed route (CI itself runs it at ten).
 
 | target | what it does |
 |---|---|
@@ -89,7 +87,7 @@ minutes on this machine at commit edaf591, in a fresh clone with an empty HOME.
 | `make early` | `signoff run --early` on the globally placed database |
 | `make reset-sim` | the four-state reset simulation of the synthesized netlist (Icarus) |
 
-`THREADS` sets the thread count of every OpenROAD session (4 by default; the first full pass used 8), and
+`THREADS` sets the thread count of every OpenROAD session (4 by default; the full passes used 8), and
 `build/` may be a link to a cache folder. Each stage reruns when the content of its inputs changes.
 
 ## Tools
