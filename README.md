@@ -17,8 +17,8 @@ the east edge.
 
 Figures come from `make signoff` in a clean checkout of commit f528b05 (`runs/clean_pass.rst`) and from the
 sign-off runs on that build (`runs/signoff.rst`). The flow's inputs are the same in this commit, apart from
-the picture script. The RTL is that of commit 82d60c1. Every SRAM timing,
-power and IR figure rests on the macros' typical-only views and is an estimate.
+the picture script. The RTL is that of commit 82d60c1. Every SRAM timing, power and IR figure rests on the
+macros' typical-only views and is an estimate.
 
 | target | required | measured | source | state |
 |---|---|---|---|---|
