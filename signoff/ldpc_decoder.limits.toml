@@ -65,3 +65,9 @@ load_ff = 5
 [[goal]]
 figure = "bench_codeword_cycles"
 max = 7500
+
+# outline fixed at RTL freeze: 56% utilization at 1.5:1, die 223.56 x 149.04 um
+[[goal]]
+figure = "die_area_um2"
+min = 33300
+max = 33340
