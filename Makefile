@@ -17,14 +17,31 @@ include flow/scan.mk
 include flow/backend.mk
 include flow/targets.mk
 
-# Run what CI runs: the model, the bench and coverage, then the mutants beside the flow through global placement
-ci: model-test bench coverage
-	$(MAKE) ci-parallel -j 2 --no-print-directory --output-sync=target
+# Run what CI runs
+# The sign-off runs follow one another on SIGNOFF_CORES cores, beside the flow on THREADS cores and the reset
+# simulation on one. Once the design is placed, its checks run together, each on CHECK_THREADS cores.
+CHECK_THREADS ?= 1
+ci: model-test
+	$(MAKE) ci-parallel -j 6 --no-print-directory --output-sync=target
 
-ci-parallel: mutants flow-checks
+ci-parallel: ci-signoff ci-flow
 
-.PHONY: flow-checks reset-sim reset-sim-bad-input
-flow-checks: flow-ci flow-ci-bad-input floorplan-check early reset-sim reset-sim-bad-input
+.PHONY: ci-signoff ci-flow flow-checks reset-sim reset-sim-bad-input
+ci-signoff:
+	@date +'ci: %T bench, coverage and mutants start'
+	@$(MAKE) --no-print-directory bench
+	@$(MAKE) --no-print-directory coverage
+	@$(MAKE) --no-print-directory mutants
+	@date +'ci: %T bench, coverage and mutants done'
+
+ci-flow:
+	@date +'ci: %T flow through global placement starts'
+	@$(MAKE) --no-print-directory global-place reset-sim-bad-input
+	@date +'ci: %T checks of the placed design start'
+	@$(MAKE) --no-print-directory THREADS=$(CHECK_THREADS) flow-checks
+	@date +'ci: %T checks of the placed design done'
+
+flow-checks: early flow-ci flow-ci-bad-input floorplan-check scan-ci scan-ci-bad-input
 
 # Test the reference model
 model-test:

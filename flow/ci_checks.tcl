@@ -12,6 +12,185 @@ if {$::env(CHECK_MODE) eq "shift"} {
   stage_message "ci: shift constraints read"
   exit
 }
+
+# Report the failures and stop
+proc finish {failures} {
+  foreach failure $failures {
+    puts "flow: FAIL, $failure"
+  }
+  if {[llength $failures]} {
+    exit 1
+  }
+  stage_message "ci: all checks passed"
+  exit
+}
+
+# Find the loads of a net through buffers
+proc buffered_loads {net} {
+  set loads {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend loads [list pin $iterm]
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend loads [list port $bterm]
+      }
+    }
+  }
+  return $loads
+}
+
+# Check the scan flops
+# Every flop other than a clock gate must be a scan flop with SE on scan_en, through buffers at most.
+set enabled {}
+foreach load [buffered_loads [[$block findBTerm scan_en] getNet]] {
+  if {[lindex $load 0] eq "pin"} {
+    set iterm [lindex $load 1]
+    dict set enabled "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" 1
+  }
+}
+set scan_flops {}
+set plain_flops {}
+set disabled {}
+set tied 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set master_name [$master getName]
+  if {[$master isBlock] || ![$master isSequential] || [string match ICG* $master_name]} {
+    continue
+  }
+  set name [$inst getName]
+  if {![string match SDFH* $master_name]} {
+    lappend plain_flops $name
+    continue
+  }
+  lappend scan_flops $inst
+  if {![dict exists $enabled $name/SE]} {
+    lappend disabled $name
+  }
+  set si_net [[$inst findITerm SI] getNet]
+  if {$si_net ne "NULL"} {
+    foreach iterm [$si_net getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+        incr tied
+      }
+    }
+  }
+}
+stage_message "ci: [llength $scan_flops] scan flops, [llength $plain_flops] plain flops, [llength $disabled] scan flops with SE off scan_en"
+if {![llength $scan_flops]} {
+  lappend failures "the design has no scan flop"
+}
+if {[llength $plain_flops]} {
+  lappend failures "[llength $plain_flops] plain flops, such as [lrange $plain_flops 0 4]"
+}
+if {[llength $disabled]} {
+  lappend failures "[llength $disabled] scan flops with SE off scan_en, such as [lrange $disabled 0 4]"
+}
+
+# Check the scan ports
+set chain_count 8
+set ports {scan_in 0 scan_out 0}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^(scan_in|scan_out)\[\d+\]$} [$bterm getName] -> direction]} {
+    dict incr ports $direction
+  }
+}
+dict for {direction count} $ports {
+  if {$count != $chain_count} {
+    lappend failures "$count $direction ports, $chain_count chains planned"
+  }
+}
+
+# Walk the chains
+# Before stitching every SI is tied low, and only the flops and ports can be judged. Once stitched, each
+# chain must run from scan_in to scan_out of its own index, and the lengths may differ by one flop at most.
+if {$tied == [llength $scan_flops]} {
+  stage_message "ci: chains not stitched yet, $tied scan inputs tied low"
+} else {
+  set chained {}
+  set lengths {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+      lappend failures "scan_in\[$chain\] is missing or unconnected"
+      continue
+    }
+    set net [$port getNet]
+    set length 0
+    set end ""
+    while {$end eq ""} {
+      set next {}
+      foreach load [buffered_loads $net] {
+        lassign $load kind object
+        if {$kind eq "port" && [string match scan_out* [$object getName]]} {
+          lappend next $load
+        } elseif {$kind eq "pin" && [[$object getMTerm] getName] eq "SI"} {
+          lappend next $load
+        }
+      }
+      if {[llength $next] != 1} {
+        set end "a break after $length flops, where [llength $next] scan loads follow"
+        break
+      }
+      lassign [lindex $next 0] kind object
+      if {$kind eq "port"} {
+        set end [$object getName]
+        break
+      }
+      set inst [$object getInst]
+      if {[dict exists $chained [$inst getName]]} {
+        set end "a loop at [$inst getName]"
+        break
+      }
+      dict set chained [$inst getName] $chain
+      incr length
+      set net [[$inst findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        set end "a break after $length flops, at an open QN"
+      }
+    }
+    stage_message "ci: scan chain $chain, $length flops, from scan_in\[$chain\] to $end"
+    if {$end eq "scan_out\[$chain\]"} {
+      lappend lengths $length
+    } else {
+      lappend failures "scan chain $chain ends in $end"
+    }
+  }
+  if {[llength $lengths] != $chain_count} {
+    lappend failures "[llength $lengths] complete scan chains, $chain_count planned"
+  }
+  set unchained [expr {[llength $scan_flops] - [dict size $chained]}]
+  if {$unchained} {
+    lappend failures "$unchained scan flops lie in no chain"
+  }
+  if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+    lappend failures "scan chain lengths [lsort -integer -unique $lengths] differ by more than one flop"
+  }
+}
+
+# Stop here for the chains alone
+if {$::env(CHECK_MODE) eq "scan"} {
+  finish $failures
+}
+
+# Set up timing
 source $flow_dir/timing_setup.tcl
 source $flow_dir/parasitics.tcl
 
@@ -76,10 +255,4 @@ if {$unconnected} {
 stage_message "ci: supply connections checked"
 
 # Verdict
-if {[llength $failures]} {
-  foreach failure $failures {
-    puts "flow: FAIL, $failure"
-  }
-  exit 1
-}
-stage_message "ci: all checks passed"
+finish $failures

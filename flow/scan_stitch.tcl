@@ -17,8 +17,7 @@ set flop_total [llength $flops]
 stage_message "scan: $flop_total scan flops"
 
 # Split the die into vertical bands
-# Each band holds an equal share of the flops, so the chain lengths differ by one, or by two if the
-# synchronizer's second stage lies in another band than its first.
+# Each band holds an equal share of the flops, so the chain lengths differ by one at most.
 set flops [lsort -integer -index 1 $flops]
 set bands {}
 set start 0
@@ -26,6 +25,45 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set end [expr {($chain + 1) * $flop_total / $chain_count}]
   lappend bands [lrange $flops $start [expr {$end - 1}]]
   set start $end
+}
+
+# Keep the reset synchronizer in one band
+# Its two stages must follow each other in one chain. Where they fall in two bands, the second stage joins the
+# first, and the flop of that band nearest the other band moves over in its place, so no length changes.
+set sync_first [$block findInst u_reset_sync.stage_first_reg]
+set sync_second [$block findInst u_reset_sync.stage_second_reg]
+if {$sync_first eq "NULL" || $sync_second eq "NULL"} {
+  error "scan: the reset synchronizer flops are missing"
+}
+proc band_of {bands inst} {
+  for {set index 0} {$index < [llength $bands]} {incr index} {
+    if {[lsearch -exact -index 0 [lindex $bands $index] $inst] >= 0} {
+      return $index
+    }
+  }
+  error "scan: [$inst getName] lies in no band"
+}
+set first_band [band_of $bands $sync_first]
+set second_band [band_of $bands $sync_second]
+if {$first_band != $second_band} {
+  set first_items [lindex $bands $first_band]
+  set second_items [lindex $bands $second_band]
+  set second_index [lsearch -exact -index 0 $second_items $sync_second]
+  set second_item [lindex $second_items $second_index]
+  set second_items [lreplace $second_items $second_index $second_index]
+  set candidates [expr {$second_band > $first_band ? [lreverse $first_items] : $first_items}]
+  foreach item $candidates {
+    if {[lindex $item 0] ne $sync_first} {
+      set moved $item
+      break
+    }
+  }
+  set moved_index [lsearch -exact $first_items $moved]
+  set first_items [lsort -integer -index 1 [lreplace $first_items $moved_index $moved_index $second_item]]
+  set second_items [lsort -integer -index 1 [concat $second_items [list $moved]]]
+  lset bands $first_band $first_items
+  lset bands $second_band $second_items
+  stage_message "scan: [[lindex $moved 0] getName] moved from band $first_band to band $second_band for the synchronizer"
 }
 
 # Order one half band by rows
@@ -69,11 +107,6 @@ foreach band $bands {
 # Start a chain with the reset synchronizer
 # Its first stage must not end a chain, where it would drive a port. Placed first, with the second stage
 # right behind it, its output reaches only the second stage, on D and on SI alike.
-set sync_first [$block findInst u_reset_sync.stage_first_reg]
-set sync_second [$block findInst u_reset_sync.stage_second_reg]
-if {$sync_first eq "NULL" || $sync_second eq "NULL"} {
-  error "scan: the reset synchronizer flops are missing"
-}
 set reordered {}
 foreach chain $chains {
   set rest {}
