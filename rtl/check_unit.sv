@@ -54,7 +54,7 @@ module check_unit
   logic [10:1]                                edge_last;
   logic [HARD_STAGE:1][4:0]                   edge_column;
   logic [10:1]                                edge_layer;
-  logic [10:1][4:0]                           edge_check;
+  logic [10:1][3:0]                           edge_check;
   logic [2:1]                                 edge_first_iteration;
   logic [7:1][SYMBOL_BITS-1:0]                edge_coefficient;
   logic [3:2][SYMBOL_BITS-1:0]                edge_inverse;
@@ -85,7 +85,7 @@ module check_unit
   logic [BASIS_SIZE-1:0][BASIS_ENTRY_BITS-1:0] basis;
   logic [STATE_BITS-1:0]                       check_state;
   logic                                        check_layer;
-  logic [4:0]                                  check_index;
+  logic [3:0]                                  check_index;
   logic [2+SLOT:1]                             done_pipe;
 
   // New messages and merge
@@ -128,7 +128,7 @@ module check_unit
   always_ff @(posedge clk) begin
     edge_column[1] <= issue_column;
     edge_layer[1] <= issue_layer;
-    edge_check[1] <= issue_check;
+    edge_check[1] <= issue_check[3:0];
     edge_first_iteration[1] <= first_iteration;
     edge_coefficient[1] <= coefficient[issue_layer][issue_column];
     for (int stage = 2; stage <= HARD_STAGE; stage++) begin
@@ -310,7 +310,9 @@ module check_unit
   end
 
   assign state_write_valid = done_pipe[2 + SLOT];
-  assign state_write_address = {check_layer, check_index};
+  // Take the top bit of the check from the slot, because each unit serves one half of the checks and a register
+  // would only ever load that constant.
+  assign state_write_address = {check_layer, 1'(SLOT), check_index};
   assign state_write_data = check_state;
 
   // Count the edges of the new messages
@@ -404,6 +406,7 @@ module check_unit
       edge_inside_check: assert (!issue_valid || issue_first || issue_in_check);
       full_check: assert (!(issue_valid && issue_last) || issue_position == 5'(COLUMNS - 1));
       first_column: assert (!(issue_valid && issue_first) || issue_column == 5'(FIRST_COLUMN));
+      check_half: assert (!issue_valid || issue_check[4] == 1'(SLOT));
       column_order: assert (!issue_valid || issue_first || issue_column == issue_next_column);
       single_access: assert (!(state_read_valid && state_write_valid));
       state_read_in_slot: assert (!(issue_valid && issue_first && !first_iteration)

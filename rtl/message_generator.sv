@@ -39,6 +39,9 @@ module message_generator
   logic [COMBINATIONS-1:0][RELIABILITY_BITS-1:0] combination_reliability;
   logic [KEPT-1:0][CANDIDATE_BITS:0]             last_group;
   logic [ENTRIES-1:0][CANDIDATE_BITS:0]          message_next;
+  logic [ENTRIES-1:0][SYMBOL_BITS-1:0]           message_symbol;
+  logic [MESSAGE_BASIS:0]                        group_valid;
+  logic [MESSAGE_BASIS:0][RELIABILITY_BITS-1:0]  group_reliability;
 
   // Mark the valid slots of other edges
   always_comb begin
@@ -152,9 +155,22 @@ module message_generator
     end
   end
 
+  // Register the valid bit and reliability once per group, because every entry of a group takes those of its
+  // highest basis entry.
   always_ff @(posedge clk) begin
-    message <= message_next;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      message_symbol[entry] <= message_next[entry][SYMBOL_BITS-1:0];
+    end
+    for (int group = 0; group <= MESSAGE_BASIS; group++) begin
+      group_valid[group] <= message_next[(1 << group) >> 1][CANDIDATE_BITS];
+      group_reliability[group] <= message_next[(1 << group) >> 1][SYMBOL_BITS +: RELIABILITY_BITS];
+    end
     message_default <= selection[MIDDLE_STAGES - 1].last_reliability;
+  end
+
+  // Expand to one candidate per entry
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    assign message[entry] = {group_valid[$clog2(entry + 1)], group_reliability[$clog2(entry + 1)], message_symbol[entry]};
   end
 
 endmodule
