@@ -18,9 +18,9 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # Test controls
-# Hold scan_en high: every scan flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
 # Hold test_mode high: the reset synchronizer is bypassed, so rst_n drives the internal reset directly.
+# scan_en is left free and timed as a scan input below, because it switches between the shift and capture
+# cycles and must settle at every scan flop and clock gate test enable within the shift clock.
 set_case_analysis 1 [get_ports test_mode]
 
 # Port environment
@@ -46,10 +46,7 @@ set_output_delay {*}$outside -max 400 $stream_outputs
 set_output_delay {*}$outside -min 0 $stream_outputs
 
 # Reset
-# Give rst_n a clock only so that its paths are timed at all; the bound below replaces that budget.
-set_input_delay {*}$outside 0 [get_ports rst_n]
-# Bound rst_n instead of timing it against clk: it is asynchronous, and with test_mode high it reaches every
-# flop's synchronous reset directly, so only its wire and buffer delay needs a limit within the shift cycle.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 4000
-# Drop the hold check on rst_n for the same reason: an asynchronous input has no hold window to keep.
-set_false_path -hold -from [get_ports rst_n]
+# With test_mode high, rst_n reaches every flop's synchronous reset through the synchronizer bypass, so in
+# this mode it is an ordinary synchronous input with the scan budget.
+set_input_delay {*}$outside -max 4000 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]

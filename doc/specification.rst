@@ -745,9 +745,48 @@ including m_axis_tready, arrives 355 ps after the edge, and every stream output,
 due 400 ps before the next edge. Each input is driven by a BUFx2 and each output drives 5 fF. An input
 therefore has 889 - 355 - 27 = 507 ps to its first register, and an output 889 - 400 - 27 = 462 ps from its
 register's clock to the pin, before OCV. Each stream port meets a register in its strip, and
-s_axis_tready and m_axis_tvalid pass only an AND gate with the registered reset. ``rst_n`` is bounded by a
-maximum delay to the synchronizer rather than timed, because it is asynchronous. In mode ``shift`` the scan
-ports get 4 ns each.
+s_axis_tready and m_axis_tvalid pass only an AND gate with the registered reset. In mode ``func``, ``rst_n``
+is bounded by a maximum delay to the synchronizer rather than timed, because it is asynchronous there.
+
+In mode ``shift`` the scan ports get 4 ns each at 100 MHz. ``test_mode`` is high, so ``rst_n`` reaches every
+flop's synchronous reset through the synchronizer bypass, and it is timed as a synchronous input with the same
+4 ns, hold included. ``scan_en`` is timed as well, also with 4 ns, because it switches between the shift and
+capture cycles and must settle at every scan flop and clock gate test enable within one shift cycle. The
+streams keep their functional budgets in this mode.
+
+The table lists every case analysis and timing exception of the two modes. There is no multicycle path.
+
+.. list-table:: Case analysis and timing exceptions
+   :header-rows: 1
+   :widths: 10 30 15 45
+
+   * - Mode
+     - Constraint
+     - Applies to
+     - Reason
+   * - func
+     - set_case_analysis 0
+     - scan_en, test_mode
+     - Both are static in functional operation. Every scan flop takes D, every clock gate follows its
+       enable, and the reset passes through the two-flop synchronizer.
+   * - func
+     - set_max_delay 500 ps, clock latency ignored
+     - from rst_n
+     - rst_n is asynchronous. The synchronizer's two flops resolve its arrival, so only the wire and buffer
+       delay up to the first flop needs a bound.
+   * - func
+     - set_false_path -hold
+     - from rst_n
+     - An asynchronous input has no hold window to keep.
+   * - shift
+     - set_case_analysis 1
+     - test_mode
+     - test_mode is static during test. It bypasses the reset synchronizer, and the reset is then timed as
+       an input.
+
+The implementation flow repairs both modes in one session with the functional clock. It leaves scan_en and
+test_mode free, with the input at the clock's mean arrival, and bounds the paths from rst_n through the
+synchronizer bypass by the shift budget of 4 ns.
 
 The macros need 218 ps from clock to read data in their typical views, 240 ps with the derate, and 50 ps of
 setup and of hold on each input. Every SRAM output goes straight into a register beside the macro, and every

@@ -8,7 +8,7 @@ cts: $(BUILD)/4_cts.odb $(BUILD)/reports/4_cts_clock_slow.txt $(BUILD)/reports/4
 global-route: $(BUILD)/5_1_grt.odb
 
 # Clock tree with setup and hold repair, on the stitched database
-STAGE_INPUTS_cts := flow/cts.tcl $(BACKEND_SCRIPTS)
+STAGE_INPUTS_cts := flow/cts.tcl flow/scan_enable_tree.tcl $(BACKEND_SCRIPTS)
 $(BUILD)/4_cts.odb: $(BUILD)/3_2_scan.odb $(call STAGE_STAMP,cts) | $(BUILD)/logs $(BUILD)/reports
 	@echo "flow: clock tree and repair, log in $(BUILD)/logs/4_cts.log"
 	$(OPENROAD_RUN) $(FLOW_DIR)/cts.tcl > $(BUILD)/logs/4_cts.log 2>&1
@@ -67,14 +67,76 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/stream_gds.py
 	$(KLAYOUT_PYTHON) flow/stream_gds.py $< $@ > $(BUILD)/logs/6_gds.log 2>&1 || { tail -20 $(BUILD)/logs/6_gds.log; exit 1; }
 	@tail -1 $(BUILD)/logs/6_gds.log
 
-# Hand-off views: abstract, timing models, constraints, one corner a session
-.PHONY: views
-views: $(BUILD)/6_final.gds $(BUILD)/6_final_slow.lib $(BUILD)/6_final_fast.lib
-$(BUILD)/6_final_%.lib: $(BUILD)/6_final.odb flow/views.tcl $(BACKEND_SCRIPTS)
-	@echo "flow: $* corner views, log in $(BUILD)/logs/6_views_$*.log"
-	CORNERS=$* $(OPENROAD_RUN) $(FLOW_DIR)/views.tcl > $(BUILD)/logs/6_views_$*.log 2>&1
+# Hand-off views
+VIEWS := $(addprefix $(BUILD)/6_final,.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc)
+VIEW_SCRIPTS := flow/views.tcl flow/corners.tcl flow/parasitics.tcl
+.PHONY: views views-check views-check-bad-input pin-table
+views: $(VIEWS)
+
+# Abstract with pins, supply straps and obstructions
+$(BUILD)/6_final.lef: $(BUILD)/6_final.odb $(VIEW_SCRIPTS)
+	@echo "flow: abstract, log in $(BUILD)/logs/6_views_abstract.log"
+	@VIEW=abstract $(OPENROAD_RUN) $(FLOW_DIR)/views.tcl > $(BUILD)/logs/6_views_abstract.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/6_views_abstract.log; exit 1; }
+	@grep '^flow:' $(BUILD)/logs/6_views_abstract.log
+
+# Copy the functional constraints without their driving cells for the timing models
+$(BUILD)/6_final_model.sdc: $(FUNC_SDC)
+	@echo "flow: constraints of the timing models, $< without set_driving_cell"
+	@{ echo "# Constraints of the timing models, generated from $< without its driving cells"; \
+	  grep -v '^set_driving_cell ' $<; } > $@
+	@if grep -n 'set_driving_cell' $@; then echo "flow: FAIL, a driving cell is left in $@"; rm $@; exit 1; fi
+
+# Timing models, one corner a session
+$(BUILD)/6_final_slow.lib $(BUILD)/6_final_fast.lib: $(BUILD)/6_final_%.lib: $(BUILD)/6_final.odb $(BUILD)/6_final.spef \
+  $(BUILD)/6_final_model.sdc $(VIEW_SCRIPTS)
+	@echo "flow: $* corner timing model, log in $(BUILD)/logs/6_views_$*.log"
+	@VIEW=model CORNERS=$* $(OPENROAD_RUN) $(FLOW_DIR)/views.tcl > $(BUILD)/logs/6_views_$*.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/6_views_$*.log; exit 1; }
 	@grep '^flow:' $(BUILD)/logs/6_views_$*.log
-$(BUILD)/6_final.lef $(BUILD)/6_final.sdc: $(BUILD)/6_final_slow.lib
+
+# Constraints of each mode with the reference register resolved
+$(BUILD)/6_final_func.sdc $(BUILD)/6_final_shift.sdc: $(BUILD)/6_final_%.sdc: $(BUILD)/6_final.odb $(FUNC_SDC) $(SHIFT_SDC) \
+  $(VIEW_SCRIPTS)
+	@echo "flow: constraints of mode $*, log in $(BUILD)/logs/6_views_$*.log"
+	@VIEW=constraints MODE=$* MODE_SDC=$(if $(filter func,$*),$(FUNC_SDC),$(SHIFT_SDC)) \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/views.tcl > $(BUILD)/logs/6_views_$*.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/6_views_$*.log; exit 1; }
+	@grep '^flow:' $(BUILD)/logs/6_views_$*.log
+
+# Parasitics at both corners
+# The kit's extraction rules have one corner, so both names link to the one extraction.
+$(BUILD)/6_final_slow.spef $(BUILD)/6_final_fast.spef: $(BUILD)/6_final.spef
+	ln -sf $(notdir $<) $@
+
+# Port timing of the block on its extracted parasitics, one corner a session
+$(BUILD)/reports/views_block_slow.tsv $(BUILD)/reports/views_block_fast.tsv: $(BUILD)/reports/views_block_%.tsv: \
+  $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(BUILD)/6_final_model.sdc flow/views_check_block.tcl $(VIEW_SCRIPTS) \
+  | $(BUILD)/reports
+	@echo "flow: $* corner port timing of the block, log in $(BUILD)/logs/views_block_$*.log"
+	@CORNERS=$* $(OPENROAD_RUN) $(FLOW_DIR)/views_check_block.tcl > $(BUILD)/logs/views_block_$*.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/views_block_$*.log; exit 1; }
+	@grep '^flow:' $(BUILD)/logs/views_block_$*.log
+
+# Check the abstract and the timing models against the netlist, the pin edges and the block's own timing
+VIEWS_CHECK = $(PYTHON) scripts/check_views.py --build $(BUILD) --interface doc/interface.rst
+views-check: views $(BUILD)/reports/views_block_slow.tsv $(BUILD)/reports/views_block_fast.tsv
+	$(VIEWS_CHECK) --work $(BUILD)/views_check
+
+# The same check on an abstract without a pin and on a fast model slower than the slow one, each of which must fail
+views-check-bad-input: views-check tests/flow/break_views.py
+	@for fault in missing_pin slow_fast_model; do \
+	  echo "views: check of the $$fault copy, which must fail"; \
+	  $(PYTHON) tests/flow/break_views.py $$fault --build $(BUILD) --out $(BUILD)/views_bad/$$fault || exit 1; \
+	  status=0; $(VIEWS_CHECK) --work $(BUILD)/views_bad/$$fault $$(cat $(BUILD)/views_bad/$$fault/arguments) \
+	    > $(BUILD)/views_bad/$$fault/check.log 2>&1 || status=$$?; \
+	  grep 'FAIL' $(BUILD)/views_bad/$$fault/check.log | head -5; \
+	  if [ $$status -ne 1 ]; then echo "views: FAIL, the $$fault copy ended with status $$status"; exit 1; fi; \
+	done; echo "views: both broken copies were rejected"
+
+# Pin table of the integration notes from the abstract
+pin-table: $(BUILD)/6_final.lef scripts/pin_table.py
+	$(PYTHON) scripts/pin_table.py $< doc/integration_pins.rst
 
 # Power sources of the IR analysis, from the bump plan over the power grid
 # The file is committed with the sign-off configuration; run this after a change of the outline or the grid.

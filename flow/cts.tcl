@@ -45,6 +45,9 @@ foreach gate [$block getInsts] {
     [expr {[lindex $from 0] / 1000.0}] [expr {[lindex $from 1] / 1000.0}] \
     [expr {$x_sum / $count / 1000.0}] [expr {$y_sum / $count / 1000.0}]]
 }
+
+# Rebuild the scan enable tree for the moved gates
+source $flow_dir/scan_enable_tree.tcl
 detailed_placement
 
 # Take the SRAM clock pins off the tree
@@ -145,8 +148,7 @@ estimate_parasitics -placement
 corner_slacks cts "after the tree"
 
 # Repair slew, capacitance and fanout
-# The moved clock gates lengthen their scan enable wires. The margins leave room for the routed wires, which
-# put a 97-load net of the first full pass over the slew limit.
+# The margins leave room for the routed wires, which put a 97-load net of the first full pass over the slew limit.
 repair_design -slew_margin 20 -cap_margin 10
 
 # Repair setup
