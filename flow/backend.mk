@@ -123,20 +123,25 @@ VIEWS_CHECK = $(PYTHON) scripts/check_views.py --build $(BUILD) --interface doc/
 views-check: views $(BUILD)/reports/views_block_slow.tsv $(BUILD)/reports/views_block_fast.tsv
 	$(VIEWS_CHECK) --work $(BUILD)/views_check
 
-# The same check on an abstract without a pin and on a fast model slower than the slow one, each of which must fail
-views-check-bad-input: views-check tests/flow/break_views.py
+# The same check on an abstract without a pin and on a fast model slower than the slow one
+# Each copy must fail with its own message, and a check that fails for another reason fails this target.
+views-check-bad-input: views $(BUILD)/reports/views_block_slow.tsv $(BUILD)/reports/views_block_fast.tsv \
+  tests/flow/break_views.py
 	@for fault in missing_pin slow_fast_model; do \
+	  out=$(BUILD)/views_bad/$$fault; \
 	  echo "views: check of the $$fault copy, which must fail"; \
-	  $(PYTHON) tests/flow/break_views.py $$fault --build $(BUILD) --out $(BUILD)/views_bad/$$fault || exit 1; \
-	  status=0; $(VIEWS_CHECK) --work $(BUILD)/views_bad/$$fault $$(cat $(BUILD)/views_bad/$$fault/arguments) \
-	    > $(BUILD)/views_bad/$$fault/check.log 2>&1 || status=$$?; \
-	  grep 'FAIL' $(BUILD)/views_bad/$$fault/check.log | head -5; \
-	  if [ $$status -ne 1 ]; then echo "views: FAIL, the $$fault copy ended with status $$status"; exit 1; fi; \
+	  $(PYTHON) tests/flow/break_views.py $$fault --build $(BUILD) --out $$out || exit 1; \
+	  status=0; $(VIEWS_CHECK) --work $$out $$(cat $$out/arguments) > $$out/check.log 2>&1 || status=$$?; \
+	  grep 'FAIL' $$out/check.log | head -4; \
+	  if [ $$status -ne 1 ] || ! grep -E -q -f $$out/expected $$out/check.log; then \
+	    echo "views: FAIL, the $$fault copy was not rejected for its fault (status $$status)"; exit 1; fi; \
 	done; echo "views: both broken copies were rejected"
 
 # Pin table of the integration notes from the abstract
+# VIEWS_RUN names the run that built the abstract, for the table's heading.
 pin-table: $(BUILD)/6_final.lef scripts/pin_table.py
-	$(PYTHON) scripts/pin_table.py $< doc/integration_pins.rst
+	$(if $(VIEWS_RUN),,$(error name the run of $(BUILD) in VIEWS_RUN))
+	$(PYTHON) scripts/pin_table.py $< doc/integration_pins.rst --run "$(VIEWS_RUN)"
 
 # Power sources of the IR analysis, from the bump plan over the power grid
 # The file is committed with the sign-off configuration; run this after a change of the outline or the grid.

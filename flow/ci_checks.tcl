@@ -4,12 +4,20 @@ read_db $::env(DESIGN_DB)
 set block [ord::get_db_block]
 set failures {}
 
-# Read the constraints of the mode
-# In shift the scan enable holds every clock gate open, and OpenSTA passes no clock edge through a gate whose
-# test enable is held at 1, so only the names of that file are checked here.
+# Check the shift constraints
+# Shift holds only test_mode by case analysis, so its constraints get the same setup check as the functional ones.
 if {$::env(CHECK_MODE) eq "shift"} {
   read_sdc $::env(SHIFT_SDC)
-  stage_message "ci: shift constraints read"
+  source $flow_dir/parasitics.tcl
+  set shift_report $build/reports/ci_check_setup_shift.txt
+  check_setup -verbose > $shift_report
+  set shift_text [string trim [exec cat $shift_report]]
+  if {$shift_text ne ""} {
+    puts $shift_text
+    puts "flow: FAIL, check_setup reports unconstrained or unclocked items in shift"
+    exit 1
+  }
+  stage_message "ci: shift constraints read, check_setup done"
   exit
 }
 

@@ -102,6 +102,53 @@ module check_unit_tb;
       .write_posterior     (write_posterior[unit]),
       .write_hard_old      (write_hard_old[unit])
     );
+
+    // Check every edge pipeline stage against the issues
+    // A stage is valid exactly when an edge was issued that many cycles before, so a bubble never passes as an edge.
+    logic [31:0] issue_history;
+    logic [31:0] stage_mask;
+
+    always @(posedge clk) begin
+      if (rst) begin
+        issue_history <= '0;
+      end else begin
+        issue_history <= {issue_history[30:0], issue_valid[unit]};
+        stage_mask = (32'd1 << $bits(u_unit.edge_valid)) - 32'd1;
+        pipeline_valid: assert (32'(u_unit.edge_valid) === (issue_history & stage_mask))
+        else begin
+          errors++;
+          $display("cycle %0d unit %0d: edge pipeline valid %b, issues %b", cycle, unit, u_unit.edge_valid,
+                   issue_history & stage_mask);
+        end
+      end
+    end
+
+    // Check that the layer and index of the built check change only at its basis start
+    // They address the check-state write and select the coefficients of the new messages after the start.
+    logic       check_seen;
+    logic       previous_start;
+    logic       previous_layer;
+    logic [4:0] previous_index;
+
+    always @(posedge clk) begin
+      if (rst) begin
+        check_seen <= 1'b0;
+      end else begin
+        if (check_seen) begin
+          check_fields_held: assert (previous_start
+                                     || (u_unit.check_layer === previous_layer && u_unit.check_index === previous_index))
+          else begin
+            errors++;
+            $display("cycle %0d unit %0d: check of layer %0d index %0d became layer %0d index %0d without a basis start",
+                     cycle, unit, previous_layer, previous_index, u_unit.check_layer, u_unit.check_index);
+          end
+        end
+        check_seen <= check_seen || u_unit.basis_start;
+        previous_start <= u_unit.basis_start;
+        previous_layer <= u_unit.check_layer;
+        previous_index <= u_unit.check_index;
+      end
+    end
   end
 
   // Load the vectors
@@ -162,6 +209,15 @@ module check_unit_tb;
           issue_first[unit] <= step % COLUMNS == 0;
           issue_last[unit] <= step % COLUMNS == COLUMNS - 1;
           issue_symbol[unit] <= 10'(column * CIRCULANT + (check + shift[layer % 2][column]) % CIRCULANT);
+
+          // Fill the fields of an idle cycle at random, which the unit must ignore
+          if (step >= UNIT_EDGES) begin
+            issue_column[unit] <= 5'($urandom_range(COLUMNS - 1, 0));
+            issue_check[unit] <= 5'($urandom);
+            issue_layer[unit] <= 1'($urandom);
+            issue_first[unit] <= 1'($urandom);
+            issue_last[unit] <= 1'($urandom);
+          end
         end
       end
       $display("check_unit_tb: layer %0d issued at cycle %0d, %0d errors so far", layer, cycle, errors);

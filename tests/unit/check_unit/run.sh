@@ -19,13 +19,17 @@ for entries in ${ENTRIES_LIST:-6 8 10}; do
     -DLDPC_ENTRIES="$entries" --top-module check_unit_tb -Mdir "$build/e$entries/obj" \
     -o check_unit_tb $sources > "$build/e$entries/build.log" 2>&1 || { echo "run.sh: build failed, see $build/e$entries/build.log"; exit 1; }
 
-  # Run a wide-range frame and a frame full of equal reliabilities
-  for profile in "1 8" "2 2" "3 1"; do
+  # Run a wide-range frame, frames full of equal reliabilities and one whose late list slots enter the basis
+  for profile in "1 8" "2 2" "3 1" "4 late"; do
     set -- $profile
     seed=$1
-    magnitude=$2
     name=e${entries}_seed${seed}
-    python3 tests/unit/check_unit/make_vectors.py --entries "$entries" --seed "$seed" --magnitude "$magnitude" \
+    if [ "$2" = late ]; then
+      options="--late-slot"
+    else
+      options="--magnitude $2"
+    fi
+    python3 tests/unit/check_unit/make_vectors.py --entries "$entries" --seed "$seed" $options \
       --layers 6 --output "$build/$name" > "$build/$name.vectors.log"
     if "$build/e$entries/obj/check_unit_tb" +vectors="$build/$name" +layers=6 > "$build/$name.log" 2>&1 \
        && grep -q "^BENCH PASS" "$build/$name.log" && ! grep -q "BENCH FAIL\|Assertion failed\|%Error" "$build/$name.log"; then
