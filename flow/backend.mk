@@ -111,7 +111,8 @@ $(BUILD)/6_final_slow.spef $(BUILD)/6_final_fast.spef: $(BUILD)/6_final.spef
 
 # Port timing of the block on its extracted parasitics, one corner a session
 $(BUILD)/reports/views_block_slow.tsv $(BUILD)/reports/views_block_fast.tsv: $(BUILD)/reports/views_block_%.tsv: \
-  $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(BUILD)/6_final_model.sdc flow/views_check_block.tcl $(VIEW_SCRIPTS) \
+  $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(BUILD)/6_final_model.sdc flow/views_check_block.tcl flow/corners.tcl \
+  flow/parasitics.tcl \
   | $(BUILD)/reports
 	@echo "flow: $* corner port timing of the block, log in $(BUILD)/logs/views_block_$*.log"
 	@CORNERS=$* $(OPENROAD_RUN) $(FLOW_DIR)/views_check_block.tcl > $(BUILD)/logs/views_block_$*.log 2>&1 \

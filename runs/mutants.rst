@@ -5,13 +5,27 @@ Mutants
 26 of 30 and 14 of 20 caught. The check passes at every commit where it was run. The runs below are the ones
 that changed a test.
 
-=========================================== =========== =========== ==========
-RTL and benches                             all         control     survivors
-=========================================== =========== =========== ==========
-commit 1add558, first run                   86.7%       90.0%       6
-commit 82d60c1 (D 49, new reset idle case)  90.0%       95.0%       4
-82d60c1 with the check-unit extra bench     90.0%       95.0%       4
-=========================================== =========== =========== ==========
+============================================= =========== =========== ==========
+RTL and benches                               all         control     survivors
+============================================= =========== =========== ==========
+commit 1add558, first run                     86.7%       90.0%       6
+commit 82d60c1 (D 49, new reset idle case)    90.0%       95.0%       4
+82d60c1 with the check-unit extra bench       90.0%       95.0%       4
+2026-12-21, working tree on c5d3b36, late     93.3%       95.0%       3
+slot case
+============================================= =========== =========== ==========
+
+The last run used the working tree on top of commit c5d3b36. Its RTL is that of commit 0d24561, and its
+benches are those of commit e5c9d3c with the late slot case of ``model/generate_list_cases.py`` added. The
+sign-off reported::
+
+    PASS  mutants      2 of 2 items passed, 441 s
+            note: all: 90.0% by the design's own bench alone, which is what binds at a release
+            note: control: 95.0% by the design's own bench alone, which is what binds at a release
+
+The late slot case is an extra bench, so at a release the figure over all modules falls back to 90.0%. The
+bench and coverage checks passed on the same tree (15 of 15 bench items, lines 97.4%, branches 98.4%).
+Gate-level simulation was not run, and it does not run extra benches.
 
 Better tests from the first run
 -------------------------------
@@ -27,26 +41,66 @@ Better tests from the first run
   at sigma 0.40 to 0.47 and over saturated frames with 10 to 100 symbol errors found no subtraction result
   between 24 and 31, so the first of these is not reached by any frame the model was given.
 
-Survivors at commit 82d60c1
----------------------------
+Better tests from the run at commit 82d60c1
+-------------------------------------------
+
+* ``sorted_list.sv:82``, bit 5 of one term of the list's select forced to 1. In the flattened netlist the
+  term is the one that writes the second of an edge's four deltas into slot 11 of unit A's list, so that entry
+  gets bit 5 of its delta set. The new case ``late_slot`` sends a configuration packet with every coefficient
+  1 and two frames in which about a third of the symbols have bits 0 and 1 near zero and every other bit at
+  full confidence. Every list entry below reliability 7 then lies in the span of 1 and 2, and the basis takes
+  its third entry from a later slot: from slot 11 or later in 25 and 22 of the 256 unit-A lists of the two
+  frames. The generator builds unit A's lists by insertion, as the unit does, and keeps a frame only if the
+  model with this fault gives another output (32 and 49 payload symbols change). The case runs as an extra
+  bench of the top-level testbench (``+test=late_slot``). A copy of the RTL with the mutant fails it, and the
+  RTL passes::
+
+      [cycle 7154] case late_slot, output frame 0, beat 1: expected tdata 68740d10eb8dc07e tlast 0,
+      got tdata 68740d24eb8dc07e tlast 0 (differing bits 0000003400000000)
+
+  The sign-off run stops the mutant at the same beat. ``make_vectors.py --late-slot`` writes check-unit
+  vectors of the same kind, which ``tests/unit/check_unit/run.sh`` runs at ENTRIES 6, 8 and 10. They fail on
+  the mutated copy at the third check-state write of unit A.
+* The check-unit bench gained two assertions. ``pipeline_valid`` checks that every stage of a unit's edge
+  pipeline is valid exactly when an edge was issued that many cycles before, which ``check_unit.sv:108``
+  breaks. ``check_fields_held`` checks that the layer and index of the check being built change only in the
+  cycle after its basis start, because they address its check-state write and select the coefficients of its
+  new messages, which ``check_unit.sv:260`` breaks. The bench also fills the fields of idle issue cycles at
+  random, so a unit that used them would write a wrong state. On copies of the RTL with these mutants the
+  bench fails at once::
+
+      cycle 4 unit 0: edge pipeline valid 0000000000000000010, issues 00000000000000000000000000000000
+      cycle 405 unit 1: check of layer 0 index 15 became layer 1 index 15 without a basis start
+
+  The RTL passes both, and all twelve runs of ``tests/unit/check_unit/run.sh``.
+
+Note that an extra bench whose top instantiates a unit instead of the decoder can catch no mutant. The
+sign-off mutates a flattened copy of ``ldpc_decoder`` and compiles such a bench against the unmutated unit
+sources. The check-unit extra bench passes with mutants 3, 17, 18 and 101 of the run at 82d60c1, all of
+which change unit logic and three of which the top-level bench catches. It still counts for coverage, and the
+two assertions above run in it.
+
+Survivors at the run of 2026-12-21
+----------------------------------
 
 * ``check_unit.sv:108``, ``u_check_a.edge_valid[1]`` stuck at 1. Stage 1 then carries a bubble as an edge
-  whenever unit A is idle. Every later use of an edge in the unit is qualified by the first and last flags of
-  its check or by the control's write window, so no output changes on any input that the schedule can
-  produce. Not caught by the top-level bench nor by the check-unit bench.
-* ``clock_gate.sv:14``, the test enable of unit A's clock gate stuck at 0. It shows only with ``scan_en``
-  high, which every RTL bench holds low because scan is inserted after synthesis. The scan shift simulation
-  on the netlist is the test for it; it is not built yet.
-* ``sorted_list.sv:82``, bit 5 of one term of the list's select forced to 1. It changes one list slot, and a
-  list slot late in the list enters the basis only when the entries before it span fewer than six
-  dimensions, and a message uses only the first three basis entries that do not belong to its edge. No frame
-  of the bench, no random state of the check-unit bench at low LLR magnitudes, and no case of the
-  message-cut bench reached it.
+  whenever unit A is idle. The bubbles write the edge FIFO at addresses that no edge reads before an edge
+  rewrites them, insert into a list that the next check restarts, and write hard decisions that the next
+  check overwrites in every column before its state write. Every other use of an edge is qualified by the
+  first and last flags of its check or by the control's write window, so no output changes on any input that
+  the schedule can produce. The assertion ``pipeline_valid`` of the check-unit bench catches it, but only on
+  a copy of the unit, where the sign-off does not apply mutants.
+* ``clock_gate.sv:14``, a clock gate's test enable stuck at 0. The netlist shows that the gate is the
+  converter's, one of the two on ``input_clock_enable`` (``u_check_a_clock_gate.test_enable`` names the net
+  ``scan_en``). That clock stops only in decode and unload, 15 cycles after the load, when ``s_axis_tready``
+  is low. By then the converter is idle: every register with a reset holds its reset value, and the others
+  feed only logic that ``beat_valid`` or the load pipeline qualifies. Extra edges in that state change no
+  output. A copy of the top-level bench with ``scan_en`` tied high passes all twelve runs and ``late_slot``
+  on the RTL and on a copy with this mutant. The gate's test pin is checked by ``reset_clock_tb`` in
+  ``tests/unit/stream``, which fails on a copy of ``clock_gate.sv`` with the test enable stuck at 0 (97 gated
+  edges, expected 109). The scan shift simulation checks the gates of the netlist.
 * ``check_unit.sv:260``, the load enable of ``u_check_b.check_layer`` inverted. The register then follows
   the layer of the edge at stage 10, which equals the check's own layer until the next layer's first edge
-  reaches that stage, and that happens after the layer's last check-state write. The mutant changes no
-  output under the fixed schedule.
-
-The check-unit extra bench (two random state sets at ENTRIES 6 with LLR magnitudes 1 and 2, six layers)
-was added for the last two and did not catch them. It stays in, since it checks every edge write and every
-check-state word of both units against the model.
+  reaches that stage, and that happens after the layer's last check-state write, because the control keeps
+  the layer on its idle issue cycles. The mutant changes no output under the fixed schedule. The assertion
+  ``check_fields_held`` and the random idle fields of the check-unit bench catch it on a copy of the unit.
