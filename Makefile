@@ -51,6 +51,7 @@ model-test:
 cases:
 	$(PYTHON) model/generate_cases.py
 	$(PYTHON) model/generate_message_cases.py
+	$(PYTHON) model/generate_list_cases.py
 
 # Run the bench on the RTL under sign-off
 bench:

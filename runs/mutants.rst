@@ -5,15 +5,14 @@ Mutants
 26 of 30 and 14 of 20 caught. The check passes at every commit where it was run. The runs below are the ones
 that changed a test.
 
-============================================= =========== =========== ==========
-RTL and benches                               all         control     survivors
-============================================= =========== =========== ==========
-commit 1add558, first run                     86.7%       90.0%       6
-commit 82d60c1 (D 49, new reset idle case)    90.0%       95.0%       4
-82d60c1 with the check-unit extra bench       90.0%       95.0%       4
-2026-12-21, working tree on c5d3b36, late     93.3%       95.0%       3
-slot case
-============================================= =========== =========== ==========
+============================================== =========== =========== ==========
+RTL and benches                                all         control     survivors
+============================================== =========== =========== ==========
+commit 1add558, first run                      86.7%       90.0%       6
+commit 82d60c1 (D 49, new reset idle case)     90.0%       95.0%       4
+82d60c1 with the check-unit extra bench        90.0%       95.0%       4
+2026-12-21, tree on c5d3b36, late slot case    93.3%       95.0%       3
+============================================== =========== =========== ==========
 
 The last run used the working tree on top of commit c5d3b36. Its RTL is that of commit 0d24561, and its
 benches are those of commit e5c9d3c with the late slot case of ``model/generate_list_cases.py`` added. The
@@ -59,8 +58,8 @@ Better tests from the run at commit 82d60c1
       got tdata 68740d24eb8dc07e tlast 0 (differing bits 0000003400000000)
 
   The sign-off run stops the mutant at the same beat. ``make_vectors.py --late-slot`` writes check-unit
-  vectors of the same kind, which ``tests/unit/check_unit/run.sh`` runs at ENTRIES 6, 8 and 10. They fail on
-  the mutated copy at the third check-state write of unit A.
+  vectors of the same kind, which ``tests/unit/check_unit/run.sh`` runs at ENTRIES 6, 8 and 10. The set at
+  ENTRIES 6 fails on the mutated copy at the third check-state write of unit A.
 * The check-unit bench gained two assertions. ``pipeline_valid`` checks that every stage of a unit's edge
   pipeline is valid exactly when an edge was issued that many cycles before, which ``check_unit.sv:108``
   breaks. ``check_fields_held`` checks that the layer and index of the check being built change only in the
@@ -76,29 +75,33 @@ Better tests from the run at commit 82d60c1
 
 Note that an extra bench whose top instantiates a unit instead of the decoder can catch no mutant. The
 sign-off mutates a flattened copy of ``ldpc_decoder`` and compiles such a bench against the unmutated unit
-sources. The check-unit extra bench passes with mutants 3, 17, 18 and 101 of the run at 82d60c1, all of
-which change unit logic and three of which the top-level bench catches. It still counts for coverage, and the
-two assertions above run in it.
+sources. In the run of 2026-12-21 the check-unit extra bench passes with mutants 3, 17, 18 and 101, which
+change logic of both units and which the top-level runs catch. It still counts for coverage, and the two
+assertions above run in it.
 
 Survivors at the run of 2026-12-21
 ----------------------------------
 
 * ``check_unit.sv:108``, ``u_check_a.edge_valid[1]`` stuck at 1. Stage 1 then carries a bubble as an edge
-  whenever unit A is idle. The bubbles write the edge FIFO at addresses that no edge reads before an edge
-  rewrites them, insert into a list that the next check restarts, and write hard decisions that the next
-  check overwrites in every column before its state write. Every other use of an edge is qualified by the
-  first and last flags of its check or by the control's write window, so no output changes on any input that
-  the schedule can produce. The assertion ``pipeline_valid`` of the check-unit bench catches it, but only on
-  a copy of the unit, where the sign-off does not apply mutants.
-* ``clock_gate.sv:14``, a clock gate's test enable stuck at 0. The netlist shows that the gate is the
-  converter's, one of the two on ``input_clock_enable`` (``u_check_a_clock_gate.test_enable`` names the net
-  ``scan_en``). That clock stops only in decode and unload, 15 cycles after the load, when ``s_axis_tready``
-  is low. By then the converter is idle: every register with a reset holds its reset value, and the others
-  feed only logic that ``beat_valid`` or the load pipeline qualifies. Extra edges in that state change no
-  output. A copy of the top-level bench with ``scan_en`` tied high passes all twelve runs and ``late_slot``
-  on the RTL and on a copy with this mutant. The gate's test pin is checked by ``reset_clock_tb`` in
-  ``tests/unit/stream``, which fails on a copy of ``clock_gate.sv`` with the test enable stuck at 0 (97 gated
-  edges, expected 109). The scan shift simulation checks the gates of the netlist.
+  whenever unit A is idle. Before a decode's first edge, the first check restarts or rewrites everything that a
+  bubble touches. After a layer's last edge the control holds column 0, so the first bubble acts as the first
+  edge of a next check would: its edge FIFO entry is never read, its list insertion and syndrome term come after
+  the basis start has taken the list and syndrome, and its hard decision for column 0 lands after the last
+  check's message has read that column and after its state write. The next layer's first check rewrites all of
+  it, so no output changes on any input that the schedule can produce. The unit's output does depend on the idle
+  column under this mutant: with the bench's random idle fields and its two checks of the pipeline set aside,
+  the edge writes of unit A's last check in the first layer already differ. The assertion ``pipeline_valid``
+  catches it, but only on a copy of the unit, where the sign-off does not apply mutants.
+* ``clock_gate.sv:14``, a clock gate's test enable stuck at 0. The sign-off names the converter's gate, one
+  of the two on ``input_clock_enable`` (``u_check_a_clock_gate.test_enable`` names the net ``scan_en``).
+  That clock stops only in decode and unload, 15 cycles after the load, when ``s_axis_tready`` is low. By
+  then the converter is idle: every register with a reset holds its reset value, and the others feed only
+  logic that ``beat_valid`` or the load pipeline qualifies. The configuration table on the other gate loads
+  nothing without a packet beat. Extra edges in that state change no output. A copy of the top-level bench
+  with ``scan_en`` tied high passes all twelve runs and ``late_slot``, on the RTL and on a copy with this
+  mutant. The gate's test pin is checked by ``reset_clock_tb`` in ``tests/unit/stream``, which fails on a
+  copy of ``clock_gate.sv`` with the test enable stuck at 0 (97 gated edges, expected 109). The scan shift
+  simulation of the netlist, which needs every gate's test enable to shift the chains, was not run here.
 * ``check_unit.sv:260``, the load enable of ``u_check_b.check_layer`` inverted. The register then follows
   the layer of the edge at stage 10, which equals the check's own layer until the next layer's first edge
   reaches that stage, and that happens after the layer's last check-state write, because the control keeps

@@ -135,12 +135,12 @@ module check_unit_tb;
         check_seen <= 1'b0;
       end else begin
         if (check_seen) begin
-          check_fields_held: assert (previous_start
-                                     || (u_unit.check_layer === previous_layer && u_unit.check_index === previous_index))
+          check_fields_held: assert (previous_start || (u_unit.check_layer === previous_layer
+                                                         && u_unit.check_index === previous_index))
           else begin
             errors++;
-            $display("cycle %0d unit %0d: check of layer %0d index %0d became layer %0d index %0d without a basis start",
-                     cycle, unit, previous_layer, previous_index, u_unit.check_layer, u_unit.check_index);
+            $display("cycle %0d unit %0d: check of layer %0d index %0d became layer %0d index %0d %s", cycle, unit,
+                     previous_layer, previous_index, u_unit.check_layer, u_unit.check_index, "without a basis start");
           end
         end
         check_seen <= check_seen || u_unit.basis_start;

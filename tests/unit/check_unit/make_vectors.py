@@ -67,7 +67,8 @@ def main():
 
     if arguments.late_slot:
         config = late_slot_config()
-        posteriors = [[model.symbol_candidates(llrs, entries) for llrs in column] for column in two_bit_frame(generator)]
+        llrs = two_bit_frame(generator)
+        posteriors = [[model.symbol_candidates(symbol, entries) for symbol in column] for column in llrs]
     else:
         config = random_config(generator)
         posteriors = random_posteriors(generator, entries, arguments.magnitude)
