@@ -4,21 +4,16 @@ read_db $::env(DESIGN_DB)
 set block [ord::get_db_block]
 set failures {}
 
-# Check the shift constraints
-# Shift holds only test_mode by case analysis, so its constraints get the same setup check as the functional ones.
-if {$::env(CHECK_MODE) eq "shift"} {
-  read_sdc $::env(SHIFT_SDC)
-  source $flow_dir/parasitics.tcl
-  set shift_report $build/reports/ci_check_setup_shift.txt
-  check_setup -verbose > $shift_report
-  set shift_text [string trim [exec cat $shift_report]]
-  if {$shift_text ne ""} {
-    puts $shift_text
-    puts "flow: FAIL, check_setup reports unconstrained or unclocked items in shift"
-    exit 1
+# Run check_setup on the constraints read
+proc check_constraints {report} {
+  check_setup -verbose > $report
+  set text [string trim [exec cat $report]]
+  if {$text ne ""} {
+    puts $text
+    return [list "check_setup reports unconstrained or unclocked items"]
   }
-  stage_message "ci: shift constraints read, check_setup done"
-  exit
+  stage_message "ci: check_setup done"
+  return {}
 }
 
 # Report the failures and stop
@@ -31,6 +26,14 @@ proc finish {failures} {
   }
   stage_message "ci: all checks passed"
   exit
+}
+
+# Check the shift constraints
+# Shift holds only test_mode by case analysis, so its constraints get the same setup check as the functional ones.
+if {$::env(CHECK_MODE) eq "shift"} {
+  read_sdc $::env(SHIFT_SDC)
+  source $flow_dir/parasitics.tcl
+  finish [check_constraints $build/reports/ci_check_setup_shift.txt]
 }
 
 # Find the loads of a net through buffers
@@ -203,14 +206,7 @@ source $flow_dir/timing_setup.tcl
 source $flow_dir/parasitics.tcl
 
 # Check the timing setup
-set setup_report $build/reports/ci_check_setup.txt
-check_setup -verbose > $setup_report
-set setup_text [string trim [exec cat $setup_report]]
-if {$setup_text ne ""} {
-  puts $setup_text
-  lappend failures "check_setup reports unconstrained or unclocked items"
-}
-stage_message "ci: check_setup done"
+lappend failures {*}[check_constraints $build/reports/ci_check_setup.txt]
 
 # Check the macros
 set core [$block getCoreArea]
