@@ -5,6 +5,37 @@ source $flow_dir/timing_setup.tcl
 source $flow_dir/parasitics.tcl
 estimate_parasitics -placement
 
+# Move the port buffers to their pins
+# The timing models of the hand-off views leave out the wire between a port buffer and its pin, and global
+# placement had left some output buffers 40 to 50 um inside, beside their logic. At the pin that wire is short.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set prefix [expr {[$bterm getIoType] eq "INPUT" ? "input" : "output"}]
+  set pin_box [$bterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  foreach iterm [$net getITerms] {
+    set buffer [$iterm getInst]
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || ![string match ${prefix}* [$buffer getName]] || ![string match BUF* [[$buffer getMaster] getName]]} {
+      continue
+    }
+    set width [[$buffer getMaster] getWidth]
+    set height [[$buffer getMaster] getHeight]
+    set x [expr {min(max($pin_x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max($pin_y - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+    $buffer setLocation $x $y
+    incr moved
+  }
+}
+detailed_placement
+stage_message "place: $moved port buffers moved to their pins"
+
 # Repair slew, capacitance and fanout
 repair_design
 detailed_placement
