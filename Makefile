@@ -85,7 +85,8 @@ reset-sim-bad-input: $(BUILD)/1_synth.v reset-sim
 # which cover what it does not: the scan shift through every chain of the final netlist, the four-state
 # reset simulation, the targets of the specification, the clock tree and the leakage by Vt class. Every
 # step runs to its end (make -k), and the recipe fails if any of them failed.
-OWN_CHECKS := scan-sim-final reset-sim reset-sim-bad-input targets clock-report-final leakage-report
+OWN_CHECKS := scan-sim-final reset-sim reset-sim-bad-input targets clock-report-final leakage-report views-check \
+  views-check-bad-input
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-run signoff-record clock-report-final
 signoff: $(BUILD)/6_final.gds views $(BUILD)/6_final.png

@@ -88,16 +88,16 @@ $(BUILD)/6_final_model.sdc: $(FUNC_SDC)
 	@if grep -n 'set_driving_cell' $@; then echo "flow: FAIL, a driving cell is left in $@"; rm $@; exit 1; fi
 
 # Timing models, one corner a session
-$(BUILD)/6_final_slow.lib $(BUILD)/6_final_fast.lib: $(BUILD)/6_final_%.lib: $(BUILD)/6_final.odb $(BUILD)/6_final.spef \
-  $(BUILD)/6_final_model.sdc $(VIEW_SCRIPTS)
+$(BUILD)/6_final_slow.lib $(BUILD)/6_final_fast.lib: $(BUILD)/6_final_%.lib: $(BUILD)/6_final.odb \
+  $(BUILD)/6_final.spef $(BUILD)/6_final_model.sdc $(VIEW_SCRIPTS)
 	@echo "flow: $* corner timing model, log in $(BUILD)/logs/6_views_$*.log"
 	@VIEW=model CORNERS=$* $(OPENROAD_RUN) $(FLOW_DIR)/views.tcl > $(BUILD)/logs/6_views_$*.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/6_views_$*.log; exit 1; }
 	@grep '^flow:' $(BUILD)/logs/6_views_$*.log
 
 # Constraints of each mode with the reference register resolved
-$(BUILD)/6_final_func.sdc $(BUILD)/6_final_shift.sdc: $(BUILD)/6_final_%.sdc: $(BUILD)/6_final.odb $(FUNC_SDC) $(SHIFT_SDC) \
-  $(VIEW_SCRIPTS)
+$(BUILD)/6_final_func.sdc $(BUILD)/6_final_shift.sdc: $(BUILD)/6_final_%.sdc: $(BUILD)/6_final.odb \
+  $(FUNC_SDC) $(SHIFT_SDC) $(VIEW_SCRIPTS)
 	@echo "flow: constraints of mode $*, log in $(BUILD)/logs/6_views_$*.log"
 	@VIEW=constraints MODE=$* MODE_SDC=$(if $(filter func,$*),$(FUNC_SDC),$(SHIFT_SDC)) \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/views.tcl > $(BUILD)/logs/6_views_$*.log 2>&1 \
@@ -133,7 +133,7 @@ views-check-bad-input: views $(BUILD)/reports/views_block_slow.tsv $(BUILD)/repo
 	  echo "views: check of the $$fault copy, which must fail"; \
 	  $(PYTHON) tests/flow/break_views.py $$fault --build $(BUILD) --out $$out || exit 1; \
 	  status=0; $(VIEWS_CHECK) --work $$out $$(cat $$out/arguments) > $$out/check.log 2>&1 || status=$$?; \
-	  grep 'FAIL' $$out/check.log | head -4; \
+	  grep -E -f $$out/expected $$out/check.log; \
 	  if [ $$status -ne 1 ] || ! grep -E -q -f $$out/expected $$out/check.log; then \
 	    echo "views: FAIL, the $$fault copy was not rejected for its fault (status $$status)"; exit 1; fi; \
 	done; echo "views: both broken copies were rejected"
