@@ -219,7 +219,10 @@ proc recover_leakage {setup_margin_ps slew_limit_ps target_rvt_fraction} {
 
     # Undo the whole batch if a worst slack still fell
     # A path without a swapped cell can still slow down, through a slower slew on a side input or a lighter
-    # load on the clock tree.
+    # load on the clock tree. The arrivals are invalidated first, because once single pins have been queried
+    # after a swap, OpenSTA's running worst and total slack can count endpoints against a required time of
+    # zero (-540 ps at SS on a scan input with 606 ps of slack).
+    sta::arrivals_invalid
     set setup [sta::worst_slack -corner slow -max]
     set hold [sta::worst_slack -corner fast -min]
     if {$setup < $setup_floor || $hold < $start_hold} {
