@@ -36,11 +36,12 @@ corner_slacks "global route" "before repair"
 
 # Repair on the routed estimate
 # The wires are longer than the placement estimate, mostly on the check units' regeneration paths. Slews keep
-# a margin for extraction.
+# a margin of 30% for extraction, because a 68-load net that passed with 15% here reached 322 ps at SS and
+# 344 ps at FF in the sign-off of the clean pass, against the 320 ps limit.
 # Hold keeps 15 ps of margin, because rerouting the repaired nets cost up to 12 ps of fast-corner hold.
 set before_repair [llength [$block getInsts]]
 global_route -start_incremental
-repair_design -slew_margin 15 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 50 -max_passes 10
 repair_timing -hold -hold_margin 15 -max_buffer_percent 5
 detailed_placement
