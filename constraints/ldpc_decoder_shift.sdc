@@ -47,6 +47,8 @@ set_output_delay {*}$outside -min 0 $stream_outputs
 
 # Reset
 # With test_mode high, rst_n reaches every flop's synchronous reset through the synchronizer bypass, so in
-# this mode it is an ordinary synchronous input with the scan budget.
+# this mode it is an ordinary synchronous input with the scan budget. The tester changes it no earlier than
+# 1 ns after the edge, because the synchronizer's first stage, which the functional bound keeps close to the
+# pin, leaves no room for a hold delay, and its clock comes up to 35 ps after the mean arrival at FF.
 set_input_delay {*}$outside -max 4000 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -min 1000 [get_ports rst_n]

@@ -184,7 +184,7 @@ Every budget is referred to the clock edge at the block's mean register arrival.
      - held high
    * - ``rst_n``
      - asynchronous, see `Reset`_
-     - arrives at most 4 ns after the edge, changes no earlier than the edge
+     - arrives at most 4 ns after the edge, changes no earlier than 1 ns after the edge
 
 The block's side of each budget is signed off with 5% OCV and a clock uncertainty of 27 ps for setup and 8 ps
 for hold, with a BUFx2 driving each input and 5 fF on each output. The parent's side holds everything outside
@@ -225,8 +225,11 @@ Reset
 running, because the flops take a synchronous reset from the synchronizer and the clock gates open only on
 clock edges. The internal reset follows the assertion and the release of ``rst_n`` at the second or third
 rising edge, as *ldpc_decoder interface* (section Reset) describes. Inside the block the path from the pin
-to the synchronizer is bounded to 500 ps in ``func``. Do not time ``rst_n`` against ``clk`` in the parent,
-and declare a false path to the ``rst_n`` pins of the instances.
+to the synchronizer is bounded to 500 ps in ``func``. Do not time ``rst_n`` against ``clk`` in the parent
+in functional mode, and declare a false path to the ``rst_n`` pins of the instances there. In test mode,
+with ``test_mode`` high, ``rst_n`` drives the flops' synchronous reset through the synchronizer bypass, so it
+is then a synchronous input with the 4 ns budget of the scan inputs, and it must not change earlier than 1 ns
+after the edge, as in mode ``shift``.
 
 Instances released by one ``rst_n`` can leave reset one cycle apart, because each synchronizer resolves the
 release on its own. A reset aborts the frame or packet in flight, so reset the LLR generator and the receiver

@@ -690,35 +690,36 @@ The grid carries VDD and VSS from M9 down to the M1 and M2 rails of the rows. Th
      - rails along the rows
    * - M5
      - 0.216
-     - 10.8
+     - 5.4
      - vertical straps over the rows, and straps at 2.16 um over each macro, which cross its M4 supply pins
    * - M6
      - 0.544
-     - 10.8
+     - 5.4
      - horizontal straps
    * - M7
      - 0.544
-     - 10.8
+     - 5.4
      - vertical straps
    * - M8
-     - 1.8
-     - 10.8
+     - 1.6
+     - 5.4
      - horizontal straps
    * - M9
-     - 1.8
-     - 10.8
+     - 1.6
+     - 5.4
      - vertical top straps, where the bumps land
 
-Each pitch holds one strap of each rail. On M6 to M9 the two rails alternate every 5.4 um, and on M5 they run
+Each pitch holds one strap of each rail. On M6 to M9 the two rails alternate every 2.7 um, and on M5 they run
 in pairs. The cuts between M6 and M7 are 78 nm apart and those between M8 and M9 114 nm, because the default
-via arrays break the cut spacing of the layout rules. The top straps stay under 1.805 um, the width at which
-M8 asks for two cuts in every via.
+via arrays break the cut spacing of the layout rules.
 
-The top straps are sized from the current of one bump. At about 115 mW, each bump feeds 11 to 14 mA, which
-spreads through the M8 and M9 mesh to the cells within 25 um of it. With 1.6 um straps at 21.6 um, the mesh
-has a sheet resistance of about 5.4 ohm per square for each rail (M9 at 0.401 ohm per square, 7.4% of it
-covered), and the first full pass measured a median drop of 2.7% on VDD, most of it in this spread. Straps of
-1.8 um at 10.8 um bring the sheet to about 2.4 ohm per square.
+Most of the drop is in the rails. Together, the M1 and M2 rails have about 28 ohm per um, so a rail piece
+between two M5 straps drops with the square of its length, and a piece that a strap feeds from one side only
+drops four times as much as one of the same length fed from both ends. The M5 straps therefore stand 5.4 um
+apart. The macro grids have a halo of 1.6 um, 0.4 um less than the rows, so that the core straps run past
+the last rail beside a macro and take a via on it. With equal halos the straps stopped on that rail without a
+via, and the rail was fed only from its far end. M8 and M9 carry no signals and are as dense as their spacing
+rule allows: straps of 1.6 um leave the 1.0 um that wide M8 and M9 shapes need beside each other.
 
 The supply reaches the block through flip-chip bumps over it. Each rail has its own bump array at a 50 um
 pitch, and the VSS array is offset from the VDD array by 25 um in both directions, so neighbouring bumps are
@@ -750,7 +751,8 @@ is bounded by a maximum delay to the synchronizer rather than timed, because it 
 
 In mode ``shift`` the scan ports get 4 ns each at 100 MHz. ``test_mode`` is high, so ``rst_n`` reaches every
 flop's synchronous reset through the synchronizer bypass, and it is timed as a synchronous input with the same
-4 ns, hold included. ``scan_en`` is timed as well, also with 4 ns, because it switches between the shift and
+4 ns. Its hold is checked with a change no earlier than 1 ns after the edge, because the functional bound keeps
+the synchronizer's first stage within about 60 ps of the pin at SS, which leaves no room for a hold delay. ``scan_en`` is timed as well, also with 4 ns, because it switches between the shift and
 capture cycles and must settle at every scan flop and clock gate test enable within one shift cycle. The
 streams keep their functional budgets in this mode.
 

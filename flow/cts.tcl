@@ -167,17 +167,6 @@ repair_timing -hold -hold_margin 15 -max_buffer_percent 15
 set hold_buffers [expr {[llength [$block getInsts]] - $before_hold}]
 stage_message "cts: $hold_buffers hold buffers"
 
-# Delay rst_n into the synchronizer
-# In shift, rst_n is timed as a synchronous input into the synchronizer's first stage, whose clock comes about
-# 35 ps after the mean arrival at FF. repair_timing left that one hold path (RSZ-0064), so a delay cell mends it.
-set sync_input [get_pins u_reset_sync.stage_first_reg/D]
-set sync_slack [get_property [lindex [find_timing_paths -to $sync_input -path_delay min -corner fast] 0] slack]
-if {$sync_slack < 15} {
-  insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $sync_input -buffer_name reset_hold_delay \
-    -net_name reset_hold_delay
-  stage_message [format "cts: reset_hold_delay before the synchronizer, whose hold slack was %.1f ps at FF" $sync_slack]
-}
-
 # Place the new cells
 detailed_placement
 optimize_mirroring

@@ -10,10 +10,9 @@ set_input_delay {*}[at_mean_arrival clk] 0 [get_ports {scan_en test_mode}]
 
 # Bound the reset bypass as in shift
 # With test_mode free, rst_n also reaches every flop and both handshake outputs through the synchronizer
-# bypass, where shift times it as a synchronous input. Those paths take the shift budget as a bound and are
-# repaired for hold, and only the synchronizer input keeps the functional bound.
+# bypass. Those paths take the shift budget of 4 ns as a bound, and only the synchronizer input keeps the
+# functional one. Their hold is left to shift, where rst_n changes no earlier than 1 ns after the edge.
 unset_path_exceptions -setup -from [get_ports rst_n]
-unset_path_exceptions -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 4000
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_reset_sync.stage_first_reg/D] 500
 
