@@ -5,9 +5,11 @@ source $flow_dir/timing_setup.tcl
 source $flow_dir/parasitics.tcl
 estimate_parasitics -placement
 
-# Move the port buffers to their pins
-# The timing models of the hand-off views leave out the wire between a port buffer and its pin, and global
+# Move the output buffers to their pins
+# The timing models of the hand-off views leave out the wire between an output buffer and its pin, and global
 # placement had left some output buffers 40 to 50 um inside, beside their logic. At the pin that wire is short.
+# Input buffers stay beside their logic: moved to the pins, m_axis_tready's drove a 40 um wire into the
+# control and missed setup by 45 ps at global routing.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set moved 0
@@ -16,13 +18,15 @@ foreach bterm [$block getBTerms] {
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
     continue
   }
-  set prefix [expr {[$bterm getIoType] eq "INPUT" ? "input" : "output"}]
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
   set pin_box [$bterm getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   foreach iterm [$net getITerms] {
     set buffer [$iterm getInst]
-    if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || ![string match ${prefix}* [$buffer getName]] || ![string match BUF* [[$buffer getMaster] getName]]} {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || ![string match output* [$buffer getName]] || ![string match BUF* [[$buffer getMaster] getName]]} {
       continue
     }
     set width [[$buffer getMaster] getWidth]
@@ -34,7 +38,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 detailed_placement
-stage_message "place: $moved port buffers moved to their pins"
+stage_message "place: $moved output buffers moved to their pins"
 
 # Repair slew, capacitance and fanout
 repair_design

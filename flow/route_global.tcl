@@ -36,12 +36,12 @@ corner_slacks "global route" "before repair"
 
 # Repair on the routed estimate
 # The wires are longer than the placement estimate, mostly on the check units' regeneration paths. Slews keep
-# a margin of 30% for extraction, because a 68-load net that passed with 15% here reached 322 ps at SS and
-# 344 ps at FF in the sign-off of the clean pass, against the 320 ps limit.
+# a margin for extraction. With a margin of 30% the repair ended worse than it began in one run (setup at SS
+# from -45.5 to -59.4 ps, hold at FF from -7.2 to -33.9 ps), so the margin stays at 15%.
 # Hold keeps 15 ps of margin, because rerouting the repaired nets cost up to 12 ps of fast-corner hold.
 set before_repair [llength [$block getInsts]]
 global_route -start_incremental
-repair_design -slew_margin 30 -cap_margin 10
+repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 50 -max_passes 10
 repair_timing -hold -hold_margin 15 -max_buffer_percent 5
 detailed_placement
