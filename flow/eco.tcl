@@ -33,19 +33,11 @@ foreach net [$block getNets] {
   }
 }
 
-# Recover leakage
-# LVT cells with slack to spare become RVT, which keeps the footprint and the wires. A swap may not take a slew
-# past 300 ps, 20 ps under the Liberty limit, since the first full pass swapped drivers to RVT until their
-# loads broke the limit at every corner.
-source $flow_dir/leakage_recovery.tcl
-recover_leakage 10 300 0.32
-corner_slacks eco "after leakage recovery"
-
 # Repair setup and hold where they fail
 # repair_timing outside an incremental global route crashed in the router's callback on a flavour swap, and
 # inside one it releases the wires of every net on a swapped cell, which costs a whole detailed route. So the
-# repair runs, inside the incremental route, only where a slack is negative. Hold keeps 5 ps of margin for
-# the rerouting and may use the HB delay cells as at the tree.
+# repair runs, inside the incremental route, only where a slack is negative, and before the leakage recovery
+# swaps any cell. Hold keeps 5 ps of margin for the rerouting and may use the HB delay cells as at the tree.
 set repaired [expr {[sta::worst_slack -corner slow -max] < 0 || [sta::worst_slack -corner fast -min] < 0}]
 if {$repaired} {
   global_route -start_incremental
@@ -58,6 +50,14 @@ if {$repaired} {
 } else {
   stage_message "eco: setup and hold met at both corners, no repair"
 }
+
+# Recover leakage
+# LVT cells with slack to spare become RVT, which keeps the footprint and the wires. A swap may not take a slew
+# past 300 ps, 20 ps under the Liberty limit, since the first full pass swapped drivers to RVT until their
+# loads broke the limit at every corner.
+source $flow_dir/leakage_recovery.tcl
+recover_leakage 10 300 0.32
+corner_slacks eco "after leakage recovery"
 
 # Find the changed nets
 # A net needs new wires when one of its cells moved, changed size or is new, or when its pins changed. A swap
