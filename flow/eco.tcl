@@ -46,6 +46,14 @@ if {$repaired} {
   repair_timing -hold -hold_margin 5 -max_buffer_percent 2
   detailed_placement
   global_route -end_incremental
+
+  # Read the extracted wires again
+  # The incremental route leaves the nets without parasitics once the timing is searched in full, which read
+  # +88.9 ps of setup and -24.5 ps of hold in the recovery's first batch after a repair of 27 cells. The nets
+  # that the repair changed keep their routed wires until the route below.
+  foreach corner $corners {
+    read_spef -corner $corner $build/5_2_route.spef
+  }
   corner_slacks eco "after repair"
 } else {
   stage_message "eco: setup and hold met at both corners, no repair"
