@@ -33,14 +33,20 @@ foreach net [$block getNets] {
   }
 }
 
-# Repair setup and hold where they fail
+# Repair slew, setup and hold where they fail
 # repair_timing outside an incremental global route crashed in the router's callback on a flavour swap, and
 # inside one it releases the wires of every net on a swapped cell, which costs a whole detailed route. So the
 # repair runs, inside the incremental route, only where a slack is negative, and before the leakage recovery
 # swaps any cell. Hold keeps 5 ps of margin for the rerouting and may use the HB delay cells as at the tree.
-set repaired [expr {[sta::worst_slack -corner slow -max] < 0 || [sta::worst_slack -corner fast -min] < 0}]
+# Slews are repaired here too, on the extracted wires: the estimates of the earlier stages let through up to
+# 42 pins over the Liberty limit.
+set slew_violations [sta::max_slew_violation_count]
+stage_message "eco: $slew_violations slew violations on the extracted wires"
+set repaired [expr {[sta::worst_slack -corner slow -max] < 0 || [sta::worst_slack -corner fast -min] < 0
+  || $slew_violations > 0}]
 if {$repaired} {
   global_route -start_incremental
+  repair_design -slew_margin 5 -cap_margin 5
   repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
   repair_timing -hold -hold_margin 5 -max_buffer_percent 2
