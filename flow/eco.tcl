@@ -33,37 +33,60 @@ foreach net [$block getNets] {
   }
 }
 
-# Repair slew, setup and hold where they fail
-# repair_timing outside an incremental global route crashed in the router's callback on a flavour swap, and
-# inside one it releases the wires of every net on a swapped cell, which costs a whole detailed route. So the
-# repair runs, inside the incremental route, only where a slack is negative, and before the leakage recovery
-# swaps any cell. Hold keeps 5 ps of margin for the rerouting and may use the HB delay cells as at the tree.
-# Slews are repaired here too, on the extracted wires: the estimates of the earlier stages let through up to
-# 42 pins over the Liberty limit.
-set slew_violations [sta::max_slew_violation_count]
-stage_message "eco: $slew_violations slew violations on the extracted wires"
-set repaired [expr {[sta::worst_slack -corner slow -max] < 0 || [sta::worst_slack -corner fast -min] < 0
-  || $slew_violations > 0}]
-if {$repaired} {
-  global_route -start_incremental
-  repair_design -slew_margin 5 -cap_margin 5
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
-  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 2
-  detailed_placement
-  global_route -end_incremental
-
-  # Read the extracted wires again
-  # The incremental route leaves the nets without parasitics once the timing is searched in full, which read
-  # +88.9 ps of setup and -24.5 ps of hold in the recovery's first batch after a repair of 27 cells. The nets
-  # that the repair changed keep their routed wires until the route below.
-  foreach corner $corners {
-    read_spef -corner $corner $build/5_2_route.spef
+# Repair setup by flavour swaps
+# Inside an incremental global route, repair_timing releases the wires of every net on a cell that it touches,
+# flavour swaps included, and in the closing pass the detailed route of those nets stopped on a pin without
+# an access point (DRT-1231). The cells of the failing paths therefore become SLVT by a swap of masters in the
+# database, which keeps their footprints and wires, until setup is met. A round that takes hold at FF below
+# its start is undone, and the swaps stop there.
+proc faster_master {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_(L|R)$} $name {_ASAP7_75t_SL} faster]} {
+    return ""
   }
-  corner_slacks eco "after repair"
-} else {
-  stage_message "eco: setup and hold met at both corners, no repair"
+  return [[ord::get_db] findMaster $faster]
 }
+sta::arrivals_invalid
+set start_hold [sta::worst_slack -corner fast -min]
+set speed_swaps 0
+for {set round 1} {$round <= 20} {incr round} {
+  sta::arrivals_invalid
+  if {[sta::worst_slack -corner slow -max] >= 0} {
+    break
+  }
+  set swapped {}
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      if {[catch {get_full_name [get_cells -of_objects [get_property $point pin]]} cell_name]} {
+        continue
+      }
+      set inst [$block findInst $cell_name]
+      if {$inst eq "NULL" || [dict exists $swapped [$inst getName]]} {
+        continue
+      }
+      set master [faster_master $inst]
+      if {$master ne "" && $master ne "NULL"} {
+        dict set swapped [$inst getName] [list $inst [$inst getMaster]]
+        $inst swapMaster $master
+      }
+    }
+  }
+  sta::arrivals_invalid
+  set setup [sta::worst_slack -corner slow -max]
+  set hold [sta::worst_slack -corner fast -min]
+  if {[dict size $swapped] == 0 || $hold < min($start_hold, 0)} {
+    dict for {name item} $swapped {
+      [lindex $item 0] swapMaster [lindex $item 1]
+    }
+    stage_message [format "eco: speed round %d undone, %d cells, hold WNS %.1f ps" $round [dict size $swapped] $hold]
+    break
+  }
+  incr speed_swaps [dict size $swapped]
+  stage_message [format "eco: speed round %d, %d cells to SLVT, slow setup WNS %.1f ps, fast hold WNS %.1f ps" \
+    $round [dict size $swapped] $setup $hold]
+}
+set repaired 0
+corner_slacks eco "after the flavour swaps"
 
 # Recover leakage
 # LVT cells with slack to spare become RVT, which keeps the footprint and the wires. A swap may not take a slew
