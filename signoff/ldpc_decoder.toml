@@ -25,6 +25,15 @@ load_ff = 5
 
 [[timing.port]]
 name = "rst_n"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# rst_n in shift is a synchronous input through the synchronizer bypass, changing 1 ns after the edge at the earliest
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [1.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
