@@ -211,8 +211,12 @@ table:
 * The setup arc of ``rst_n`` comes from the block's maximum-delay bound on that input, not from a clock
   check. Cut the parent's paths to ``rst_n`` (see `Reset`_).
 * ``scan_en`` and ``test_mode`` have no arcs, and ``VDD`` and ``VSS`` appear as plain input pins.
-* An output arc does not contain the resistance of the wire from the output's port buffer to its pin, so an
-  output whose buffer stands far from its pin is timed early by the model.
+* An output arc does not contain the resistance of the wire from the output's port buffer to its pin. The
+  placement stage moves the port buffer of every stream output (``m_axis_tdata``, ``m_axis_tlast``,
+  ``m_axis_tvalid`` and ``s_axis_tready``) to its pin, so that wire is short. The ``scan_out`` buffers are
+  placed beside the last flop of their chain when the chains are stitched, up to about 31 um from their pins
+  in the closing pass, and these outputs are timed slightly early by the model. The figures table gives the
+  largest difference that the views check found between a model arc and the block's own analysis.
 
 For the sign-off of the parent, time the instances flat from their netlist and SPEF, which needs none of
 these corrections.
@@ -287,9 +291,10 @@ on the outline. Each bump lands a 16 um pad on the M9 straps of its rail below i
      - 37.02 + 50j, j = 0 to 2
      - 12
 
-Place each instance so that the package's bump grid falls on these positions. An instance that falls
-elsewhere on the grid has its bumps shifted against its straps, and its drop is then the figure of the
-shifted-bump IR run in the figures table.
+The sign-off figure assumes this alignment. An instance that falls elsewhere on the package's bump grid has
+its bumps shifted against its straps. With both arrays moved by half a pitch in x and y,
+the drop stayed under 2% on both rails (figures table), so any of the four instances may take either
+alignment. Other shifts were not analysed.
 
 
 Reference model
@@ -325,10 +330,11 @@ the captured input beats in the order accepted and compare the output beats.
 Figures of the current build
 ============================
 
-The figures below come from the routed database of the build of commit f528b05, with the views written and
-measured by this commit's view scripts (``make views``, ``make views-check``), except where the source says
-otherwise. The pin tables come from the same abstract. A closing run replaces every row from the source that
-it names. Power, leakage of the macros and IR drop rest on the typical-only SRAM views and are estimates.
+The figures below come from the closing pass, which ran ``make signoff`` in a clean clone of commit b234ce6
+(see *Closing pass* in the run records). That run wrote the views and checked them (``make views``, ``make
+views-check``), and the source column names the target or report of that run that gives each figure. The pin
+tables come from the same abstract. Power, leakage of the macros and IR drop rest on the typical-only SRAM
+views and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -339,58 +345,58 @@ it names. Power, leakage of the macros and IR drop rest on the typical-only SRAM
      - FF
      - Source
    * - Capacitance of the clk pin
-     - 17.6 fF
-     - 18.5 fF
+     - 3.5 fF
+     - 3.8 fF
      - timing models
    * - Insertion delay from the clk pin, earliest to latest register
-     - 225.2 to 312.4 ps
-     - 147.8 to 209.7 ps
+     - 237.6 to 365.7 ps
+     - 151.2 to 246.6 ps
      - timing models, ``make views-check``
    * - Mean register arrival, the reference of the port budgets
-     - 271.5 ps
-     - 174.2 ps
+     - 289.7 ps
+     - 184.2 ps
      - ``make views-check``
    * - Input setup margin left out of the models
-     - 33.1 ps
-     - 17.5 ps
+     - 31.8 ps
+     - 19.6 ps
      - ``make views-check``
    * - Input hold margin left out of the models
-     - 28.9 ps
-     - 15.8 ps
+     - 29.0 ps
+     - 16.0 ps
      - ``make views-check``
    * - Output derate left out of the models, given by a 5% derate in the parent
-     - 31.6 ps
+     - 33.5 ps
      - 19.8 ps
      - ``make views-check``
    * - Earliest output change after the edge at the clk pin, without derates
-     - 391.1 ps
-     - 230.5 ps
+     - 383.2 ps
+     - 233.4 ps
      - ``make views-check``
    * - Largest lead of an output's latest delay over its earliest change
-     - 166.2 ps
-     - 123.6 ps
+     - 187.9 ps
+     - 121.5 ps
      - ``make views-check``
    * - Largest difference between a model arc and the block's analysis
-     - -2.8 ps (0.6%), ``m_axis_tdata[61]``
-     - -3.9 ps (1.5%), ``m_axis_tdata[61]``, over the 1% of the check on three outputs
+     - -2.7 ps (0.6%), ``scan_out[7]``
+     - -2.2 ps (0.8%), ``scan_out[7]``
      - ``make views-check``
    * - Scan chain lengths
-     - 1,290 flops in chains 0, 1, 3, 5 and 6, 1,291 in chains 2, 4 and 7
+     - 1,290 flops in chains 0, 1, 3, 4 and 6, 1,291 in chains 2, 5 and 7
      -
      - ``make scan``, chain report
    * - Power of one instance on the sign-off workload at TT and 889 ps (estimate)
-     - 115.0 mW
+     - 115.2 mW
      -
-     - sign-off ``power``
+     - sign-off ``power`` of the closing pass
    * - Leakage of one instance at TT (macros estimated)
-     - 1,236 uW: cells 76.1 uW, macros 1,160 uW
+     - 1,244 uW: cells 84.1 uW, macros 1,160 uW (1,262 uW before leakage recovery)
      -
      - ``make leakage-report``
    * - Static IR drop inside the block (estimate), limit 2%
-     - VDD 3.34%, VSS 3.12%
+     - VDD 1.15% (8.1 mV), VSS 1.22% (8.5 mV) (met)
      -
-     - sign-off ``ir``, not met
+     - sign-off ``ir`` of the closing pass
    * - Static IR drop with the bump arrays shifted on the package grid
-     - **not yet measured: figure of the shifted-bump IR run**
+     - VDD 1.57%, VSS 1.14%, with both arrays moved by 25 um in x and y (met)
      -
      - ``make power-sources`` with ``BUMP_SHIFT``, then sign-off ``ir``

@@ -730,6 +730,12 @@ would hide the drop across the strap between bumps. The points are generated fro
 (``make power-sources``) and listed with the sign-off configuration. A bump plan with fewer bumps over the
 block needs a new analysis.
 
+The 2% holds for this alignment of the two arrays with the outline, the first VDD bump at (11.78, 12.02) um
+from the block's origin. The controller places four instances, which may fall elsewhere on the package's bump
+grid. With both arrays moved by half a pitch (25 um) in x and y, which puts the VDD bumps where the VSS bumps
+were, the closing pass's layout dropped 1.57% on VDD and 1.14% on VSS (an estimate, with the macros' typical
+views), so the limit holds there too.
+
 For IR analysis each fakeram_256x128 draws 6 mW, the fakeram7_64x256 5 mW and each fakeregfile_64x64 3 mW,
 41 mW in all. The standard cells draw the power of the sign-off workload at the signed-off period.
 

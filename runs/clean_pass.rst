@@ -96,7 +96,7 @@ SS     321.1 / 360.5 / 396.7 ps                     75.6 ps        +15.2 / +22.4
 FF     185.5 / 209.9 / 243.3 ps                     57.8 ps        +217.7 / +2.5 ps
 ====== ============================================ ============== =================
 
-The skew fell from 100.5 ps at SS. Sign-off of this build is in ``signoff.rst``. The layout picture
+The skew fell from 100.5 ps at SS. Sign-off of this build is in ``signoff_clean.rst``. The layout picture
 (``final.png``) was drawn again from this build's final database with the picture script of the next
 commit, which also hides the supply pins that now cover the M9 straps.
 

@@ -97,3 +97,18 @@ Not run
 
 The mutants were not run after the change and still need a run. The rtl check has not been run on a final
 netlist of the changed RTL, and neither have the gate-level simulation and the equivalence check.
+
+Closing pass
+------------
+
+On the final netlist of the closing pass, the three registers of the first run had partners, but three other
+bits failed in the same way that the check on the old synthesized netlist had shown::
+
+    fail registers: 23 of 10919 registers' next states differ from the RTL: u_converter.g_lane[2].u_candidates.ordered_q_107, ...
+    note: 3 registers of the RTL have no partner: u_converter.g_lane[2].u_candidates.low_cost_q[8],
+      u_converter.g_lane[2].u_candidates.low_cost_q[29], u_converter.g_lane[2].u_candidates.low_cost_q[24]
+    note: 3 registers of the final netlist have no partner: u_converter.g_lane[2].u_candidates.g_candidate[1].sum_3_reg, ...
+
+Synthesis names the converter's cost registers after the candidate sums that they feed, and whether the
+check pairs them differs from netlist to netlist. The names must be kept through synthesis for the check to
+pass; that needs a new backend pass and stays open in ``signoff/pending``.

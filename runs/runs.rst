@@ -80,4 +80,44 @@ propagated, and the full pass gives its slack after the ECO on extracted parasit
      - 0
      - 0 after detailed routing; sign-off drc passes
      - 17,808 (56.13%) without fill
-     - clean_pass.rst, signoff.rst
+     - clean_pass.rst, signoff_clean.rst
+   * - place_d50
+     - RTL of 82d60c1, scripts of 8721300 with a placement density of 0.50 in place of 0.60
+     - detailed placement
+     - +7.1 (+16.8 at 0.60)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 17,455 (55%)
+     - ir_drop.rst
+   * - closing attempt 1
+     - RTL of 0d24561, scripts of 8a2c42e (input buffers at their pins, HB4xp67 on rst_n)
+     - clock tree, stopped
+     - -48.1 after the tree (rst_n into the synchronizer)
+     - -48.1
+     - +13.3 ps at FF
+     - not run
+     - not run
+     - not recorded
+     - reset_shift.rst
+   * - closing attempt 2
+     - RTL of 0d24561, scripts of 7486676 (input buffers at their pins, 30% slew margin at global routing)
+     - global route (repaired), stopped
+     - -59.4 (-45.5 before the repair)
+     - -253.2
+     - -33.9 ps at FF
+     - 0
+     - not run
+     - not recorded
+     - slew.rst
+   * - closing_pass
+     - RTL of 0d24561, scripts of b234ce6, from a clean clone with ``make signoff``
+     - GDS and sign-off
+     - +6.7 (sign-off: met at every corner)
+     - 0
+     - +7.0 ps at FF (sign-off: met at every corner)
+     - 0
+     - 0 after detailed routing; sign-off drc passes
+     - 17,856 (56.28%) without fill
+     - closing_pass.rst, signoff.rst, ir_drop.rst, slew.rst

@@ -8,69 +8,80 @@ returns the corrected payload and a status word on a 64-bit output stream. The b
 
 ![routed layout](runs/final_small.png)
 
-The picture shows the routed design of the clean-checkout pass (`runs/clean_pass.rst`, larger in
-`runs/final.png`): the four posterior banks and the check-state memory along the north edge, the four edge
-FIFOs of the two check units on the south edge, the input stream on the west edge and the output stream on
-the east edge.
+The picture shows the routed design of the closing pass (`runs/closing_pass.rst`, larger in `runs/final.png`):
+the four posterior banks and the check-state memory along the north edge, the four edge FIFOs of the two
+check units on the south edge, the input stream on the west edge and the output stream on the east edge.
 
 ## Targets and results
 
-Figures come from `make signoff` in a clean checkout of commit f528b05 (`runs/clean_pass.rst`) and from the
-sign-off runs on that build (`runs/signoff.rst`). The flow's inputs are the same in this commit, apart from
-the picture script. The RTL is that of commit 82d60c1. Every SRAM timing, power and IR figure rests on the
-macros' typical-only views and is an estimate.
+Figures come from `make signoff` in a clean clone of commit 7486676, brought up to date before each stage
+whose inputs changed, so that every stage ran on the inputs of commit b234ce6 (`runs/closing_pass.rst`), and
+from the sign-off runs on that build (`runs/signoff.rst`). The flow's inputs are the same in this commit.
+The RTL is that of commit 0d24561. Every SRAM timing, power and IR figure rests on the macros' typical-only
+views and is an estimate.
 
 | target | required | measured | source | state |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C with 5% OCV | 889 ps | setup met in both modes at SS, TT and FF (`slack`, 36 of 36 items), worst +15.2 ps at SS | sign-off run | met |
-| hold at SS and FF, 8 ps uncertainty | no violation | met in both modes at every corner (`slack`), worst +5.4 ps at FF | sign-off run | met |
+| core clock at SS, 0.63 V, 100 C with 5% OCV | 889 ps | setup met in both modes at SS, TT and FF (`slack`, 36 of 36 items), worst +6.7 ps at SS | sign-off run | met |
+| hold at SS and FF, 8 ps uncertainty | no violation | met in both modes at every corner, worst +7.0 ps at FF | sign-off run | met |
 | codeword at eight iterations, load and unload included | at most 7,500 cycles | 7,327 cycles (`bench_codeword_cycles`) | bench, workload | met |
 | cycles per iteration without drains | 768 | 768 (two layers of 384 edge cycles) | by schedule | met |
-| utilization | 56% | 56.13% (cells, taps, tree, hold and repair buffers and macros, 17,808 um2, over a 31,728 um2 core) | `make targets` | met |
-| outline | 1.5:1 | die 223.56 x 149.04 um (1.5000), core 219.24 x 144.72 um | `make targets` | met, fixed at RTL freeze |
+| utilization | 56% | 56.28% (cells, taps, tree, hold and repair buffers and macros, 17,856 um2, over a 31,728 um2 core) | `make targets` | met |
+| outline | 1.5:1, die 33,300 to 33,340 um2 | die 223.56 x 149.04 um (1.5000, 33,319 um2), core 219.24 x 144.72 um | `make targets`, sign-off `goals` | met, fixed at RTL freeze |
 | pins by edge | inputs west, outputs east, clock, reset and scan south | 100 west, 67 east, 20 south, none elsewhere | `make targets` | met |
 | signal routing M2 to M7, power on M8 and M9 | | routed with no violation; DRC and LVS pass | sign-off `routing`, `drc`, `lvs` | met |
 | full scan, eight chains | | 10,323 scan flops in chains of 1,290 or 1,291; the shift simulation of the final netlist passes every chain | `make scan-sim-final` | met |
-| clock skew and insertion delay | | skew 75.6 ps at SS (57.8 at FF), insertion 321 to 397 ps at SS; port-register skew 34.3 ps against 44.45 ps | `flow/clock_report.tcl`, sign-off `clocks` | met |
-| static IR drop | 2% per rail | 3.34% on VDD, 3.12% on VSS (10.9% and 13.1% in the first pass) | sign-off `ir` | open |
-| Vt mix at sign-off | SLVT at most 35%, RVT at least 30% | LVT 61.4%, RVT 38.1%, SLVT 0.5% after leakage recovery (RVT 8.2% before) | `make targets` | met |
-| leakage at TT by Vt class | reported before and after recovery | cells 104.3 uW before, 76.1 uW after; macros 1,160 uW (estimate) | `make leakage-report` | reported |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, rtl, ir and electrical are open in `signoff/pending` | `make signoff`, `runs/signoff.rst` | open: not signed off |
+| clock skew and insertion delay | | skew 109.2 ps at SS (85.3 at FF), insertion 238 to 366 ps at SS; port-register skew 40.6 ps against 44.45 ps | `flow/clock_report.tcl`, sign-off `clocks` | met, but two clock pins over the TT clock slew limit |
+| static IR drop | 2% per rail | 1.15% on VDD, 1.22% on VSS (3.34% and 3.12% in the clean pass); 1.57% and 1.14% with both bump arrays shifted by half a pitch | sign-off `ir` | met |
+| slew | 320 ps (Liberty) | 16 pins over at SS, 19 at TT, 40 at FF, worst 354.8 ps, all behind unit B's coefficient select net | sign-off `electrical` | open |
+| Vt mix at sign-off | SLVT at most 35%, RVT at least 30% | LVT 65.2%, RVT 34.4%, SLVT 0.4% after leakage recovery (RVT 9.4% before) | `make targets` | met |
+| leakage at TT by Vt class | reported before and after recovery | cells 101.9 uW before (LVT 97.7, RVT 0.5, SLVT 3.7), 84.1 uW after (LVT 76.5, RVT 2.7, SLVT 4.8); macros 1,160 uW (estimate) | `make leakage-report` | reported |
+| power on the sign-off workload | | 115.2 mW at TT (estimate) | sign-off `power` | reported |
+| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | all built; the views check passes, largest model difference 2.7 ps (0.6%) at SS | `make views`, `make views-check` | met |
+| sign-off | SIGNOFF PASS | VERDICT_CELL | `make signoff`, `runs/signoff.rst` | open: not signed off |
 
 ## What is closed and what is open
 
-Closed: the specification and review table (`doc/`), the Python reference model and its tests, the full
-RTL at ENTRIES 6, the bench (twelve runs, bit-exact against the model) with the message-cut and check-unit
-benches, coverage and mutants in CI, the constraints of both modes, and a flow that runs from synthesis to
-GDS and the hand-off views: floorplan at the frozen outline, power grid, placement, scan stitching, clock
-tree, global and detailed routing, an ECO stage with leakage recovery, fill and GDS. `make signoff` ran from
-a clean checkout of commit f528b05 in one piece, in 2 h 58 min at eight threads, to GDS, the views, the own
-checks and a verdict. Timing, port skew, placement, routing, DRC, LVS, the gate-level simulations and the
-own checks pass.
+Closed: the specification and review table (`doc/`), the Python reference model and its tests, the full RTL
+at ENTRIES 6, the bench (twelve runs, bit-exact against the model) with the message-cut and check-unit
+benches and a model-generated late list slot case, coverage and mutants in CI, the constraints of both modes
+with every exception listed in the specification, and a flow from synthesis to GDS and the hand-off views.
+The closing pass fixed the static IR drop in the grid (`runs/ir_drop.rst`), the slew of the clock gates'
+test enables with a scan enable tree planned by region (`runs/slew.rst`), the three RTL registers that the
+RTL held twice (`runs/rtl_registers.rst`) and the leakage recovery's unexplained first-batch step, which was
+a stale worst slack in OpenSTA (`runs/leakage_recovery.rst`). Timing in both modes, port skew, IR drop,
+placement, routing, DRC, LVS, power, the gate-level simulations, equivalence, crossings and the own checks
+pass.
 
-Open, each listed in `signoff/pending` with its figure: static IR drop (3.34% and 3.12% against 2%, local
-drops at a row end beside the macro row and along the south edge), 20 to 28 pins over the Liberty slew
-limit of 320 ps (mostly the scan enable at the check units' clock gates), and 46 register next states in
-the comparison with the RTL, which all come through three registers that synthesis merged with equal ones.
-The design is not signed off. The design is flat, so flat timing across a hierarchy does not apply.
+Open, each listed in `signoff/pending` with its figure: 16 to 40 pins over the Liberty slew limit on the
+AO gates behind unit B's coefficient select net, after three attempts (`runs/slew.rst`); two clock pins over
+the 60 ps clock slew limit at TT; and 23 register next states in the comparison with the RTL, all through
+three converter registers that synthesis merged in lane 2, whose names the next synthesis must keep. The CI
+time after its restructuring has not been measured. The design is not signed off. The design is flat, so
+flat timing across a hierarchy does not apply.
 
 ## RTL freeze
 
-The RTL is frozen at commit 82d60c1, whose files are unchanged in this commit. Later RTL changes need a
-reason from a report, a review or a failing test. The outline is fixed with it: 56% of the measured area
-at 1.5:1, die 223.56 x 149.04 um with a 2.16 um margin (core 219.24 x 144.72 um). The routed design of the
-clean-checkout pass measures 17,808 um2 of cells, taps, tree, hold and repair buffers and macros (8,110 um2
-of macros), which gives 56.13% on that core (`runs/clean_pass.rst`).
+The RTL is frozen at commit 0d24561, whose files are unchanged in this commit. It differs from the first
+freeze (commit 82d60c1) only where the comparison with the RTL showed state held twice: the message
+generator registers a group's valid bit and reliability once, and each check unit takes the top bit of its
+check index from its slot (`runs/rtl_registers.rst`). Later RTL changes need a reason from a report, a review
+or a failing test. The outline is fixed with it: 56% of the measured area at 1.5:1, die 223.56 x 149.04 um
+with a 2.16 um margin (core 219.24 x 144.72 um). The routed design of the closing pass measures 17,856 um2 of
+cells, taps, tree, hold and repair buffers and macros (8,110 um2 of macros), which gives 56.28% on that core.
 
 ## Using the repository
 
-`make ci` is the test command, and `.ci/run` calls it. It runs the model's tests, the bench under
-`signoff`, line and branch coverage, the mutant check, the flow through global placement with its checks
-(unconstrained endpoints, constraints that match nothing, macro placement, supply connections, the
-floorplan and scan check), `signoff run --early` on the placed database, and a four-state Icarus
-simulation of the synthesized netlist in which no control output may be unknown after reset. At commit
-f528b05 it passed in 20 minutes in a fresh clone with an empty HOME, at four threads and beside a
-detailed route (CI itself runs it at ten).
+`make ci` is the test command, and `.ci/run` calls it. After the model's tests, it runs two lanes side by
+side: the bench, line and branch coverage and the mutant check under `signoff`, one after another, and the
+flow through global placement, with a four-state Icarus simulation of the synthesized netlist in which no
+control output may be unknown after reset. Once the design is placed, `signoff run --early` and the flow's
+checks run together: unconstrained endpoints in both modes, constraints that match nothing, macro placement,
+supply connections, the floorplan targets, and the scan check (every flop a scan flop on scan_en, eight
+complete chains from a trial stitching, lengths within one flop), each with a bad input that must fail.
+It was last measured at commit f528b05, before this layout of the lanes: 20 minutes in a fresh clone with an
+empty HOME at four threads, beside a detailed route. The two-lane layout has not been timed yet; from the
+stage times of earlier runs it should take 16 to 19 minutes at CI's ten threads.
 
 | target | what it does |
 |---|---|
@@ -81,10 +92,13 @@ detailed route (CI itself runs it at ten).
 | `make scan`, `make scan-sim`, `make scan-sim-final` | scan stitching, and the shift simulation with its broken-chain run |
 | `make cts`, `make global-route` | the clock tree with setup and hold repair, and global routing |
 | `make build/flow/5_2_route.odb`, `5_3_eco.odb`, `6_final.odb` | detailed routing, the ECO stage, fill and the final database |
-| `make views` | GDS, abstract LEF, timing models at SS and FF, constraints, netlist and SPEF |
+| `make views` | GDS, abstract LEF, timing models at SS and FF, constraints of both modes, netlist and SPEF |
+| `make views-check`, `make views-check-bad-input` | the check of the views against the block's own timing, and its broken copies |
+| `make pin-table` | regenerates the pin table of the integration notes from the abstract |
 | `make signoff` | the flow to GDS, then the sign-off command beside the own checks |
 | `make targets`, `make leakage-report`, `make clock-report-final` | the own measurements of the targets |
-| `make power-sources` | the IR analysis's feed points from the bump plan |
+| `make power-sources` | the IR analysis's feed points from the bump plan (`BUMP_SHIFT` moves both arrays) |
+| `scripts/ir_tiles.py` | the worst IR drop of each tile from a sign-off voltage file |
 | `make early` | `signoff run --early` on the globally placed database |
 | `make reset-sim` | the four-state reset simulation of the synthesized netlist (Icarus) |
 
@@ -115,7 +129,7 @@ detailed route (CI itself runs it at ten).
 | `tests/` | generated bench inputs (`cases/`), unit benches, the scan, reset and flow checks |
 | `constraints/` | one SDC for each mode, `func` and `shift` |
 | `flow/` | the Yosys and OpenROAD scripts and their make files |
-| `scripts/` | the floorplan and target judges |
+| `scripts/` | the floorplan, target and view checks, the pin table and the IR tile map |
 | `signoff/` | the sign-off configuration, the locked limits, the power sources and the pending list |
 | `doc/` | specification, interface, integration notes and the review table |
 | `runs/` | the table of runs, a record of each run that decided something, and layout pictures |
