@@ -38,4 +38,4 @@ and leakage reports, the views check and its two broken copies.
 Second run
 ----------
 
-SECOND_RUN_TEXT
+A second run with the updated configuration and pending list was started at commit a2f1ac0; its verdict is not recorded here.
