@@ -2,13 +2,15 @@ Closing pass
 ============
 
 The closing pass rebuilt the design with every fix of the closure work, from a fresh clone of commit 7486676
-(RTL of 0d24561) with an empty build folder, at eight threads. It was brought up to date twice while it ran,
-each time before any stage whose inputs changed had started, so that every stage ran on the inputs of the
-final commit: commit 6927e48 (output buffers only, 15% slew margin) before detailed placement, and commit
-ddb710c (the ECO stage's repair before the leakage recovery) during detailed routing. Every stage is
-content-stamped, and ``make signoff`` at the final commit rebuilt nothing before it ran the checks. Two
-earlier attempts were stopped (``runs.rst``, ``reset_shift.rst``, ``slew.rst``). Every SRAM timing, power
-and IR figure rests on the macros' typical-only views and is an estimate.
+(RTL of 0d24561) with an empty build folder, at eight threads, from 00:08 to 03:42. The clone was brought up to
+date while it ran, each time before the stage whose inputs changed ran again: commit 6927e48 (output buffers
+only, 15% slew margin) before detailed placement, commit ddb710c (the ECO stage's repair before the leakage
+recovery) during detailed routing, and commits ea54d24, 113a98b and 1ed9e49 after the ECO stage had been
+stopped or had failed (below), and b234ce6 (the pending list) before the sign-off. Every stage is
+content-stamped, so each stage ran on the inputs of commit b234ce6, and ``make signoff`` at that commit
+rebuilt nothing before it ran the checks. Two earlier attempts were stopped (``runs.rst``,
+``reset_shift.rst``, ``slew.rst``). Every SRAM timing, power and IR figure rests on the macros' typical-only
+views and is an estimate.
 
 Changes since the clean pass
 ----------------------------
