@@ -38,4 +38,12 @@ and leakage reports, the views check and its two broken copies.
 Second run
 ----------
 
-A second run with the updated configuration and pending list was started at commit a2f1ac0; its verdict is not recorded here.
+``make signoff THREADS=8 SIGNOFF_CORES=4 SIGNOFF_FLAGS=--record`` at commit a2f1ac0 (rst_n's shift budget
+in the configuration, the pending list with the open items of the first run) rebuilt no stage and ran in 47
+minutes (04:33 to 05:20). It wrote ``runs/signoff.csv``::
+
+    SIGNOFF OPEN ldpc_decoder (not signed off): 25 passed; open: rtl, clocks, electrical; not applicable:
+      frozen, antenna, rebuilt, levels, faults, record
+
+lock and sdc now pass (sdc 20 of 20). The open items are those of ``signoff/pending`` with the figures of the
+first run, and every own check passed again. The design is not signed off.
