@@ -137,6 +137,88 @@ foreach {pin root} $sram_clock_pins {
   }
   $pin connect [dict get $sram_nets [$macro getName]]
 }
+
+# Hang far registers on a leaf of their own clock
+# The tree builder can join a register that stands far from the rest of its clock's registers straight to a
+# net above the leaves. In the closing pass, u_check_b.edge_column_2_reg, placed 110 um west of its unit's
+# tree, hung on a net four levels above the leaves with its driver 112 um away, and its clock slew at TT was
+# 116 ps against the limit of 60 ps. A register clock pin more than 40 um from its driver is moved to the leaf
+# net of the same clock whose driver is nearest, where the leaf is nearer; the leaf buffers are the tree
+# builder's clkbuf_leaf_N_CLOCK cells, and the clock is found by walking up the buffers to a named tree cell.
+proc tree_clock_name {inst} {
+  for {set depth 0} {$depth < 20} {incr depth} {
+    if {[regexp {^clkbuf_(?:leaf_)?[0-9_]+(?:_f)?_(.+)$} [$inst getName] -> name]} {
+      return $name
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+  }
+  return ""
+}
+set micron [$block getDbUnitsPerMicron]
+set far_limit [expr {40 * $micron}]
+set leaves_by_clock {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_leaf_[0-9]+_(.+)$} [$inst getName] -> name]} {
+    dict lappend leaves_by_clock $name $inst
+  }
+}
+set far_moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set driver_inst [$driver getInst]
+  lassign [$driver_inst getLocation] driver_x driver_y
+  foreach sink [$net getITerms] {
+    if {[$sink getIoType] ne "INPUT" || [[$sink getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    set register [$sink getInst]
+    if {[string match ICG* [[$register getMaster] getName]]} {
+      continue
+    }
+    lassign [$register getLocation] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance <= $far_limit} {
+      continue
+    }
+    set clock [tree_clock_name $driver_inst]
+    if {$clock eq "" || ![dict exists $leaves_by_clock $clock]} {
+      continue
+    }
+    set best ""
+    set best_distance $distance
+    foreach leaf [dict get $leaves_by_clock $clock] {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set leaf_distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      if {$leaf_distance < $best_distance} {
+        set best $leaf
+        set best_distance $leaf_distance
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    $sink disconnect
+    $sink connect [[$best findITerm Y] getNet]
+    incr far_moved
+    stage_message [format "cts: %s moved from %s (%.1f um away) to %s (%.1f um away)" [$register getName] \
+      [$driver_inst getName] [expr {double($distance) / $micron}] [$best getName] [expr {double($best_distance) / $micron}]]
+  }
+}
+stage_message "cts: $far_moved far register clock pins moved to a leaf"
 repair_clock_nets
 detailed_placement
 
@@ -149,6 +231,12 @@ corner_slacks cts "after the tree"
 
 # Repair slew, capacitance and fanout
 # The margins leave room for the routed wires, which put a 97-load net of the first full pass over the slew limit.
+# Signal nets get at most 64 loads in the flow. A 96-load select net of unit B (generate_layer into the AO gates
+# of generate_inverse) read 242 ps of slew on the global route's estimate and 322 to 355 ps after extraction,
+# over the limit of 320 ps at every corner, because its detailed route threads the pins on the resistive low
+# layers. The scan enable tree's nets have at most 45 loads. The limit is the flow's only: the sign-off
+# constraints set none.
+set_max_fanout 64 [current_design]
 repair_design -slew_margin 20 -cap_margin 10
 
 # Repair setup

@@ -41,6 +41,8 @@ corner_slacks "global route" "before repair"
 # Hold keeps 15 ps of margin, because rerouting the repaired nets cost up to 12 ps of fast-corner hold.
 set before_repair [llength [$block getInsts]]
 global_route -start_incremental
+# Signal nets keep at most 64 loads, as at the tree stage.
+set_max_fanout 64 [current_design]
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 50 -max_passes 10
 repair_timing -hold -hold_margin 15 -max_buffer_percent 5

@@ -42,6 +42,17 @@ setattr -unset init
 read_verilog -overwrite $::env(FLOW_DIR)/clock_gate_icg.v
 hierarchy -check -top $design
 
+# Keep the converter's low cost registers named
+# A candidate in the first row adds the constant 0 of the best high symbol to a low cost register, so its sum
+# is the register itself. The purge after synthesis keeps the alphabetically first of the equal names, and in
+# the closing pass three of these registers were named g_candidate[k].sum_*_reg: the sign-off RTL comparison
+# then found no partner for them and 23 next states differed. With an attribute on the register's wire, the
+# purge keeps its own name. The netlist's logic is the same.
+# The elaborator names each instance's module apart, so the wire is selected in all four, and a selection that
+# finds fewer stops synthesis.
+select -assert-count 8 w:low_cost_q w:high_cost_q
+setattr -set register_name 1 w:low_cost_q w:high_cost_q
+
 # Generic synthesis
 # The state machines keep their RTL encoding. With Yosys's fsm pass, which recoded the phase register of the
 # decode control, the sign-off comparison with the RTL failed on s_axis_tready and 397 next states.
