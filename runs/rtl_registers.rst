@@ -112,3 +112,50 @@ bits failed in the same way that the check on the old synthesized netlist had sh
 Synthesis names the converter's cost registers after the candidate sums that they feed, and whether the
 check pairs them differs from netlist to netlist. The names must be kept through synthesis for the check to
 pass; that needs a new backend pass and stays open in ``signoff/pending``.
+
+Names kept through synthesis
+----------------------------
+
+Cause, read in the synthesis script and its netlists: a candidate of the first row adds the best high
+symbol's cost, which is the constant 0, to a low cost register, so ``g_candidate[k].sum`` is that register's
+output; a candidate of the first column does the same with a high cost register. After ``synth``, the
+script's ``opt_clean -purge`` chooses one name for each set of equal wires, and it kept the candidate sum's
+name, which sorts before ``high_cost_q`` and ``low_cost_q`` (that it decides by name among wires without
+attributes is read from Yosys's behaviour in the runs below, not from its source). ``rename -wire`` then named the flops ``g_candidate[k].sum_N_reg``. In the netlist of the
+closing pass, no flop of any lane was named ``low_cost_q`` or ``high_cost_q`` (50 a lane were named after
+sums), and the check's pairing of them by function failed for three bits of lane 2.
+
+Fix (commit 38c6b9c, ``flow/synth.tcl``): an attribute on ``low_cost_q`` and ``high_cost_q`` in all four
+instances, set before synthesis; a wire with an attribute wins the purge's choice over one without. A
+selection that finds fewer than eight wires stops synthesis. Two other settings were tried on the same RTL
+and dropped:
+
+.. list-table::
+   :header-rows: 1
+
+   * - synthesis
+     - flops
+     - standard cells (area)
+     - cost flops named after the RTL
+   * - closing pass (purge first)
+     - 10,323
+     - 55,184 (15,616.8 um2 in Yosys's count)
+     - 0 of 200
+   * - rename before the purge
+     - 10,323
+     - 55,204 (15,637.7 um2)
+     - 100 of 200; 3,755 other flops renamed after submodule ports
+   * - ``keep`` on ``low_cost_q``
+     - 10,363
+     - 55,335 (15,660.4 um2)
+     - 140 low cost flops, 40 of them kept although unread
+   * - attribute ``register_name`` on both (taken)
+     - 10,323
+     - 55,184 (15,616.8 um2)
+     - 200 of 200; no other flop renamed
+
+The taken setting gives the same cells and area as before and renames only the 200 cost flops. The rtl
+check on its synthesized netlist (scratch configuration, floorplanned database) passed::
+
+    PASS  rtl          7 of 7 items passed, 524 s
+            note: not a full proof: 1 of 33766 compare points rest on 20000 random cycles (state_read_address_a_4)
