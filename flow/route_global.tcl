@@ -48,9 +48,23 @@ repair_timing -setup -setup_margin 5 -repair_tns 50 -max_passes 10
 repair_timing -hold -hold_margin 15 -max_buffer_percent 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_incremental.rpt
-stage_message "global route: [expr {[llength [$block getInsts]] - $before_repair}] cells added by repair"
 estimate_parasitics -global_routing
 corner_slacks "global route" "after repair"
+
+# Repair hold again on the rerouted estimate
+# The incremental route reroutes the nets of the cells that the repair added or moved, clock nets among them.
+# In a trial on the closing pass's placement it took fast-corner hold from +15.0 ps at the end of the repair
+# to -21.0 ps, through leaf clock nets whose wires from their parents grew (a leaf buffer's input wire of 70 ps
+# at FF). Up to two further rounds repair hold on the new estimate while fast-corner hold is under 5 ps.
+for {set round 1} {$round <= 2 && [sta::worst_slack -corner fast -min] < 5} {incr round} {
+  global_route -start_incremental
+  repair_timing -hold -hold_margin 15 -max_buffer_percent 5
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  corner_slacks "global route" "after hold round $round"
+}
+stage_message "global route: [expr {[llength [$block getInsts]] - $before_repair}] cells added by repair"
 report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
   -fields {slew cap fanout} -digits 1 > $reports/5_1_grt_setup_paths.txt
 report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
