@@ -219,6 +219,31 @@ foreach net [$block getNets] {
   }
 }
 stage_message "cts: $far_moved far register clock pins moved to a leaf"
+
+# Buffer the clock port at its pin
+# The sign-off constraints drive clk from a BUFx2, which sees every wire on the port's net. In the first run of
+# the second closing pass, the tree builder and the clock net repair (whose longest wire is 151 um) left the
+# port driving two roots up to 119 um away, 25.8 fF in all, and the global route's estimate gave the port
+# 211 ps of slew and 90 ps of wire delay at SS. Where a load of the port stands more than 10 um from the pin,
+# a BUFx12f at the pin takes the wire.
+set port_net [[$block findBTerm clk] getNet]
+set pin_x [expr {([$root_box xMin] + [$root_box xMax]) / 2}]
+set pin_y [expr {([$root_box yMin] + [$root_box yMax]) / 2}]
+set port_far 0
+foreach load [$port_net getITerms] {
+  lassign [[$load getInst] getLocation] x y
+  if {abs($x - $pin_x) + abs($y - $pin_y) > 10 * $micron} {
+    set port_far 1
+  }
+}
+if {$port_far} {
+  insert_buffer -net clk -buffer_cell BUFx12f_ASAP7_75t_L -buffer_name clkbuf_port_clk -net_name clknet_port_clk \
+    -location [list [expr {double($pin_x) / $micron}] [expr {double($pin_y) / $micron + 3.0}]]
+  # insert_buffer appends a number to the names that it is given, so the buffer is found as the port's load.
+  set port_buffer [[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst]
+  [[$port_buffer findITerm Y] getNet] setSigType CLOCK
+  stage_message "cts: clk port buffered at its pin by [$port_buffer getName]"
+}
 repair_clock_nets
 detailed_placement
 
