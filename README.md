@@ -56,8 +56,7 @@ pass.
 Open, each listed in `signoff/pending` with its figure: 16 to 40 pins over the Liberty slew limit on the
 AO gates behind unit B's coefficient select net, after three attempts (`runs/slew.rst`); two clock pins over
 the 60 ps clock slew limit at TT; and 23 register next states in the comparison with the RTL, all through
-three converter registers that synthesis merged in lane 2, whose names the next synthesis must keep. The CI
-time after its restructuring has not been measured. The design is not signed off. The design is flat, so
+three converter registers that synthesis merged in lane 2, whose names the next synthesis must keep. The design is not signed off. The design is flat, so
 flat timing across a hierarchy does not apply.
 
 ## RTL freeze
@@ -79,9 +78,8 @@ control output may be unknown after reset. Once the design is placed, `signoff r
 checks run together: unconstrained endpoints in both modes, constraints that match nothing, macro placement,
 supply connections, the floorplan targets, and the scan check (every flop a scan flop on scan_en, eight
 complete chains from a trial stitching, lengths within one flop), each with a bad input that must fail.
-It was last measured at commit f528b05, before this layout of the lanes: 20 minutes in a fresh clone with an
-empty HOME at four threads, beside a detailed route. The two-lane layout has not been timed yet; from the
-stage times of earlier runs it should take 16 to 19 minutes at CI's ten threads.
+CI ran it on the landing of commit 23226f7 and passed in 933 s (15.6 minutes) at CI's ten threads; before
+the two lanes, CI took 20 to 27 minutes.
 
 | target | what it does |
 |---|---|
