@@ -33,6 +33,51 @@ foreach net [$block getNets] {
   }
 }
 
+# Feed late port-register leaves from higher in their branch
+# The incremental global route follows the edits, so that the changed nets get guides for the detailed route.
+# Only the new buffers move in the legalization: every other cell is locked around it.
+source $flow_dir/eco_clock_leaves.tcl
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.30
+set_global_routing_layer_adjustment M5 0.20
+set_global_routing_layer_adjustment M6 0.15
+set_global_routing_layer_adjustment M7 0.15
+global_route -start_incremental
+set repaired [feed_late_port_leaves 30 20 25]
+if {$repaired} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_port_leaf_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])
+        && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_port_leaf_* [$inst getName]]} {
+      foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+  }
+}
+global_route -end_incremental
+corner_slacks eco "after the leaf feeds (new nets without parasitics)"
+
 # Repair setup by flavour swaps
 # Inside an incremental global route, repair_timing releases the wires of every net on a cell that it touches,
 # flavour swaps included, and in the closing pass the detailed route of those nets stopped on a pin without
@@ -85,8 +130,65 @@ for {set round 1} {$round <= 20} {incr round} {
   stage_message [format "eco: speed round %d, %d cells to SLVT, slow setup WNS %.1f ps, fast hold WNS %.1f ps" \
     $round [dict size $swapped] $setup $hold]
 }
-set repaired 0
 corner_slacks eco "after the flavour swaps"
+
+# Mend slew by flavour swaps
+# The second closing pass left 13 pins at 330 to 350 ps at SS on the extracted wires, against the Liberty limit
+# of 320 ps: hold buffers of the smallest delay size (HB4xp67, swapped to RVT) driving 30 um of wire to their
+# loads, and a flop's QN. The driver of each net with a pin over 305 ps becomes SLVT, which keeps its footprint
+# and wires and drives harder. A round that takes fast hold below its start, or below zero, is undone.
+proc slew_violator_drivers {limit_ps report} {
+  set_max_transition $limit_ps [current_design]
+  report_check_types -max_slew -violators -digits 1 > $report
+  set_max_transition 320 [current_design]
+  set drivers {}
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      continue
+    }
+    if {[get_property $pin direction] ne "output"} {
+      set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    foreach driver $pin {
+      set inst [sta::sta_to_db_inst [$driver instance]]
+      dict set drivers [$inst getName] $inst
+    }
+  }
+  close $file
+  return [dict values $drivers]
+}
+sta::arrivals_invalid
+set start_hold [sta::worst_slack -corner fast -min]
+for {set round 1} {$round <= 3} {incr round} {
+  set swapped {}
+  foreach inst [slew_violator_drivers 305 $build/reports/5_3_eco_slew_$round.txt] {
+    set master [faster_master $inst]
+    if {$master ne "" && $master ne "NULL"} {
+      dict set swapped [$inst getName] [list $inst [$inst getMaster]]
+      $inst swapMaster $master
+    }
+  }
+  if {[dict size $swapped] == 0} {
+    break
+  }
+  sta::arrivals_invalid
+  set hold [sta::worst_slack -corner fast -min]
+  if {$hold < min($start_hold, 0)} {
+    dict for {name item} $swapped {
+      [lindex $item 0] swapMaster [lindex $item 1]
+    }
+    stage_message [format "eco: slew round %d undone, %d cells, fast hold WNS %.1f ps" $round [dict size $swapped] $hold]
+    break
+  }
+  stage_message [format "eco: slew round %d, %d drivers to SLVT (%s), %d slew violations, fast hold WNS %.1f ps" $round \
+    [dict size $swapped] [join [lrange [dict keys $swapped] 0 5] " "] [sta::max_slew_violation_count] $hold]
+}
+corner_slacks eco "after the slew swaps"
 
 # Recover leakage
 # LVT cells with slack to spare become RVT, which keeps the footprint and the wires. A swap may not take a slew
