@@ -33,51 +33,6 @@ foreach net [$block getNets] {
   }
 }
 
-# Feed late port-register leaves from higher in their branch
-# The incremental global route follows the edits, so that the changed nets get guides for the detailed route.
-# Only the new buffers move in the legalization: every other cell is locked around it.
-source $flow_dir/eco_clock_leaves.tcl
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4 0.30
-set_global_routing_layer_adjustment M5 0.20
-set_global_routing_layer_adjustment M6 0.15
-set_global_routing_layer_adjustment M7 0.15
-global_route -start_incremental
-set repaired [feed_late_port_leaves 30 20 25]
-if {$repaired} {
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf_port_leaf_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])
-        && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  foreach inst [$block getInsts] {
-    if {[string match clkbuf_port_leaf_* [$inst getName]]} {
-      foreach pin [$inst getITerms] {
-        set net [$pin getNet]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-    }
-  }
-}
-global_route -end_incremental
-corner_slacks eco "after the leaf feeds (new nets without parasitics)"
-
 # Repair setup by flavour swaps
 # Inside an incremental global route, repair_timing releases the wires of every net on a cell that it touches,
 # flavour swaps included, and in the closing pass the detailed route of those nets stopped on a pin without
@@ -130,6 +85,7 @@ for {set round 1} {$round <= 20} {incr round} {
   stage_message [format "eco: speed round %d, %d cells to SLVT, slow setup WNS %.1f ps, fast hold WNS %.1f ps" \
     $round [dict size $swapped] $setup $hold]
 }
+set repaired 0
 corner_slacks eco "after the flavour swaps"
 
 # Mend slew by flavour swaps
