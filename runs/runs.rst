@@ -121,3 +121,23 @@ propagated, and the full pass gives its slack after the ECO on extracted parasit
      - 0 after detailed routing; sign-off drc passes
      - 17,856 (56.28%) without fill
      - closing_pass.rst, signoff.rst, ir_drop.rst, slew.rst
+   * - closing_pass2 attempt 1
+     - RTL of 0d24561, scripts of 9d2da10 (before the clk port buffer), from a clean clone
+     - detailed route, stopped
+     - -9.0 after the repair at global routing
+     - 0
+     - +14.8 ps at FF after the hold round
+     - 0
+     - not run
+     - not recorded
+     - closing_pass2.rst (the clk port's 211 ps slew found here)
+   * - closing_pass2
+     - RTL of 0d24561, scripts of 472d02c (ECO and pending list of 042012e), from a clean clone with ``make signoff``
+     - GDS and sign-off
+     - +6.5 (sign-off: met at every corner)
+     - 0
+     - +6.9 ps at FF (sign-off: met at every corner)
+     - 0
+     - 0 after detailed routing; sign-off drc passes
+     - 17,984 (56.68%) without fill
+     - closing_pass2.rst; SIGNOFF OPEN, 26 pass, port skew 73.7 ps open

@@ -8,37 +8,37 @@ returns the corrected payload and a status word on a 64-bit output stream. The b
 
 ![routed layout](runs/final_small.png)
 
-The picture shows the routed design of the closing pass (`runs/closing_pass.rst`, larger in `runs/final.png`):
+The picture shows the routed design of the second closing pass (`runs/closing_pass2.rst`, larger in `runs/final.png`):
 the four posterior banks and the check-state memory along the north edge, the four edge FIFOs of the two
 check units on the south edge, the input stream on the west edge and the output stream on the east edge.
 
 ## Targets and results
 
-Figures come from `make signoff` in a clean clone of commit 7486676, brought up to date before each stage
-whose inputs changed, so that every stage ran on the inputs of commit b234ce6 (`runs/closing_pass.rst`), and
-from the sign-off runs on that build (`runs/signoff.rst`). The flow's inputs are the same in this commit.
-The RTL is that of commit 0d24561. Every SRAM timing, power and IR figure rests on the macros' typical-only
-views and is an estimate.
+Figures come from `make signoff` in a clean clone of commit 472d02c, brought up to date before the ECO stage
+ran again, so that every stage ran on the inputs of commit 042012e (`runs/closing_pass2.rst`), and from the
+second sign-off run on that build (`runs/signoff.csv`). The flow's inputs are the same in this commit. The RTL
+is that of commit 0d24561. Every SRAM timing, power and IR figure rests on the macros' typical-only views and
+is an estimate.
 
 | target | required | measured | source | state |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C with 5% OCV | 889 ps | setup met in both modes at SS, TT and FF (`slack`, 36 of 36 items), worst +6.7 ps at SS | sign-off run | met |
-| hold at SS and FF, 8 ps uncertainty | no violation | met in both modes at every corner, worst +7.0 ps at FF | sign-off run | met |
+| core clock at SS, 0.63 V, 100 C with 5% OCV | 889 ps | setup met in both modes at SS, TT and FF (`slack`, 36 of 36 items), worst +6.5 ps at SS | sign-off run | met |
+| hold at SS and FF, 8 ps uncertainty | no violation | met in both modes at every corner, worst +6.9 ps at FF | sign-off run | met |
 | codeword at eight iterations, load and unload included | at most 7,500 cycles | 7,327 cycles (`bench_codeword_cycles`) | bench, workload | met |
 | cycles per iteration without drains | 768 | 768 (two layers of 384 edge cycles) | by schedule | met |
-| utilization | 56% | 56.28% (cells, taps, tree, hold and repair buffers and macros, 17,856 um2, over a 31,728 um2 core) | `make targets` | met |
+| utilization | 56% | 56.68% (cells, taps, tree, hold and repair buffers and macros, 17,984 um2, over a 31,728 um2 core) | `make targets` | met |
 | outline | 1.5:1, die 33,300 to 33,340 um2 | die 223.56 x 149.04 um (1.5000, 33,319 um2), core 219.24 x 144.72 um | `make targets`, sign-off `goals` | met, fixed at RTL freeze |
 | pins by edge | inputs west, outputs east, clock, reset and scan south | 100 west, 67 east, 20 south, none elsewhere | `make targets` | met |
 | signal routing M2 to M7, power on M8 and M9 | | routed with no violation; DRC and LVS pass | sign-off `routing`, `drc`, `lvs` | met |
 | full scan, eight chains | | 10,323 scan flops in chains of 1,290 or 1,291; the shift simulation of the final netlist passes every chain | `make scan-sim-final` | met |
-| clock skew and insertion delay | | skew 109.2 ps at SS (85.3 at FF), insertion 238 to 366 ps at SS; port-register skew 40.6 ps against 44.45 ps | `flow/clock_report.tcl`, sign-off `clocks` | met, but two clock pins over the TT clock slew limit |
-| static IR drop | 2% per rail | 1.15% on VDD, 1.22% on VSS (3.34% and 3.12% in the clean pass); 1.57% and 1.14% with both bump arrays shifted by half a pitch | sign-off `ir` | met |
-| slew | 320 ps (Liberty) | 16 pins over at SS, 19 at TT, 40 at FF, worst 354.8 ps, all behind unit B's coefficient select net | sign-off `electrical` | open |
-| Vt mix at sign-off | SLVT at most 35%, RVT at least 30% | LVT 65.2%, RVT 34.4%, SLVT 0.4% after leakage recovery (RVT 9.4% before) | `make targets` | met |
-| leakage at TT by Vt class | reported before and after recovery | cells 101.9 uW before (LVT 97.7, RVT 0.5, SLVT 3.7), 84.1 uW after (LVT 76.5, RVT 2.7, SLVT 4.8); macros 1,160 uW (estimate) | `make leakage-report` | reported |
-| power on the sign-off workload | | 115.2 mW at TT (estimate) | sign-off `power` | reported |
+| clock skew and insertion delay | | skew 107.5 ps at SS (83.5 at FF) in the own report, 100.7 ps in sign-off; worst clock slew 49.9 ps against 60 ps at TT; port-register skew 73.7 ps against 44.45 ps | `flow/clock_report.tcl`, sign-off `clocks` | open: port skew (9 of 284 port registers) |
+| static IR drop | 2% per rail | 1.15% on VDD, 1.21% on VSS; 1.57% and 1.14% with both bump arrays shifted by half a pitch (closing pass) | sign-off `ir` | met |
+| slew | 320 ps (Liberty) | no pin over at any corner in either mode | sign-off `electrical` | met |
+| Vt mix at sign-off | SLVT at most 35%, RVT at least 30% | LVT 63.0%, RVT 36.5%, SLVT 0.4% after leakage recovery (RVT 11.6% before) | `make targets` | met |
+| leakage at TT by Vt class | reported before and after recovery | cells 103.0 uW before (LVT 97.5, RVT 0.8, SLVT 4.6), 79.3 uW after (LVT 69.6, RVT 3.7, SLVT 6.0); macros 1,160 uW (estimate) | `make leakage-report` | reported |
+| power on the sign-off workload | | 115.6 mW at TT (estimate) | sign-off `power` | reported |
 | hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | all built; the views check passes, largest model difference 2.7 ps (0.6%) at SS | `make views`, `make views-check` | met |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, rtl, clocks and electrical are open in `signoff/pending` | `make signoff`, `runs/signoff.rst` | open: not signed off |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, clocks (port skew) is open in `signoff/pending` | `make signoff`, `runs/closing_pass2.rst` | open: not signed off |
 
 ## What is closed and what is open
 
@@ -46,18 +46,17 @@ Closed: the specification and review table (`doc/`), the Python reference model 
 at ENTRIES 6, the bench (twelve runs, bit-exact against the model) with the message-cut and check-unit
 benches and a model-generated late list slot case, coverage and mutants in CI, the constraints of both modes
 with every exception listed in the specification, and a flow from synthesis to GDS and the hand-off views.
-The closing pass fixed the static IR drop in the grid (`runs/ir_drop.rst`), the slew of the clock gates'
-test enables with a scan enable tree planned by region (`runs/slew.rst`), the three RTL registers that the
-RTL held twice (`runs/rtl_registers.rst`) and the leakage recovery's unexplained first-batch step, which was
-a stale worst slack in OpenSTA (`runs/leakage_recovery.rst`). Timing in both modes, port skew, IR drop,
-placement, routing, DRC, LVS, power, the gate-level simulations, equivalence, crossings and the own checks
-pass.
+The closing passes fixed the static IR drop in the grid (`runs/ir_drop.rst`), the slew of the clock gates'
+test enables, of unit B's select net and of the hold buffers left after routing (`runs/slew.rst`,
+`runs/closing_pass2.rst`), the clock slew of far registers, the RTL comparison (`runs/rtl_registers.rst`) and
+the leakage recovery's unexplained first-batch step (`runs/leakage_recovery.rst`). In the second closing
+pass, timing in both modes, slew, clock slew, IR drop, placement, routing, DRC, LVS, power, the RTL
+comparison, the gate-level simulations, equivalence, crossings and the own checks pass.
 
-Open, each listed in `signoff/pending` with its figure: 16 to 40 pins over the Liberty slew limit on the
-AO gates behind unit B's coefficient select net, after three attempts (`runs/slew.rst`); two clock pins over
-the 60 ps clock slew limit at TT; and 23 register next states in the comparison with the RTL, all through
-three converter registers that synthesis merged in lane 2, whose names the next synthesis must keep. The design is not signed off. The design is flat, so
-flat timing across a hierarchy does not apply.
+Open, listed in `signoff/pending` with its figure: the port-register skew, 73.7 ps against 44.45 ps at SS, on
+the two leaves of the packer's gated branch that stand far west of its clock gate (`runs/closing_pass2.rst`,
+one attempt, by ECO, stopped). The release run has not been made. The design is not signed off. The design is
+flat, so flat timing across a hierarchy does not apply.
 
 ## RTL freeze
 
@@ -66,8 +65,8 @@ freeze (commit 82d60c1) only where the comparison with the RTL showed state held
 generator registers a group's valid bit and reliability once, and each check unit takes the top bit of its
 check index from its slot (`runs/rtl_registers.rst`). Later RTL changes need a reason from a report, a review
 or a failing test. The outline is fixed with it: 56% of the measured area at 1.5:1, die 223.56 x 149.04 um
-with a 2.16 um margin (core 219.24 x 144.72 um). The routed design of the closing pass measures 17,856 um2 of
-cells, taps, tree, hold and repair buffers and macros (8,110 um2 of macros), which gives 56.28% on that core.
+with a 2.16 um margin (core 219.24 x 144.72 um). The routed design of the second closing pass measures 17,984 um2
+of cells, taps, tree, hold and repair buffers and macros (8,110 um2 of macros), which gives 56.68% on that core.
 
 ## Using the repository
 
