@@ -245,6 +245,72 @@ if {$port_far} {
   stage_message "cts: clk port buffered at its pin by [$port_buffer getName]"
 }
 repair_clock_nets
+
+# Feed far leaves of port registers from higher in their branch
+# Registers on port paths must arrive within 44.45 ps of the register mean at SS, and a leaf that hangs on a
+# long wire arrives later than the estimates show. In the second closing pass the packer's branch fed the leaf
+# of the u_control.unload_read_address registers over 129 um of wire from its second level, and the leaf of
+# u_packer.active over 78 um. The placement estimate after the tree put those registers 34.9 and 28.7 ps after
+# the mean (each register's arrival midway between early and late, as the port budgets count it); extracted,
+# the first were 73.7 ps after it and the second over the limit too. A leaf buffer that clocks a port register
+# and stands more than 60 um from its driver is fed from the net one level higher instead, where that net's
+# driver is no farther away, which takes one buffer out of its path. On the tree of that pass this moved the
+# two packer leaves and five of the converter's, put the two groups of registers 11.4 and 18.0 ps before the
+# mean on the placement estimate, and left every port register within 36 ps of it. Fed from the clock gate's
+# output instead, two levels higher, the gate's longer load delayed the packer's other registers to 60 ps
+# after the mean.
+proc port_registers {} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  set names {}
+  set inputs [get_ports -quiet [lsearch -all -inline -not -exact [lmap port [all_inputs] {get_full_name $port}] clk]]
+  foreach path [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    dict set names [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+  }
+  foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+    if {$cell ne ""} {
+      dict set names [get_full_name $cell] 1
+    }
+  }
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  return [dict keys $names]
+}
+set port_leaf_limit [expr {60 * $micron}]
+set port_leaves {}
+foreach name [port_registers] {
+  set register [$block findInst $name]
+  if {$register eq "NULL" || [set clock_pin [$register findITerm CLK]] eq "NULL"} {
+    continue
+  }
+  set leaf [[[$clock_pin getNet] getFirstOutput] getInst]
+  if {[string match BUF* [[$leaf getMaster] getName]]} {
+    dict set port_leaves [$leaf getName] $leaf
+  }
+}
+foreach leaf [dict values $port_leaves] {
+  set upper [[$leaf findITerm A] getNet]
+  set driver [[$upper getFirstOutput] getInst]
+  lassign [$leaf getLocation] x y
+  lassign [$driver getLocation] driver_x driver_y
+  set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+  if {$distance <= $port_leaf_limit} {
+    continue
+  }
+  if {![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set feed [[$driver findITerm A] getNet]
+  set feed_inst [[$feed getFirstOutput] getInst]
+  lassign [$feed_inst getLocation] feed_x feed_y
+  if {abs($x - $feed_x) + abs($y - $feed_y) > $distance} {
+    continue
+  }
+  [$leaf findITerm A] disconnect
+  [$leaf findITerm A] connect $feed
+  stage_message [format "cts: port leaf %s moved from %s (%.1f um away) to %s, driven by %s %.1f um away" [$leaf getName] \
+    [$upper getName] [expr {double($distance) / $micron}] [$feed getName] [$feed_inst getName] \
+    [expr {double(abs($x - $feed_x) + abs($y - $feed_y)) / $micron}]]
+}
 detailed_placement
 
 # Time the built tree
