@@ -135,7 +135,8 @@ whose gate stands at (138.2, 79.7) um; the leaves stand 80 and 47 um west of it 
 second level (10 loads, 55.6 fF) over long wires, so their stage takes 104 and 91 ps at SS where the
 branch's other leaves take about 62. The tree stage's placement estimate put these registers 34.9 ps after
 the mean; extracted, they are 73.7 ps after it. The first run of the closing pass passed at 40.6 ps. The
-fix belongs to the tree stage, where the repairs follow it, and has not been made.
+fix belongs to the tree stage, where the repairs follow it, and has not been made. (Later attempts at the
+tree stage, in ``port_skew.rst``, found the cause in placement instead.)
 
 Not run
 -------

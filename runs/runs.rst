@@ -141,3 +141,25 @@ propagated, and the full pass gives its slack after the ECO on extracted parasit
      - 0 after detailed routing; sign-off drc passes
      - 17,984 (56.68%) without fill
      - closing_pass2.rst; SIGNOFF OPEN, 26 pass, port skew 73.7 ps open
+   * - port skew attempt 2
+     - RTL of 0d24561, scripts of 6ee7417 with a copy of each clock gate at its far registers (not committed),
+       four threads
+     - clock tree (repaired), stopped
+     - +15.6 at the tree stage; port registers up to 44.5 ps after the mean (estimate)
+     - 0
+     - +11.1 ps at FF at the tree stage
+     - not run
+     - not run
+     - not recorded
+     - port_skew.rst
+   * - port skew attempt 3
+     - RTL of 0d24561, scripts of c85a14d (far port leaves fed one level higher), from a clean clone with
+       ``make signoff``
+     - global route (repaired); stopped in detailed routing
+     - -91.1 after the repair at global routing (-32.7 without the change)
+     - -1,722.9
+     - +15.0 ps at FF after the hold rounds
+     - 0
+     - not run
+     - not recorded
+     - port_skew.rst
