@@ -3,7 +3,7 @@ Port-register skew
 
 Sign-off's ``clocks`` check holds every register on a port path within 5% of the period of the register
 mean at every corner: 44.45 ps at SS. The second closing pass (``closing_pass2.rst``) failed it, and this
-record holds the three attempts made on it, the figures that judged them and the cause that they found.
+record holds the four attempts made on it, the figures that judged them and the cause that they found.
 Every figure rests on the macros' typical-only views where a macro is in the path, and is an estimate there.
 
 The item, as sign-off reported it in the second closing pass::
@@ -85,16 +85,48 @@ Attempts
        one level higher, where that net's driver is no farther away: the packer's two far leaves and five of
        the converter's
      - port registers within 36 ps of the mean on the placement estimate (the two far groups 11.4 and
-       18.0 ps before it) and within 39.7 ps on the own global route (the far groups 17.9 and 24.0 ps
-       before it); but setup at SS after the global-route repair fell from -32.7 ps to -91.1 ps, on every
-       path from ``m_axis_tready``; the clean run (``make signoff`` in a clone of c85a14d) was stopped in
-       detailed routing
+       18.0 ps before it); setup at SS after the global-route repair fell from -32.7 ps to -91.1 ps, on every
+       path from ``m_axis_tready``. The clean run (``make signoff`` in a clone of c85a14d) was stopped in
+       detailed routing on that figure, then resumed from its saved global-route database after the figure
+       was found to be pessimistic (below) and run through sign-off: SIGNOFF FAIL. Port skew passes at every
+       corner (39.2 ps at SS, 32.7 at TT, 33.7 at FF; u_converter.beat_data_92 is now the latest, and the
+       unload address registers are 7.3 ps before the mean); setup at SS misses by 32.6 ps on 11 endpoints
+       (``m_axis_tready`` to u_control.decode_enable_register), hold at FF by 3.7 ps on 2, slew by 19 ps on 3
+       pins of the long ``m_axis_tready`` wire, and routing has one M3 corner-spacing violation.
+
+   * - 4, placement and tree stage (a work tree of 42d4376, stages run one by one at six and eight threads,
+       not a clean run)
+     - attempt 3's tree step (the ``flow/cts.tcl`` of c85a14d) and ``repair_design -max_wire_length 70`` at
+       placement, which split 530 wires with 567 buffers, so that the ``m_axis_tready`` paths no longer hang on
+       the late clock
+     - setup at SS after the global-route repair -19.1 ps (flow), after routing -21.5 ps and after the ECO's
+       SLVT swaps +4.8 ps (flow); sign-off on that layout (``--out build/signoff/exp4``, without the pending
+       row): slack passes at every corner in both modes; port skew fails at 59.7 ps at SS (55.7 at TT, 53.4 at
+       FF) on 11 port registers, now u_control.phase_1, unload_start, input_tail, input_enable and output_tail
+       on two leaves of the ungated tree at (89, 75) um, while the unload address registers stay 8.7 ps
+       before the mean; slew fails on one net of 48 loads over 68 x 57 um driven by a repair buffer
+       (place16896, BUFx5), 29 pins at 508 ps
 
 Attempt 3's global-route stage, against the same stage without it::
 
     without: flow: global route: after repair, slow setup WNS -32.7 ps TNS -58.0 ps, hold WNS 4.0 ps TNS 0.0 ps
     with:    flow: global route: before repair, slow setup WNS -48.5 ps TNS -1760.7 ps, hold WNS 12.2 ps TNS 0.0 ps
     with:    flow: global route: after repair, slow setup WNS -91.1 ps TNS -1722.9 ps, hold WNS 23.2 ps TNS 0.0 ps
+
+The flow's figures for these paths are pessimistic
+--------------------------------------------------
+
+The port budgets count from a reference register that ``at_mean_arrival`` picks when the constraints are
+read. Each stage reads them right after loading its database, before its parasitics exist, so the register
+picked is nearest the mean without wires. On attempt 3's global-route database, routed again with the flow's
+layer adjustments, the register picked that way (m_axis_tdata[10]_reg) arrived at 383.3 ps late at SS against
+a mean of 340.0 ps; reading the constraints again on the routed estimate picked one at 365.0 ps, and the worst
+``m_axis_tready`` path went from -20.8 to -2.4 ps. The same offset shows after extraction: the ECO stage gave
+setup at SS as -59.3 ps where sign-off, which picks its reference on the extracted layout, gave -32.6 ps. The
+flow's global-route stage itself reported -91.1 ps after its repair where the fresh route of the same database
+gave -20.8 ps with the same reference; that difference, between the incremental routes of the repair and a
+route from scratch, is not explained. The flow is not changed for this here: the repairs of every stage from
+the tree on work against input budgets some 20 to 27 ps too tight and output budgets as much too loose.
 
 Cause
 -----
@@ -109,7 +141,22 @@ packer. In the second closing pass the late clock of these registers (73.7 ps af
 input paths the time that the two wires take, and setup passed at +6.5 ps; clocked at the mean, they miss
 by far more than the ECO stage can recover. The port skew and the setup of the ``m_axis_tready`` paths
 therefore share one cause, the placement of the u_control unload logic, and no change of the tree alone
-meets both. That fix is not made: it belongs to placement, and is the next attempt on this item.
+meets both: attempt 3 met the skew and missed setup by 32.6 ps.
 
-The item stays in ``signoff/pending`` with the figure of the second closing pass, which the flow of this
-commit reproduces (its stages are those of commit 042012e).
+Attempt 4 buffered those wires at placement and kept attempt 3's tree step. Setup then passed without the
+late clock, and the unload address registers stayed before the mean, but the port skew moved to the
+registers of the control unit's handshake on the ungated tree. Their two leaves are fed from
+clkbuf_4_1_0_clk_regs at (66, 73) um, the same tree and places as in attempt 3, and extracted they arrive
+about 27 ps later than there (the buffer's stage 61.5 against 47.3 ps at SS, the wire to the leaf 46.8 against
+37.5 ps): the routes of these clock nets through the crowded control region changed with the new buffers. The
+placement estimate of the tree stage put every port register within 36 ps of the mean in attempts 3 and 4
+alike, and a global route of the own session put the handshake registers at 108 ps; neither foresees the
+extracted figure, so every attempt was judged only after extraction. What is left is a tree that clocks the
+port registers of the control region from short, lightly loaded nets, with margin for the routes (for
+example a branch of their own off the ungated root), the slew of the one repair net above, and the
+constraints read again once each stage's parasitics stand. None of it is made.
+
+The item stays in ``signoff/pending`` with the figure of the second closing pass, whose flow this commit
+holds (its stages are those of commit 042012e; rebuilt from commit 6ee7417 through global routing,
+they gave the same hold buffers, repair cells and slack): that flow is the only one whose
+sign-off has no other open item. The layouts of attempts 3 and 4 pass port skew or setup, not both.

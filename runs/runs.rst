@@ -154,12 +154,23 @@ propagated, and the full pass gives its slack after the ECO on extracted parasit
      - port_skew.rst
    * - port skew attempt 3
      - RTL of 0d24561, scripts of c85a14d (far port leaves fed one level higher), from a clean clone with
-       ``make signoff``
-     - global route (repaired); stopped in detailed routing
-     - -91.1 after the repair at global routing (-32.7 without the change)
-     - -1,722.9
-     - +15.0 ps at FF after the hold rounds
+       ``make signoff``, stopped in detailed routing and resumed from its global-route database
+     - GDS and sign-off: SIGNOFF FAIL (port skew 39.2 ps passes; setup, hold, slew and one spacing rule fail)
+     - -91.1 after the repair at global routing; -32.6 in sign-off
+     - -166.4 in sign-off (11 endpoints)
+     - -3.7 ps at FF in sign-off (2 endpoints)
      - 0
-     - not run
-     - not recorded
+     - 1 (M3 corner spacing) in sign-off
+     - 56.35% in sign-off
+     - port_skew.rst
+   * - port skew attempt 4
+     - RTL of 0d24561, scripts of c85a14d's tree step with wires split at 70 um at placement, stages run one
+       by one in a work tree (not a clean run)
+     - GDS and sign-off (without the pending row): port skew 59.7 ps and 29 slew pins fail
+     - -19.1 after the repair at global routing; +4.8 after the ECO (flow); met in sign-off
+     - 0
+     - +5.3 ps at FF after the ECO (flow); met in sign-off
+     - 0
+     - 0 after detailed routing; sign-off routing passes
+     - 18,014 (57%) after detailed routing
      - port_skew.rst

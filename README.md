@@ -54,13 +54,14 @@ pass, timing in both modes, slew, clock slew, IR drop, placement, routing, DRC, 
 comparison, the gate-level simulations, equivalence, crossings and the own checks pass.
 
 Open, listed in `signoff/pending` with its figure: the port-register skew, 73.7 ps against 44.45 ps at SS, on
-the two leaves of the packer's gated branch that stand far west of its clock gate. Three attempts missed it
-(`runs/port_skew.rst`): an ECO that fed the late leaves from new buffers, a copy of each clock gate at its far
-registers, and far port leaves fed one level higher at the tree stage. The last met the skew on the estimates
-but took setup at SS at global routing from -32.7 to -91.1 ps: the late clock of these registers covers the
-paths from `m_axis_tready`, which placement runs 140 um west to the u_control unload logic and back east. The
-fix belongs to placement and is not made. The release run has not been made. The design is not signed off. The design is
-flat, so flat timing across a hierarchy does not apply.
+the two leaves of the packer's gated branch that stand far west of its clock gate. Four attempts missed it
+(`runs/port_skew.rst`). Feeding the far leaves one level higher met it (39.2 ps) but missed setup by 32.6 ps:
+the late clock had covered the paths from `m_axis_tready`, which placement runs 137 um west to the control
+logic and back. Splitting long wires at placement as well met setup, but the clock routes of the control
+unit's handshake registers slowed and the skew failed there (59.7 ps), with one slew net over. Neither change
+is in the flow, which is that of the second closing pass (rebuilt from it on this machine through global
+routing, with the same figures). The release run has not been made. The design is not signed off. The design
+is flat, so flat timing across a hierarchy does not apply.
 
 ## RTL freeze
 
