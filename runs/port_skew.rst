@@ -113,6 +113,30 @@ Attempt 3's global-route stage, against the same stage without it::
     with:    flow: global route: before repair, slow setup WNS -48.5 ps TNS -1760.7 ps, hold WNS 12.2 ps TNS 0.0 ps
     with:    flow: global route: after repair, slow setup WNS -91.1 ps TNS -1722.9 ps, hold WNS 23.2 ps TNS 0.0 ps
 
+Sign-off of attempt 3 (``make signoff`` in the clone of c85a14d, with the pending row of that commit)::
+
+    FAIL  electrical   7 of 13 items passed, 391 s
+            fail slew/func/SS: 3 pins over; worst place15325/A 0.339 ns (at most 0.32), _83098_/A1 0.3381 ns (at most 0.32)
+    FAIL  slack        33 of 36 items passed, 393 s
+            fail setup/func/SS: -0.032616 ns (at least 0), m_axis_tready to u_control.decode_enable_register_reg/D; 11 of 21386 endpoints miss, by 0.1664 ns in all
+    FAIL  clocks       10 of 11 items passed, 703 s
+            fail pending/port_skew/*: nothing fails under the pending row ldpc_decoder:clocks:port_skew/*: remove the row
+    FAIL  routing      5 of 6 items passed, 995 s
+            fail rules/Corner_Spacing/M3: 1 in build/signoff/full/routing/violations.txt: _06107_ and scan_enable_check_b_110_net at 167.607 47.316 um
+    SIGNOFF FAIL ldpc_decoder (not signed off): 23 passed; failed: routing, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Sign-off of attempt 4 (``signoff run signoff/ldpc_decoder.toml -j 10 --out build/signoff/exp4`` in the work tree, pending row removed)::
+
+    FAIL  electrical   7 of 13 items passed, 272 s
+            fail slew/func/SS: 29 pins over; worst place16892/A 0.5084 ns (at most 0.32), _81761_/A 0.5084 ns (at most 0.32)
+    FAIL  clocks       7 of 10 items passed, 552 s
+            fail port_skew/func/SS/clk: 0.059707 ns (at most 0.04445), u_control.phase_1_reg/CLK at 0.3719, mean 0.3122; 11 of 284 port registers over
+    SIGNOFF FAIL ldpc_decoder (not signed off): 26 passed; failed: clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Figures of the two sign-off runs: setup at SS -32.6 and +4.8 ps, hold at FF -3.7 and +5.3 ps, clock slew at TT
+59.9 and 58.2 ps, clock skew 90.3 and 85.9 ps, power at TT 115.7 and 116.0 mW (estimates), IR drop 1.21% in both.
+
+
 The flow's figures for these paths are pessimistic
 --------------------------------------------------
 
