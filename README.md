@@ -83,7 +83,8 @@ checks run together: unconstrained endpoints in both modes, constraints that mat
 supply connections, the floorplan targets, and the scan check (every flop a scan flop on scan_en, eight
 complete chains from a trial stitching, lengths within one flop), each with a bad input that must fail.
 CI ran it on the landing of commit 23226f7 and passed in 933 s (15.6 minutes) at CI's ten threads; before
-the two lanes, CI took 20 to 27 minutes.
+the two lanes, CI took 20 to 27 minutes. `.ci/run` in a fresh clone of commit b27a866, with an empty HOME, passed
+in 9 minutes 40 seconds on this machine while no other run was going.
 
 | target | what it does |
 |---|---|
