@@ -214,8 +214,8 @@ table:
 * An output arc does not contain the resistance of the wire from the output's port buffer to its pin. The
   placement stage moves the port buffer of every stream output (``m_axis_tdata``, ``m_axis_tlast``,
   ``m_axis_tvalid`` and ``s_axis_tready``) to its pin, so that wire is short. The ``scan_out`` buffers are
-  placed beside the last flop of their chain when the chains are stitched, up to about 31 um from their pins
-  in the closing pass, and these outputs are timed slightly early by the model. The figures table gives the
+  placed beside the last flop of their chain when the chains are stitched, up to about 32 um from their pins
+  in the release run, and these outputs are timed slightly early by the model. The figures table gives the
   largest difference that the views check found between a model arc and the block's own analysis.
 
 For the sign-off of the parent, time the instances flat from their netlist and SPEF, which needs none of
@@ -330,11 +330,12 @@ the captured input beats in the order accepted and compare the output beats.
 Figures of the current build
 ============================
 
-The figures below come from the closing pass, which ran ``make signoff`` in a clean clone of commit b234ce6
-(see *Closing pass* in the run records). That run wrote the views and checked them (``make views``, ``make
+The figures below come from the release run, which ran ``make signoff`` in a clean clone of commit 3b73562
+(see *Release run* in the run records). That run wrote the views and checked them (``make views``, ``make
 views-check``), and the source column names the target or report of that run that gives each figure. The pin
 tables come from the same abstract. Power, leakage of the macros and IR drop rest on the typical-only SRAM
-views and are estimates.
+views and are estimates. The release build is not signed off: its port-register skew is open (see
+*tacna-ldpc*, section Release 1.0).
 
 .. list-table::
    :header-rows: 1
@@ -345,58 +346,58 @@ views and are estimates.
      - FF
      - Source
    * - Capacitance of the clk pin
-     - 3.5 fF
-     - 3.8 fF
+     - 2.5 fF
+     - 3.0 fF
      - timing models
    * - Insertion delay from the clk pin, earliest to latest register
-     - 237.6 to 365.7 ps
-     - 151.2 to 246.6 ps
+     - 246.9 to 378.4 ps
+     - 160.2 to 251.8 ps
      - timing models, ``make views-check``
    * - Mean register arrival, the reference of the port budgets
-     - 289.7 ps
-     - 184.2 ps
+     - 297.0 ps
+     - 189.9 ps
      - ``make views-check``
    * - Input setup margin left out of the models
-     - 31.8 ps
-     - 19.6 ps
+     - 31.9 ps
+     - 22.3 ps
      - ``make views-check``
    * - Input hold margin left out of the models
-     - 29.0 ps
-     - 16.0 ps
+     - 30.3 ps
+     - 16.7 ps
      - ``make views-check``
    * - Output derate left out of the models, given by a 5% derate in the parent
-     - 33.5 ps
-     - 19.8 ps
+     - 31.9 ps
+     - 18.9 ps
      - ``make views-check``
    * - Earliest output change after the edge at the clk pin, without derates
-     - 383.2 ps
-     - 233.4 ps
+     - 388.2 ps
+     - 235.3 ps
      - ``make views-check``
    * - Largest lead of an output's latest delay over its earliest change
-     - 187.9 ps
-     - 121.5 ps
+     - 130.7 ps
+     - 79.4 ps
      - ``make views-check``
    * - Largest difference between a model arc and the block's analysis
-     - -2.7 ps (0.6%), ``scan_out[7]``
-     - -2.2 ps (0.8%), ``scan_out[7]``
+     - -2.9 ps (0.6%), ``scan_out[7]``
+     - -2.4 ps (0.9%), ``scan_out[7]``
      - ``make views-check``
    * - Scan chain lengths
      - 1,290 flops in chains 0, 1, 3, 4 and 6, 1,291 in chains 2, 5 and 7
      -
      - ``make scan``, chain report
    * - Power of one instance on the sign-off workload at TT and 889 ps (estimate)
-     - 115.2 mW
+     - 115.6 mW
      -
-     - sign-off ``power`` of the closing pass
+     - sign-off ``power`` of the release run
    * - Leakage of one instance at TT (macros estimated)
-     - 1,244 uW: cells 84.1 uW, macros 1,160 uW (1,262 uW before leakage recovery)
+     - 1,239 uW: cells 79.3 uW, macros 1,160 uW (1,263 uW before leakage recovery)
      -
      - ``make leakage-report``
    * - Static IR drop inside the block (estimate), limit 2%
-     - VDD 1.15% (8.1 mV), VSS 1.22% (8.5 mV) (met)
+     - VDD 1.15% (8.1 mV), VSS 1.21% (8.5 mV) (met)
      -
-     - sign-off ``ir`` of the closing pass
+     - sign-off ``ir`` of the release run
    * - Static IR drop with the bump arrays shifted on the package grid
-     - VDD 1.57%, VSS 1.14%, with both arrays moved by 25 um in x and y (met)
+     - VDD 1.57% (11.0 mV), VSS 0.99% (7.0 mV), with both arrays moved by 25 um in x and y (met)
      -
-     - ``make power-sources`` with ``BUMP_SHIFT``, then sign-off ``ir``
+     - ``flow/power_sources.tcl`` with ``BUMP_SHIFT=25`` on the release build, then sign-off ``ir`` alone

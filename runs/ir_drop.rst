@@ -127,6 +127,14 @@ database and those sources). The same run on the unchanged database reproduced t
      - 1.57% (11.0 mV), at u_check_a.u_fifo.u_ram_low
      - 1.14% (8.0 mV), at clkbuf_sram_u_check_b_u_fifo_u_ram_low
      - 0.24%
+   * - release run, sign-off ``ir``
+     - 1.15% (8.1 mV), at u_check_b.u_fifo.u_ram_low
+     - 1.21% (8.5 mV), at u_check_a.u_fifo.u_ram_low
+     - 0.16%
+   * - release run, both bump arrays shifted by 25 um in x and y, ``--only ir`` (``release.rst``)
+     - 1.57% (11.0 mV), at u_check_a.u_fifo.u_ram_low
+     - 0.99% (7.0 mV), at clkbuf_sram_u_check_b_u_fifo_u_ram_low
+     - 0.24%
 
 The worst points now lie at the edge FIFOs' own supply pins, and no tile of the cells reaches 10 mV at the
 sign-off alignment. The shifted run used power sources written by ``BUMP_SHIFT=25 make power-sources`` on the

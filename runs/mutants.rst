@@ -12,6 +12,7 @@ commit 1add558, first run                      86.7%       90.0%       6
 commit 82d60c1 (D 49, new reset idle case)     90.0%       95.0%       4
 82d60c1 with the check-unit extra bench        90.0%       95.0%       4
 2026-12-21, tree on c5d3b36, late slot case    93.3%       95.0%       3
+release run (3b73562), --release, own bench   90.0%       95.0%       4
 ============================================== =========== =========== ==========
 
 The last run used the working tree on top of commit c5d3b36. Its RTL is that of commit 0d24561, and its
@@ -81,6 +82,11 @@ assertions above run in it.
 
 Survivors at the run of 2026-12-21
 ----------------------------------
+
+The release run (``release.rst``) counted the design's own bench alone and listed four survivors: the three
+below and survivor 17, ``sorted_list.sv:82``, bit 5 of ``list_next[position] | deltas[index]`` stuck at 1,
+which the late slot case, an extra bench, caught (``test=late_slot``) in the run without ``--release`` on the
+same build.
 
 * ``check_unit.sv:108``, ``u_check_a.edge_valid[1]`` stuck at 1. Stage 1 then carries a bubble as an edge
   whenever unit A is idle. Before a decode's first edge, the first check restarts or rewrites everything that a

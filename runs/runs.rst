@@ -174,3 +174,14 @@ propagated, and the full pass gives its slack after the ECO on extracted parasit
      - 0 after detailed routing; sign-off routing passes
      - 18,014 (57%) after detailed routing
      - port_skew.rst
+   * - release
+     - RTL of 0d24561, scripts of 3b73562 (the flow of 042012e), from a clean clone with ``make signoff``, then
+       ``signoff run --release`` on the same build
+     - GDS and sign-off
+     - +6.5 (sign-off: met at every corner)
+     - 0
+     - +6.9 ps at FF (sign-off: met at every corner)
+     - 0
+     - 0 after detailed routing; sign-off drc passes
+     - 17,984 (56.68%) without fill
+     - release.rst; SIGNOFF OPEN, 26 pass, then SIGNOFF FAIL at the release, 27 pass, port skew 73.7 ps failing

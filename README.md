@@ -8,17 +8,16 @@ returns the corrected payload and a status word on a 64-bit output stream. The b
 
 ![routed layout](runs/final_small.png)
 
-The picture shows the routed design of the second closing pass (`runs/closing_pass2.rst`, larger in `runs/final.png`):
+The picture shows the routed design of the release run (`runs/release.rst`, larger in `runs/final.png`):
 the four posterior banks and the check-state memory along the north edge, the four edge FIFOs of the two
 check units on the south edge, the input stream on the west edge and the output stream on the east edge.
 
 ## Targets and results
 
-Figures come from `make signoff` in a clean clone of commit 472d02c, brought up to date before the ECO stage
-ran again, so that every stage ran on the inputs of commit 042012e (`runs/closing_pass2.rst`), and from the
-second sign-off run on that build (`runs/signoff.csv`). The flow's inputs are the same in this commit. The RTL
-is that of commit 0d24561. Every SRAM timing, power and IR figure rests on the macros' typical-only views and
-is an estimate.
+Figures come from the release run: `make signoff` in a clean clone of commit 3b73562 with an empty build
+folder, and `signoff run --release` on that build (`runs/release.rst`, record in `runs/signoff.csv`). The
+design files are the same in this commit, and the RTL is that of commit 0d24561. Every SRAM timing, power and
+IR figure rests on the macros' typical-only views and is an estimate.
 
 | target | required | measured | source | state |
 |---|---|---|---|---|
@@ -32,13 +31,36 @@ is an estimate.
 | signal routing M2 to M7, power on M8 and M9 | | routed with no violation; DRC and LVS pass | sign-off `routing`, `drc`, `lvs` | met |
 | full scan, eight chains | | 10,323 scan flops in chains of 1,290 or 1,291; the shift simulation of the final netlist passes every chain | `make scan-sim-final` | met |
 | clock skew and insertion delay | | skew 107.5 ps at SS (83.5 at FF) in the own report, 100.7 ps in sign-off; worst clock slew 49.9 ps against 60 ps at TT; port-register skew 73.7 ps against 44.45 ps | `flow/clock_report.tcl`, sign-off `clocks` | open: port skew (9 of 284 port registers) |
-| static IR drop | 2% per rail | 1.15% on VDD, 1.21% on VSS; 1.57% and 1.14% with both bump arrays shifted by half a pitch (closing pass) | sign-off `ir` | met |
+| static IR drop | 2% per rail | 1.15% on VDD, 1.21% on VSS; 1.57% and 0.99% with both bump arrays shifted by half a pitch (`--only ir`) | sign-off `ir` | met |
 | slew | 320 ps (Liberty) | no pin over at any corner in either mode | sign-off `electrical` | met |
 | Vt mix at sign-off | SLVT at most 35%, RVT at least 30% | LVT 63.0%, RVT 36.5%, SLVT 0.4% after leakage recovery (RVT 11.6% before) | `make targets` | met |
-| leakage at TT by Vt class | reported before and after recovery | cells 103.0 uW before (LVT 97.5, RVT 0.8, SLVT 4.6), 79.3 uW after (LVT 69.6, RVT 3.7, SLVT 6.0); macros 1,160 uW (estimate) | `make leakage-report` | reported |
+| leakage at TT by Vt class | reported before and after recovery | cells 102.9 uW before (LVT 97.5, RVT 0.8, SLVT 4.6), 79.3 uW after (LVT 69.6, RVT 3.7, SLVT 6.0); macros 1,160 uW (estimate) | `make leakage-report` | reported |
 | power on the sign-off workload | | 115.6 mW at TT (estimate) | sign-off `power` | reported |
-| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | all built; the views check passes, largest model difference 2.7 ps (0.6%) at SS | `make views`, `make views-check` | met |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, clocks (port skew) is open in `signoff/pending` | `make signoff`, `runs/closing_pass2.rst` | open: not signed off |
+| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | all built; the views check passes, largest model difference 2.9 ps (0.6%) at SS | `make views`, `make views-check` | met |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, clocks (port skew) is open in `signoff/pending`; at the release bars SIGNOFF FAIL: 27 pass, clocks fails | `make signoff`, `signoff run --release` | open: not signed off |
+
+## Release 1.0
+
+Release 1.0 is the annotated tag `v1.0`, on the commit that adds this section. Its design files are those of
+commit 3b73562, from which the release run was made (`runs/release.rst`): `make signoff THREADS=8
+SIGNOFF_CORES=4 SIGNOFF_FLAGS=--record` in a fresh clone with an empty build folder (1 h 37 min on this
+machine), then `signoff run signoff/ldpc_decoder.toml --release` on that build. The verdicts, as they came
+out: SIGNOFF OPEN, with 26 checks passing and clocks open on the port skew that `signoff/pending` lists; then,
+at the release bars, which take no pending row, SIGNOFF FAIL, with 27 checks passing and clocks failing on
+the same port skew. **The design is not signed off.** It builds again from its checkout with `make signoff`.
+
+`make views` builds the hand-off views in the build folder: the routed GDS (the SRAM macros as empty cells
+under the kit's names), the abstract LEF, Liberty timing models at SS and at FF, the final netlist with the
+scan chains, SPEF at both corners and the SDC of both modes. `make views-check` passed on the release build.
+*ldpc_decoder integration* (`doc/integration.rst`) gives the integrator the pin table, clock, budgets, reset,
+scan, power, IR and keep-out rules with that build's figures.
+
+Closed in the release run: timing in both modes at SS, TT and FF, slew and capacitance, clock slew, IR drop,
+placement, routing, DRC, LVS, power, the RTL comparison, the bench, coverage, mutants (four survivors at the
+release, listed in `runs/release.rst` and `runs/mutants.rst`), the gate-level simulations, equivalence,
+crossings, the record and the own checks; the command's other checks passed, and six did not apply, with
+the reasons that the run gives (`runs/release.rst`). Open: the port-register skew, 73.7 ps against 44.45 ps at SS
+(63.9 ps at TT, 57.3 ps at FF), on 9 of 284 port registers, after four attempts (`runs/port_skew.rst`).
 
 ## What is closed and what is open
 
@@ -51,7 +73,8 @@ test enables, of unit B's select net and of the hold buffers left after routing 
 `runs/closing_pass2.rst`), the clock slew of far registers, the RTL comparison (`runs/rtl_registers.rst`) and
 the leakage recovery's unexplained first-batch step (`runs/leakage_recovery.rst`). In the second closing
 pass, timing in both modes, slew, clock slew, IR drop, placement, routing, DRC, LVS, power, the RTL
-comparison, the gate-level simulations, equivalence, crossings and the own checks pass.
+comparison, the gate-level simulations, equivalence, crossings and the own checks pass, and the release
+run gave the same figures.
 
 Open, listed in `signoff/pending` with its figure: the port-register skew, 73.7 ps against 44.45 ps at SS, on
 the two leaves of the packer's gated branch that stand far west of its clock gate. Four attempts missed it
@@ -59,9 +82,9 @@ the two leaves of the packer's gated branch that stand far west of its clock gat
 the late clock had covered the paths from `m_axis_tready`, which placement runs 137 um west to the control
 logic and back. Splitting long wires at placement as well met setup, but the clock routes of the control
 unit's handshake registers slowed and the skew failed there (59.7 ps), with one slew net over. Neither change
-is in the flow, which is that of the second closing pass (rebuilt from it on this machine through global
-routing, with the same figures). The release run has not been made. The design is not signed off. The design
-is flat, so flat timing across a hierarchy does not apply.
+is in the flow, which is that of the second closing pass; the release run rebuilt it from a clean clone with
+the same figures. The design is not signed off. The design is flat, so flat timing across a hierarchy does
+not apply.
 
 ## RTL freeze
 
@@ -112,7 +135,7 @@ in 9 minutes 40 seconds on this machine while no other run was going.
 
 | tool | use |
 |---|---|
-| `signoff` 1.6 | the project's sign-off: only SIGNOFF PASS is signed off |
+| `signoff` 1.6d | the project's sign-off: only SIGNOFF PASS is signed off |
 | Yosys 0.69 with read_slang | synthesis |
 | OpenROAD 26Q2 with OpenSTA | floorplan, power grid, placement, clock tree, routing, extraction, timing |
 | KLayout 0.30 (Python module) | GDS stream-out |
