@@ -12,7 +12,7 @@ commit 1add558, first run                      86.7%       90.0%       6
 commit 82d60c1 (D 49, new reset idle case)     90.0%       95.0%       4
 82d60c1 with the check-unit extra bench        90.0%       95.0%       4
 2026-12-21, tree on c5d3b36, late slot case    93.3%       95.0%       3
-release run (3b73562), --release, own bench   90.0%       95.0%       4
+release run (3b73562), --release, own bench    90.0%       95.0%       4
 ============================================== =========== =========== ==========
 
 The last run used the working tree on top of commit c5d3b36. Its RTL is that of commit 0d24561, and its
