@@ -41,7 +41,7 @@ IR figure rests on the macros' typical-only views and is an estimate.
 
 ## Release 1.0
 
-Release 1.0 is the annotated tag `v1.0`, on the commit that adds this section. Its design files are those of
+Release 1.0 is the commit that the annotated tag `v1.0` marks. Its design files are those of
 commit 3b73562, from which the release run was made (`runs/release.rst`): `make signoff THREADS=8
 SIGNOFF_CORES=4 SIGNOFF_FLAGS=--record` in a fresh clone with an empty build folder (1 h 37 min on this
 machine), then `signoff run signoff/ldpc_decoder.toml --release` on that build. The verdicts, as they came
