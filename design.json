@@ -19,6 +19,8 @@
     "rtl/posterior_bank.sv",
     "rtl/reset_sync.sv",
     "rtl/sorted_list.sv",
+    "rtl/stream_in_slice.sv",
+    "rtl/stream_out_slice.sv",
     "rtl/symbol_candidates.sv",
     "rtl/syndrome_check.sv",
     "rtl/vector_merge.sv",

@@ -100,9 +100,11 @@ Ports
      - scan chain outputs, driven 0 in the RTL
 
 A beat transfers at a rising edge of ``clk`` at which TVALID and TREADY are both high. The block keeps
-m_axis_tdata and m_axis_tlast stable, and m_axis_tvalid high, until its beat is accepted. Both handshake
-outputs come from registers through an AND gate with the internal reset, so neither depends on an input in
-the same cycle. The port timing is given in *ldpc_decoder specification*, section Timing plan.
+m_axis_tdata and m_axis_tlast stable, and m_axis_tvalid high, until its beat is accepted. Each stream passes
+a register slice at its edge of the block. Every stream input goes only into registers of its slice, and
+every stream output comes from a register of its slice. The handshake outputs pass an AND gate with the
+slice's copy of the internal reset, so no output depends on an input in the same cycle. m_axis_tlast is low
+whenever m_axis_tvalid is low. The port timing is given in *ldpc_decoder specification*, section Timing plan.
 
 
 Input stream
@@ -222,8 +224,26 @@ Flow control
 s_axis_tready is high in idle and while a frame or packet is received, so the block can take one beat in
 every cycle. It stays high after the last beat of a packet, so a frame or another packet can follow at once.
 It falls after the edge that accepts the TLAST beat of a data frame, error frames included, and rises again
-after the edge that accepts the status beat of that frame. It is also low while the internal reset is
-active. A packet is therefore never accepted while a frame decodes or unloads.
+after the second edge that follows the edge accepting the status beat of that frame. The first beat of the
+next frame can therefore be accepted at the third edge after the status beat. s_axis_tready is also low while
+the internal reset is active. A packet is therefore never accepted while a frame decodes or unloads.
+
+.. list-table:: Port latencies
+   :header-rows: 1
+   :widths: 60 40
+
+   * - From
+     - To
+   * - edge that accepts a data frame's TLAST beat
+     - s_axis_tready low after that edge
+   * - edge that accepts the status beat
+     - s_axis_tready high after the second edge that follows
+   * - edge that accepts an output beat, with the next beat ready
+     - next beat valid after that edge
+   * - internal reset rising at an edge
+     - s_axis_tready and m_axis_tvalid low after that edge
+   * - internal reset falling at an edge
+     - s_axis_tready high after that edge
 
 m_axis_tvalid rises once an output beat is ready. The unload reads 24 payload bits per cycle, so
 m_axis_tvalid can be low between the beats of an output frame. While m_axis_tready is low, the block holds

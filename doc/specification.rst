@@ -287,8 +287,11 @@ Units and pipeline
    * - Module
      - Function
      - Estimate at ENTRIES 8
+   * - ``stream_in_slice``
+     - input stream slave at the west edge: beat registers, frame boundary, registered s_axis_tready
+     - 150 cells
    * - ``llr_converter``
-     - input stream slave, packet parser, four symbol lanes that form the candidates of each symbol
+     - packet parser, four symbol lanes that form the candidates of each symbol
      - 8,000 cells
    * - ``config_table``
      - staging copy written by the parser, active copy of the 48 shifts and coefficients and of the limit
@@ -312,8 +315,11 @@ Units and pipeline
      - the 64 syndromes and the all-zero flag
      - 2,000
    * - ``output_packer``
-     - output stream master, packs the hard decisions into 64-bit beats, adds the status beat
-     - 1,200
+     - packs the hard decisions into 64-bit beats, adds the status beat
+     - 1,000
+   * - ``stream_out_slice``
+     - output stream master at the east edge: two beat slots, reservation count, unload-done register
+     - 300
    * - ``clock_gate``, ``reset_sync``
      - wrappers of the ICG cell and of the reset synchronizer
      - small
@@ -341,6 +347,31 @@ of the edge FIFO hold for any legal D.
 
 The sorted-list insertion is the one loop in a unit. A list must be complete when the last edge of its check
 arrives, so the insertion of four deltas into a list of 16 is fixed at one cycle per edge.
+
+
+Stream slices
+-------------
+
+Every stream port meets a register of a slice at its own edge, so that no port path crosses the die into
+the control, the banks or the check units. Each slice has a reset copy of its own (see `Reset`_).
+
+``stream_in_slice`` holds the beat registers that the converter reads (data, TUSER, TLAST, valid, and the
+first-beat and packet flags) and the item state that keeps the frame boundary. It judges each item by its
+first beat's TUSER. At the edge that accepts a data frame's TLAST it clears its ready register, and it sets
+the register again only once accept_enable from decode_control has fallen for the decode and risen after the
+status beat. The converter takes a beat in every cycle, so the slice needs no skid entry. The beat registers
+load in every cycle, and only the valid register marks an accepted beat.
+
+``stream_out_slice`` holds the two beat slots that the packer fills, the first of which drives the port, and
+the count of slots reserved by the packer's reads. The packer issues a read that completes a beat only while
+the registered room flag is set, so the slots never overflow while m_axis_tready is low. A register records
+the edge at which the port accepts the status beat and tells decode_control that the unload is done.
+m_axis_tready reaches only these registers. The TLAST slot bits are reset and cleared with their slot, so
+m_axis_tlast is low whenever m_axis_tvalid is low.
+
+The slices add no cycle to the codeword figure. The input reopens two cycles later than without them: the
+unload-done register, then accept_enable, then the ready register. Back-to-back frames therefore take two
+more cycles each.
 
 
 Schedule
@@ -523,9 +554,12 @@ registered, and changes only at a clock edge. With ``test_mode`` high the synchr
 ``rst`` follows ``rst_n`` inverted. Each flop that needs a reset takes ``rst`` as a synchronous reset. No flop
 has an asynchronous reset, so every flop can be a scan flop.
 
-s_axis_tready and m_axis_tvalid are ANDed with the inverse of ``rst``. Since ``rst`` is a register output,
-the ports change only at clock edges, and no port accepts a transfer while the logic behind it is in reset.
-Every clock gate is enabled while ``rst`` is high, because a synchronous reset needs clock edges.
+Each stream slice holds its own copy of the synchronizer's second stage, loaded from the first stage and
+bypassed in test mode like ``rst``. The slice resets its registers with that copy, and s_axis_tready and
+m_axis_tvalid are ANDed with its inverse. The copies change at the same edges as ``rst``, so the ports change
+only at clock edges, no port accepts a transfer while the logic behind it is in reset, and no register
+outside the slices drives a stream port. Every clock gate is enabled while ``rst`` is high, because a
+synchronous reset needs clock edges.
 
 Until ``rst`` rises the block runs normally, and a transfer in those cycles completes as usual. A reset then
 does the following:
@@ -552,11 +586,18 @@ insertion delay are measured by the project's own scripts.
 
 The converter, each check unit, the output packer and the configuration table have one clock gate each, five
 in all. decode_control drives the enables from registers. The test enable of every gate is ``scan_en``, so
-all gates are open during shift.
+all gates are open during shift. The two stream slices are not gated, so that the branches at the west and
+east edges have no gate delay to balance against the register mean. Their 240 flops are clocked in every
+cycle. Every register on a port path must be clocked within 5% of the period (44.45 ps) of the register mean
+at each corner. The tree stage therefore feeds each slice's leaves from nets whose arrival puts the slice
+near the mean on the placement estimate, and the routed arrivals are read again after extraction.
 
 Scan is full, in eight chains of nearly equal length, stitched after placement, with ``scan_in`` and
 ``scan_out`` on the south edge. The kit's scan flops have only an inverted output, so each stage of a chain
-inverts the data shifted through it. In the RTL ``scan_in`` is unused and ``scan_out`` is driven 0.
+inverts the data shifted through it. In the RTL ``scan_in`` is unused and ``scan_out`` is driven 0. The
+stitching puts an AND gate with ``scan_en`` between each scan port and its chain end. In mode ``func``,
+where ``scan_en`` is held low, no path then joins a scan port to a register, so the chain ends are not port
+registers there.
 
 
 Floorplan
@@ -751,8 +792,8 @@ The stream ports are timed against the mean arrival of ``clk`` at the block's re
 including m_axis_tready, arrives 355 ps after the edge, and every stream output, including s_axis_tready, is
 due 400 ps before the next edge. Each input is driven by a BUFx2 and each output drives 5 fF. An input
 therefore has 889 - 355 - 27 = 507 ps to its first register, and an output 889 - 400 - 27 = 462 ps from its
-register's clock to the pin, before OCV. Each stream port meets a register in its strip, and
-s_axis_tready and m_axis_tvalid pass only an AND gate with the registered reset. In mode ``func``, ``rst_n``
+register's clock to the pin, before OCV. Each stream port meets a register of its slice at its edge, and
+s_axis_tready and m_axis_tvalid pass only an AND gate with the slice's reset copy. In mode ``func``, ``rst_n``
 is bounded by a maximum delay to the synchronizer rather than timed, because it is asynchronous there.
 
 In mode ``shift`` the scan ports get 4 ns each at 100 MHz. ``test_mode`` is high, so ``rst_n`` reaches every
@@ -846,21 +887,30 @@ at most 12 runs, under 40 s together.
        by a good frame.
    * - flow_control
      - flow_control
-     - Three frames with idle cycles on s_axis_tvalid and m_axis_tready held low at random. No beat is lost
-       or repeated, and s_axis_tready stays low from a frame's last beat until its status beat is accepted.
+     - Three frames with idle cycles on s_axis_tvalid and random values on its lines while it is low, and
+       m_axis_tready low in random runs of 1 to 8 cycles, each status beat held 1 to 20 cycles. s_axis_tvalid
+       stays high while the input is closed. No beat is lost or repeated, no beat is accepted from a frame's
+       TLAST until two edges after its status beat, and s_axis_tready is high from the third edge on.
    * - resets
-     - reset_idle, reset_load, reset_decode, reset_unload
-     - A reset in each phase. After a limit-3 packet and a reset of 20 cycles in idle, the limit is 8 again.
-       rst_n falls between edges with s_axis_tvalid high during load and unload. Each reset is followed by a
-       beat offered in the first cycle after it ends.
+     - reset_idle, reset_load, reset_decode, reset_unload, reset_held_status
+     - A reset in each phase, with s_axis_tvalid and m_axis_tready high through each. After a limit-3 packet
+       and a reset of 20 cycles in idle, the limit is 8 again. rst_n falls between edges during load and
+       unload, and once while the status beat is held at the port. Each reset is followed by a beat offered in
+       the first cycle after it ends.
    * - limits
-     - limits, saturated
+     - limits
      - Limits 1 and 15. Saturated LLRs, which drive reliabilities to 31: a clean codeword and a frame with
        every LLR at +7 pass after iteration 1, and a frame with every LLR at -8 runs to the limit.
    * - convergence
-     - last_layer, row0_only
+     - last_layer, row0_only, saturated, variety, late_slot
      - A frame that first becomes a codeword in the last layer at limit 8 and must pass. A frame that
-       satisfies every row-0 check but not row 1, right after a frame that passed.
+       satisfies every row-0 check but not row 1, right after a frame that passed. Frames whose late list
+       slots enter unit A's basis.
+   * - mixed
+     - packets, errors, resets, limits
+     - The cases of several runs in one stream with random flow, and the reset cases again with
+       ``test_mode`` high, where the reset acts on the ports at once and s_axis_tready is high in the first
+       cycle after rst_n rises.
 
 The message generator has a bench of its own at ENTRIES 6, 8 and 10. Its directed cases give basis entries of
 equal reliability on different edges, basis entries of the edge itself, short bases, and the example of

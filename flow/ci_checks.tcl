@@ -37,6 +37,7 @@ if {$::env(CHECK_MODE) eq "shift"} {
 }
 
 # Find the loads of a net through buffers
+# The gates between the scan ports and the chain ends pass their A input like a buffer.
 proc buffered_loads {net} {
   set loads {}
   set pending [list $net]
@@ -48,7 +49,8 @@ proc buffered_loads {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set port_gate [expr {[string match scan_*_gate_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A"}]
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] && !$port_gate} {
         lappend loads [list pin $iterm]
         continue
       }
@@ -113,6 +115,14 @@ if {[llength $plain_flops]} {
 }
 if {[llength $disabled]} {
   lappend failures "[llength $disabled] scan flops with SE off scan_en, such as [lrange $disabled 0 4]"
+}
+
+# Check the scan port gates
+# Each gate between a scan port and a chain end must take scan_en, so that mode func cuts the path.
+foreach inst [$block getInsts] {
+  if {[string match scan_*_gate_* [$inst getName]] && ![dict exists $enabled [$inst getName]/B]} {
+    lappend failures "scan port gate [$inst getName] with B off scan_en"
+  }
 }
 
 # Check the scan ports

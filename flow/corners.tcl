@@ -52,3 +52,24 @@ proc corner_slacks {stage label} {
       [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
   }
 }
+
+# Read the constraints on the stage's parasitics
+# The port budgets count from the register nearest the clock's mean arrival, which at_mean_arrival picks when
+# the constraints are read. Read before a stage's wires exist, it picked a register 16 to 27 ps off the mean
+# of the routed design, so each stage reads them again once its parasitics stand and reports the pick.
+proc read_constraints {stage} {
+  uplevel #0 [list source $::env(FLOW_DIR)/timing_setup.tcl]
+  set reference [at_mean_arrival clk]
+  if {[llength $reference] < 4} {
+    stage_message "$stage: constraints read with an ideal clock"
+    return
+  }
+  set pin [lindex $reference 3]
+  lassign [::clock_arrival::measure clk] name pins means
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  foreach corner [dict keys $means] {
+    stage_message [format "%s: constraints read, port reference %s at %.1f ps, register mean %.1f ps (%s)" \
+      $stage [sta::get_full_name $pin] [sta::time_sta_ui [dict get $arrival $name $corner]] \
+      [sta::time_sta_ui [dict get $means $corner]] $corner]
+  }
+}

@@ -50,6 +50,13 @@ foreach gate [$block getInsts] {
 source $flow_dir/scan_enable_tree.tcl
 detailed_placement
 
+# Take the port registers off the tree
+source $flow_dir/slice_branches.tcl
+set slices [slice_take_clock_pins $block]
+dict for {slice pins} $slices {
+  stage_message "cts: [llength $pins] clock pins of $slice taken off the tree"
+}
+
 # Take the SRAM clock pins off the tree
 # The tree builder would give the macros a tree of their own, balanced apart from the registers that they
 # talk to. Their clock pins are joined to the register tree once it stands.
@@ -247,11 +254,16 @@ if {$port_far} {
 repair_clock_nets
 detailed_placement
 
+# Give each slice its branch
+set ::clock_tree_built 1
+slice_hang $block $slices
+detailed_placement
+
 # Time the built tree
 # The constraints are read again so that the port budgets count from the propagated clock arrivals.
 set ::clock_tree_built 1
-source $flow_dir/timing_setup.tcl
 estimate_parasitics -placement
+read_constraints cts
 corner_slacks cts "after the tree"
 
 # Repair slew, capacitance and fanout
@@ -286,6 +298,7 @@ optimize_mirroring
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
+read_constraints cts
 corner_slacks cts "after repair and placement"
 
 # Report

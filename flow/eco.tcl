@@ -12,6 +12,7 @@ source $flow_dir/parasitics.tcl
 foreach corner $corners {
   read_spef -corner $corner $build/5_2_route.spef
 }
+read_constraints eco
 corner_slacks eco "routed"
 
 # Record the placement and the connections before the edits

@@ -32,6 +32,7 @@ check_antennas -report_file $reports/5_1_grt_antennas.txt
 
 # Time the routed estimate
 estimate_parasitics -global_routing
+read_constraints "global route"
 corner_slacks "global route" "before repair"
 
 # Repair on the routed estimate
@@ -49,6 +50,7 @@ repair_timing -hold -hold_margin 15 -max_buffer_percent 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_incremental.rpt
 estimate_parasitics -global_routing
+read_constraints "global route"
 corner_slacks "global route" "after repair"
 
 # Repair hold again on the rerouted estimate

@@ -207,19 +207,31 @@ proc place_scan_pin {block name x} {
     -pin_size [list $width $height] -force_to_die_boundary -placed_status
 }
 
-# Create a port buffer beside a flop
-proc port_buffer {block name inst input output} {
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
+# Find the buffered scan enable
+set scan_port_loads [[[$block findBTerm scan_en] getNet] getITerms]
+if {[llength $scan_port_loads] != 1} {
+  error "scan: the scan_en port drives [llength $scan_port_loads] pins, not one input buffer"
+}
+set scan_enable_net [[[lindex $scan_port_loads 0] getInst] findITerm Y]
+set scan_enable_net [$scan_enable_net getNet]
+
+# Create a port gate beside a flop
+# The gate passes the chain end only while scan_en is high, so that case analysis in mode func cuts every
+# path between a scan port and a chain end. The scan enable tree takes its enable pin as one of its loads.
+proc port_gate {block name inst input output} {
+  global scan_enable_net
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] $name]
   set box [$inst getBBox]
-  $buffer setLocation [$box xMin] [$box yMin]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $output
+  $gate setLocation [$box xMin] [$box yMin]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $input
+  [$gate findITerm B] connect $scan_enable_net
+  [$gate findITerm Y] connect $output
 }
 
 # Stitch the chains
-# SDFH has only QN, so every stage inverts. Each flop's QN net also feeds the next SI, and the ports
-# get buffers of their own like the other ports.
+# SDFH has only QN, so every stage inverts. Each flop's QN net also feeds the next SI, and both ports of a
+# chain pass a gate with the scan enable.
 set report [open $build/reports/3_2_scan_chains.txt w]
 puts $report "chain length first last"
 set chain 0
@@ -228,7 +240,7 @@ foreach flops $chains {
   set last [lindex $flops end]
   set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set head_net [odb::dbNet_create $block "scan_head_$chain"]
-  port_buffer $block "scan_in_buffer_$chain" $first $in_net $head_net
+  port_gate $block "scan_in_gate_$chain" $first $in_net $head_net
   [$first findITerm SI] connect $head_net
   set previous $first
   foreach inst [lrange $flops 1 end] {
@@ -251,7 +263,7 @@ foreach flops $chains {
     set tail_net [odb::dbNet_create $block "scan_tail_$chain"]
     [$last findITerm QN] connect $tail_net
   }
-  port_buffer $block "scan_out_buffer_$chain" $last $tail_net $out_net
+  port_gate $block "scan_out_gate_$chain" $last $tail_net $out_net
 
   # Move the ports under the chain ends
   set first_box [$first getBBox]
@@ -293,7 +305,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Legalize the port buffers
+# Legalize the port gates
 detailed_placement
 check_placement -verbose
 global_connect

@@ -53,6 +53,24 @@ hierarchy -check -top $design
 select -assert-count 8 w:low_cost_q w:high_cost_q
 setattr -set register_name 1 w:low_cost_q w:high_cost_q
 
+# Keep the reset copies apart
+# Both stream slices and the synchronizer's second stage load the same first stage, and the merge of equal
+# registers made one flop of the three, which then reset the whole design from the west edge and missed setup
+# by 166.8 ps at placement. Every flop of these modules stays a flop of its own.
+yosys proc
+select -assert-min 3 {stream_in_slice*/t:$dff} {stream_out_slice*/t:$dff} {reset_sync*/t:$dff}
+setattr -set keep 1 {stream_in_slice*/t:$dff} {stream_out_slice*/t:$dff} {reset_sync*/t:$dff}
+
+# Keep the slice registers named
+# A register that drives a module output takes the name of the net in the parent, so the output slice's
+# unload-done register came out as u_control.unload_done_reg and the input slice's beat registers as
+# beat_data_*_reg. The attribute keeps the slice's own names, and the synchronizer's first stage keeps its name.
+select -assert-count 6 stream_in_slice*/w:beat_*
+select -assert-count 2 stream_out_slice*/w:room stream_out_slice*/w:unload_done
+select -assert-count 1 reset_sync*/w:stage_first
+setattr -set register_name 1 stream_in_slice*/w:beat_* stream_out_slice*/w:room stream_out_slice*/w:unload_done \
+  reset_sync*/w:stage_first
+
 # Generic synthesis
 # The state machines keep their RTL encoding. With Yosys's fsm pass, which recoded the phase register of the
 # decode control, the sign-off comparison with the RTL failed on s_axis_tready and 397 next states.

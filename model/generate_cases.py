@@ -63,14 +63,15 @@ class Case:
             self.notes.append(f"{note}: not decoded")
 
     def reset(self, idle_cycles=0, outputs_before=0, low_cycles=4, mid_cycle=False, keep_outputs=None,
-              idle_after=0):
-        """A reset; keep_outputs cuts the expected stream to that many beats before the reset."""
+              idle_after=0, hold_output=False):
+        """A reset; keep_outputs cuts the expected stream to that many beats before the reset, and hold_output
+        keeps m_axis_tready low from then through the reset, so the next output beat waits at the port."""
         if keep_outputs is not None:
             beats = [item for item in self.outputs if item[0] == "beat"]
             while len(beats) > keep_outputs:
                 self.outputs.pop()
                 beats.pop()
-        self.inputs.append(("reset", (idle_cycles, outputs_before, low_cycles, mid_cycle, idle_after)))
+        self.inputs.append(("reset", (idle_cycles, outputs_before, low_cycles, mid_cycle, idle_after, hold_output)))
         self.outputs.append(("reset", None))
         self.decoder.reset()
 
@@ -81,9 +82,9 @@ class Case:
                 tuser, tlast, data = value
                 lines.append(f"{tuser << 97 | tlast << 96 | data:025x}")
             else:
-                idle_cycles, outputs_before, low_cycles, mid_cycle, idle_after = value
-                word = (1 << 98 | idle_after << 80 | int(mid_cycle) << 72 | low_cycles << 64 | outputs_before << 32
-                        | idle_cycles)
+                idle_cycles, outputs_before, low_cycles, mid_cycle, idle_after, hold_output = value
+                word = (1 << 98 | idle_after << 80 | int(hold_output) << 73 | int(mid_cycle) << 72 | low_cycles << 64
+                        | outputs_before << 32 | idle_cycles)
                 lines.append(f"{word:025x}")
         lines.append("f" * 25)
         (CASES / f"{name}.in.hex").write_text("\n".join(lines) + "\n")
@@ -244,6 +245,16 @@ def case_reset_unload(entries):
     return case
 
 
+def case_reset_held_status(entries):
+    rng = make_rng(25)
+    case = Case(entries)
+    default = default_config()
+    case.frame(default, noisy_frame(default, rng, 0.40), "frame whose status beat waits at the port through a reset")
+    case.reset(idle_cycles=0, outputs_before=66, low_cycles=4, keep_outputs=66, hold_output=True)
+    case.frame(default, noisy_frame(default, rng, 0.40), "frame after the reset")
+    return case
+
+
 def case_limits(entries):
     rng = make_rng(20)
     case = Case(entries)
@@ -342,6 +353,7 @@ ALL = {
     "reset_load": case_reset_load,
     "reset_decode": case_reset_decode,
     "reset_unload": case_reset_unload,
+    "reset_held_status": case_reset_held_status,
     "limits": case_limits,
     "last_layer": case_last_layer,
     "row0_only": case_row0_only,

@@ -396,7 +396,7 @@ module decode_control
   assign status_packet_rejected = packet_rejected_flag;
 
   // Run each gated clock in its phases and a short tail after them
-  // The converter needs edges after the load to reopen its input, and the check units need them to
+  // The converter needs edges after the load to drain its lanes, and the check units need them to
   // drain the reads dropped at a stop, so no unit freezes with a request pending.
   always_ff @(posedge clk) begin
     if (rst) begin

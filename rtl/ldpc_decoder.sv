@@ -23,6 +23,7 @@ module ldpc_decoder
 );
 
   logic rst;
+  logic reset_request;
 
   // Gated clocks
   logic input_clock_enable;
@@ -34,9 +35,14 @@ module ldpc_decoder
   logic check_b_clock;
   logic packer_clock;
 
-  // Input converter and configuration
-  logic                              converter_tready;
+  // Input slice, converter and configuration
   logic                              accept_enable;
+  logic                              beat_valid;
+  logic [95:0]                       beat_data;
+  logic                              beat_user;
+  logic                              beat_last;
+  logic                              beat_first;
+  logic                              beat_packet;
   logic                              load_valid;
   logic [7:0]                        load_address;
   logic [BANKS-1:0][VECTOR_BITS-1:0] load_data;
@@ -125,14 +131,18 @@ module ldpc_decoder
   logic       unload_read_valid;
   logic [7:0] unload_read_address;
   logic       unload_done;
-  logic       packer_tvalid;
+  logic       output_room;
+  logic       output_reserve;
+  logic       output_push;
+  logic [64:0] output_beat;
 
   // Synchronize the reset
   reset_sync u_reset_sync (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .rst       (rst)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .reset_request (reset_request),
+    .rst           (rst)
   );
 
   // Gate the unit clocks
@@ -172,15 +182,34 @@ module ldpc_decoder
   );
 
   // Input stream and configuration
+  stream_in_slice u_input_slice (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .reset_request (reset_request),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tuser  (s_axis_tuser),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .accept_enable (accept_enable),
+    .beat_valid    (beat_valid),
+    .beat_data     (beat_data),
+    .beat_user     (beat_user),
+    .beat_last     (beat_last),
+    .beat_first    (beat_first),
+    .beat_packet   (beat_packet)
+  );
+
   llr_converter u_converter (
     .clk                (converter_clock),
     .rst                (rst),
-    .s_axis_tdata       (s_axis_tdata),
-    .s_axis_tuser       (s_axis_tuser),
-    .s_axis_tlast       (s_axis_tlast),
-    .s_axis_tvalid      (s_axis_tvalid),
-    .s_axis_tready      (converter_tready),
-    .accept_enable      (accept_enable),
+    .beat_valid         (beat_valid),
+    .beat_data          (beat_data),
+    .beat_user          (beat_user),
+    .beat_last          (beat_last),
+    .beat_first         (beat_first),
+    .beat_packet        (beat_packet),
     .load_valid         (load_valid),
     .load_address       (load_address),
     .load_data          (load_data),
@@ -210,10 +239,6 @@ module ldpc_decoder
     .active_coefficient (active_coefficient),
     .active_limit       (active_limit)
   );
-
-  // Keep the handshakes low while the logic behind them is in reset
-  assign s_axis_tready = converter_tready & ~rst;
-  assign m_axis_tvalid = packer_tvalid & ~rst;
 
   // Sequencing
   decode_control u_control (
@@ -424,11 +449,26 @@ module ldpc_decoder
     .read_valid             (unload_read_valid),
     .read_address           (unload_read_address),
     .read_data              (bank_read_data),
-    .m_axis_tdata           (m_axis_tdata),
-    .m_axis_tlast           (m_axis_tlast),
-    .m_axis_tvalid          (packer_tvalid),
-    .m_axis_tready          (m_axis_tready),
-    .unload_done            (unload_done)
+    .room                   (output_room),
+    .reserve                (output_reserve),
+    .push                   (output_push),
+    .push_beat              (output_beat)
+  );
+
+  stream_out_slice u_output_slice (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .reset_request (reset_request),
+    .reserve       (output_reserve),
+    .push          (output_push),
+    .push_beat     (output_beat),
+    .room          (output_room),
+    .unload_done   (unload_done),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready)
   );
 
   // Leave the scan chains to the flow

@@ -4,12 +4,12 @@ module llr_converter
 (
   input  logic                              clk,
   input  logic                              rst,
-  input  logic [95:0]                       s_axis_tdata,
-  input  logic                              s_axis_tuser,
-  input  logic                              s_axis_tlast,
-  input  logic                              s_axis_tvalid,
-  output logic                              s_axis_tready,
-  input  logic                              accept_enable,
+  input  logic                              beat_valid,
+  input  logic [95:0]                       beat_data,
+  input  logic                              beat_user,
+  input  logic                              beat_last,
+  input  logic                              beat_first,
+  input  logic                              beat_packet,
   output logic                              load_valid,
   output logic [7:0]                        load_address,
   output logic [BANKS-1:0][VECTOR_BITS-1:0] load_data,
@@ -29,79 +29,6 @@ module llr_converter
   localparam int LANE_LATENCY = 3;
   localparam int FRAME_BEATS = BANK_WORDS;
   localparam int PACKET_BEATS = 6;
-
-  typedef enum logic [1:0] {
-    STREAM_IDLE,
-    STREAM_FRAME,
-    STREAM_PACKET,
-    STREAM_CLOSED
-  } stream_state_t;
-
-  stream_state_t stream_state;
-  logic          accepted;
-
-  // Accept beats between frames and while a frame loads
-  // A data frame closes the input at its TLAST. It opens again once accept_enable has dropped for the
-  // decode, so the ready never waits on the lane pipeline.
-  assign s_axis_tready = accept_enable && stream_state != STREAM_CLOSED && !rst;
-  assign accepted = s_axis_tvalid && s_axis_tready;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      stream_state <= STREAM_IDLE;
-    end else begin
-      case (stream_state)
-        STREAM_IDLE: begin
-          if (accepted && s_axis_tuser && !s_axis_tlast) begin
-            stream_state <= STREAM_PACKET;
-          end else if (accepted && !s_axis_tuser) begin
-            stream_state <= s_axis_tlast ? STREAM_CLOSED : STREAM_FRAME;
-          end
-        end
-        STREAM_FRAME: begin
-          if (accepted && s_axis_tlast) begin
-            stream_state <= STREAM_CLOSED;
-          end
-        end
-        STREAM_PACKET: begin
-          if (accepted && s_axis_tlast) begin
-            stream_state <= STREAM_IDLE;
-          end
-        end
-        default: begin
-          if (!accept_enable) begin
-            stream_state <= STREAM_IDLE;
-          end
-        end
-      endcase
-    end
-  end
-
-  logic        beat_valid;
-  logic [95:0] beat_data;
-  logic        beat_user;
-  logic        beat_last;
-  logic        beat_first;
-  logic        beat_packet;
-
-  // Register the accepted beat
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      beat_valid <= 1'b0;
-    end else begin
-      beat_valid <= accepted;
-    end
-  end
-
-  // Load the beat registers in every cycle
-  // Only beat_valid marks an accepted beat, so the 100 register inputs need no enable from the handshake.
-  always_ff @(posedge clk) begin
-    beat_data <= s_axis_tdata;
-    beat_user <= s_axis_tuser;
-    beat_last <= s_axis_tlast;
-    beat_first <= stream_state == STREAM_IDLE;
-    beat_packet <= stream_state == STREAM_IDLE ? s_axis_tuser : stream_state == STREAM_PACKET;
-  end
 
   logic [7:0] beat_index;
   logic [7:0] next_index;

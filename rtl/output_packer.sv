@@ -14,25 +14,21 @@ module output_packer
   output logic                              read_valid,
   output logic [7:0]                        read_address,
   input  logic [BANKS-1:0][VECTOR_BITS-1:0] read_data,
-  output logic [63:0]                       m_axis_tdata,
-  output logic                              m_axis_tlast,
-  output logic                              m_axis_tvalid,
-  input  logic                              m_axis_tready,
-  output logic                              unload_done
+  input  logic                              room,
+  output logic                              reserve,
+  output logic                              push,
+  output logic [64:0]                       push_beat
 );
 
   localparam int READS = BANK_WORDS;
   localparam int FULL_READS = (PAYLOAD_COLUMNS / BANKS) * CIRCULANT;
-  localparam int SLOTS = 2;
 
   logic        active;
   logic [7:0]  issue_index;
   logic        issue_producing;
   logic        issue;
-  logic [1:0]  reserved;
   logic        error_frame;
   logic [11:0] status_fields;
-  logic        pop;
 
   // Capture the frame status at the start
   always_ff @(posedge clk) begin
@@ -57,10 +53,9 @@ module output_packer
     end
   end
 
-  // Issue reads while the output buffer has room for their beats
-  // A read that completes a beat reserves a buffer slot until the beat leaves, so the buffer never
-  // overflows while m_axis_tready is low.
-  assign issue = active && issue_index <= 8'(READS) && (!issue_producing || reserved < 2'(SLOTS));
+  // Issue reads while the output slice has room for their beats
+  assign issue = active && issue_index <= 8'(READS) && (!issue_producing || room);
+  assign reserve = issue && issue_producing;
   assign read_valid = issue && issue_index < 8'(READS);
   assign read_address = issue_index;
 
@@ -68,17 +63,12 @@ module output_packer
     if (rst) begin
       active <= 1'b0;
       issue_index <= '0;
-      reserved <= '0;
-    end else begin
-      if (unload_start) begin
-        active <= 1'b1;
-        issue_index <= '0;
-      end else if (pop && m_axis_tlast) begin
-        active <= 1'b0;
-      end else if (issue) begin
-        issue_index <= issue_index + 8'd1;
-      end
-      reserved <= reserved + 2'(issue && issue_producing) - 2'(pop);
+    end else if (unload_start) begin
+      active <= 1'b1;
+      issue_index <= '0;
+    end else if (issue) begin
+      active <= issue_index != 8'(READS);
+      issue_index <= issue_index + 8'd1;
     end
   end
 
@@ -110,8 +100,6 @@ module output_packer
   logic [23:0] chunk;
   logic [2:0]  chunk_phase;
   logic [55:0] assembly;
-  logic        push;
-  logic [64:0] push_beat;
 
   assign arrival = pending_valid[READ_LATENCY-1];
   assign arrival_short = pending_short[READ_LATENCY-1];
@@ -191,38 +179,5 @@ module output_packer
       endcase
     end
   end
-
-  logic [SLOTS-1:0]       slot_valid;
-  logic [SLOTS-1:0][64:0] slot_beat;
-
-  // Buffer two beats, the first one driving the port
-  assign pop = slot_valid[0] && m_axis_tready;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      slot_valid <= '0;
-    end else if (pop || !slot_valid[0]) begin
-      slot_valid <= slot_valid[1] ? {push, 1'b1} : {1'b0, push};
-    end else if (push) begin
-      slot_valid[1] <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (pop || !slot_valid[0]) begin
-      slot_beat[0] <= slot_valid[1] ? slot_beat[1] : push_beat;
-      slot_beat[1] <= push_beat;
-    end else if (push) begin
-      slot_beat[1] <= push_beat;
-    end
-  end
-
-  assign m_axis_tvalid = slot_valid[0] && !rst;
-  assign m_axis_tdata = slot_beat[0][63:0];
-  assign m_axis_tlast = slot_valid[0] && slot_beat[0][64];
-
-  // Report the accepted status beat
-  // This is combinational so that the input opens in the cycle right after the status beat.
-  assign unload_done = pop && m_axis_tlast && !rst;
 
 endmodule

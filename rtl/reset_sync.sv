@@ -3,6 +3,7 @@ module reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
+  output logic reset_request,
   output logic rst
 );
 
@@ -18,5 +19,8 @@ module reset_sync (
 
   // Bypass the synchronizer in test mode
   assign rst = test_mode ? !rst_n : stage_second;
+
+  // Share the first stage with the second-stage copies at the stream edges
+  assign reset_request = stage_first;
 
 endmodule

@@ -119,10 +119,3 @@ top = "check_unit_tb"
 files = ["tests/unit/check_unit/check_unit_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+vectors=tests/cases/check_unit_e6_seed2 +layers=6", "+vectors=tests/cases/check_unit_e6_seed3 +layers=6"]
-
-# frames whose late list slots enter unit A's basis
-[[extra_bench]]
-top = "ldpc_decoder_tb"
-files = ["tb/ldpc_decoder_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=late_slot"]

@@ -10,12 +10,16 @@ module ldpc_decoder_tb;
   localparam int RESET_CYCLES = 5;
   localparam int CODEWORD_CYCLE_BUDGET = 7500;
   localparam int FIGURE_ITERATIONS = 8;
+  localparam int STATUS_TO_READY_EDGES = 2;
+  localparam int STATUS_HOLD_LIMIT = 20;
+  localparam int READY_RUN_LIMIT = 8;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     PORT_IDLE,
     PORT_FRAME,
     PORT_PACKET,
-    PORT_CLOSED
+    PORT_CLOSED,
+    PORT_REOPEN
   } port_state_t;
 
   // Ports
@@ -30,6 +34,7 @@ module ldpc_decoder_tb;
   logic        m_axis_tlast;
   logic        m_axis_tvalid;
   logic        m_axis_tready = 1'b1;
+  logic        test_mode = 1'b0;
   logic [7:0]  scan_out;
 
   ldpc_decoder dut (
@@ -44,8 +49,9 @@ module ldpc_decoder_tb;
     .m_axis_tlast  (m_axis_tlast),
     .m_axis_tvalid (m_axis_tvalid),
     .m_axis_tready (m_axis_tready),
+    // Keep scan_en low, because in the stitched netlist that the gate-level runs repeat it shifts every chain
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (8'd0),
     .scan_out      (scan_out)
   );
@@ -61,6 +67,12 @@ module ldpc_decoder_tb;
   int    ready_low_percent = 0;
   bit    hold_ready = 1'b0;
 
+  // Random output ready and status hold
+  bit ready_level = 1'b1;
+  int ready_run_left = 0;
+  bit status_seen = 1'b0;
+  int status_hold_left = 0;
+
   // Case contents
   logic [99:0] inputs [ITEM_LIMIT];
   logic [67:0] expected [ITEM_LIMIT];
@@ -73,8 +85,9 @@ module ldpc_decoder_tb;
   int last_input_cycle = 0;
   int last_progress_cycle = 0;
   int frame_start_cycle = 0;
+  int status_cycle = 0;
 
-  // Bench copy of the reset synchronizer
+  // Bench copy of the reset synchronizer, bypassed in test mode
   bit reset_first_stage = 1'b1;
   bit reset_active = 1'b1;
   bit reset_seen = 1'b0;
@@ -82,6 +95,7 @@ module ldpc_decoder_tb;
 
   // Port state and held output beat
   port_state_t port_state = PORT_IDLE;
+  int          reopen_edges_left = 0;
   bit          input_transfer = 1'b0;
   bit          output_transfer = 1'b0;
   bit          output_stalled = 1'b0;
@@ -94,6 +108,10 @@ module ldpc_decoder_tb;
   int output_beat = 0;
   int dropped_beats = 0;
   int total_frames = 0;
+  int closed_offer_cycles = 0;
+  int reset_window_transfers = 0;
+  int held_status_beats = 0;
+  int status_hold_cycles = 0;
   int largest_codeword_cycles = -1;
   bit failed = 1'b0;
 
@@ -131,41 +149,59 @@ module ldpc_decoder_tb;
 
   // Check the port rules at one edge
   task automatic check_ports();
-    if ($isunknown({m_axis_tvalid, m_axis_tlast, s_axis_tready})) begin
-      fail($sformatf("unknown value after reset: m_axis_tvalid %b m_axis_tlast %b s_axis_tready %b",
-                     m_axis_tvalid, m_axis_tlast, s_axis_tready));
+    if ($isunknown({s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tdata, scan_out})) begin
+      fail($sformatf("unknown value after reset: s_axis_tready %b m_axis_tvalid %b m_axis_tlast %b m_axis_tdata %h scan_out %b",
+                     s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tdata, scan_out));
     end
-    if (m_axis_tvalid && $isunknown(m_axis_tdata)) begin
-      fail($sformatf("unknown m_axis_tdata with m_axis_tvalid high: %h", m_axis_tdata));
+
+    // Check TLAST only with TVALID
+    if (!m_axis_tvalid && m_axis_tlast) begin
+      fail($sformatf("m_axis_tlast high while m_axis_tvalid is low (port state %s, reset %0d)",
+                     port_state.name(), reset_active));
     end
 
     // Check both ports closed in reset
     if (reset_active) begin
       assert (!s_axis_tready)
-      else fail("s_axis_tready high while the synchronized reset is active");
+      else fail("s_axis_tready high while the internal reset is active");
       assert (!m_axis_tvalid)
-      else fail("m_axis_tvalid high while the synchronized reset is active");
+      else fail("m_axis_tvalid high while the internal reset is active");
+    end
+
+    // Check no beat enters from a frame's TLAST until the port reopens
+    if (input_transfer && port_state == PORT_CLOSED) begin
+      fail("beat accepted between a data frame's TLAST and its status beat");
+    end
+    if (input_transfer && port_state == PORT_REOPEN) begin
+      fail($sformatf("beat accepted at edge %0d after the status beat, before the port may reopen at edge %0d",
+                     cycle - status_cycle, STATUS_TO_READY_EDGES + 1));
     end
 
     // Check the input port against the frame state
+    // Until the internal reset rises, the block runs normally, so the port stays ready after rst_n falls.
     if (!reset_active && port_state == PORT_CLOSED) begin
       assert (!s_axis_tready)
       else fail("s_axis_tready high between a frame's last accepted beat and its accepted status beat");
     end
-    if (rst_n && !reset_first_stage && !reset_active && port_state != PORT_CLOSED) begin
+    if (!reset_active && port_state == PORT_REOPEN) begin
+      assert (!s_axis_tready)
+      else fail($sformatf("s_axis_tready high at edge %0d after the status beat, expected low until edge %0d",
+                          cycle - status_cycle, STATUS_TO_READY_EDGES + 1));
+    end
+    if (!reset_active && port_state inside {PORT_IDLE, PORT_FRAME, PORT_PACKET}) begin
       assert (s_axis_tready)
-      else fail($sformatf("s_axis_tready low in idle or while a frame or packet loads (port state %s)",
-                          port_state.name()));
+      else fail($sformatf("s_axis_tready low in idle or while a frame or packet loads (port state %s, last status beat at cycle %0d)",
+                          port_state.name(), status_cycle));
     end
 
     // Check no output outside a frame's unload
     if (!reset_active && port_state != PORT_CLOSED) begin
       assert (!m_axis_tvalid)
-      else fail("m_axis_tvalid high while no accepted frame awaits its output");
+      else fail($sformatf("m_axis_tvalid high while no accepted frame awaits its output (port state %s)", port_state.name()));
     end
 
     // Check a stalled beat holds
-    if (output_stalled && rst_n && !reset_first_stage && !reset_active) begin
+    if (output_stalled && !reset_active) begin
       assert (m_axis_tvalid && m_axis_tdata == stalled_data && m_axis_tlast == stalled_last)
       else fail($sformatf("output beat changed before it was accepted: held tdata %h tlast %b, now tvalid %b tdata %h tlast %b",
                           stalled_data, stalled_last, m_axis_tvalid, m_axis_tdata, m_axis_tlast));
@@ -230,12 +266,15 @@ module ldpc_decoder_tb;
 
   // Follow the input port state
   task automatic track_ports();
+    if (s_axis_tvalid && port_state inside {PORT_CLOSED, PORT_REOPEN} && !reset_active) begin
+      closed_offer_cycles++;
+    end
+    if (!rst_n && (input_transfer || output_transfer)) begin
+      reset_window_transfers++;
+    end
     if (input_transfer) begin
       last_progress_cycle = cycle;
       last_input_cycle = cycle;
-      if (port_state == PORT_CLOSED) begin
-        fail("beat accepted between a frame's last beat and its status beat");
-      end
       if (port_state == PORT_IDLE) begin
         port_state = s_axis_tuser ? PORT_PACKET : PORT_FRAME;
         if (!s_axis_tuser) begin
@@ -246,14 +285,28 @@ module ldpc_decoder_tb;
         port_state = (port_state == PORT_FRAME) ? PORT_CLOSED : PORT_IDLE;
       end
     end
+
+    // Count the edges after the status beat
+    if (port_state == PORT_REOPEN) begin
+      reopen_edges_left--;
+      if (reopen_edges_left == 0) begin
+        port_state = PORT_IDLE;
+      end
+    end
     if (output_transfer) begin
       last_progress_cycle = cycle;
+      if (m_axis_tlast) begin
+        status_seen = 1'b0;
+      end
       if (m_axis_tlast && port_state == PORT_CLOSED) begin
-        port_state = PORT_IDLE;
+        status_cycle = cycle;
+        reopen_edges_left = STATUS_TO_READY_EDGES;
+        port_state = (STATUS_TO_READY_EDGES > 0) ? PORT_REOPEN : PORT_IDLE;
       end
     end
     if (reset_active) begin
       port_state = PORT_IDLE;
+      status_seen = 1'b0;
     end
   endtask
 
@@ -262,6 +315,9 @@ module ldpc_decoder_tb;
     cycle++;
     input_transfer = s_axis_tvalid && s_axis_tready;
     output_transfer = m_axis_tvalid && m_axis_tready;
+    if (test_mode) begin
+      reset_active = !rst_n;
+    end
     if (judging) begin
       check_ports();
       if (output_transfer) begin
@@ -277,7 +333,7 @@ module ldpc_decoder_tb;
     if (reset_active) begin
       reset_seen = 1'b1;
     end
-    reset_active = reset_first_stage;
+    reset_active = test_mode ? !rst_n : reset_first_stage;
     reset_first_stage = !rst_n;
     if (reset_seen && !reset_active) begin
       judging = 1'b1;
@@ -304,8 +360,33 @@ module ldpc_decoder_tb;
     @(posedge clk);
     #(period_ns * 0.1);
     if (random_flow && !hold_ready) begin
-      m_axis_tready = ($urandom_range(99, 0) >= ready_low_percent);
+      drive_output_ready();
     end
+  endtask
+
+  // Draw m_axis_tready in runs of 1 to 8 cycles, and hold each status beat 1 to 20 cycles
+  // Runs of low ready fill both entries of the output slice, and a single high cycle then drops ready
+  // again with the second entry still full.
+  task automatic drive_output_ready();
+    if (m_axis_tvalid && m_axis_tlast) begin
+      if (!status_seen) begin
+        status_seen = 1'b1;
+        status_hold_left = $urandom_range(STATUS_HOLD_LIMIT, 1);
+        held_status_beats++;
+      end
+      m_axis_tready = (status_hold_left == 0);
+      if (status_hold_left > 0) begin
+        status_hold_left--;
+        status_hold_cycles++;
+      end
+      return;
+    end
+    if (ready_run_left == 0) begin
+      ready_level = ($urandom_range(99, 0) >= ready_low_percent);
+      ready_run_left = $urandom_range(READY_RUN_LIMIT, 1);
+    end
+    ready_run_left--;
+    m_axis_tready = ready_level;
   endtask
 
   // Read one case's files
@@ -352,20 +433,30 @@ module ldpc_decoder_tb;
     matched_beats = 0;
     output_frame = 0;
     output_beat = 0;
-    $display("[cycle %0d] case %s: %0d frames, packets and resets, watchdog %0d cycles",
-             cycle, name, stream_ends - 1, case_cycle_limit);
+    dropped_beats = 0;
+    closed_offer_cycles = 0;
+    held_status_beats = 0;
+    status_hold_cycles = 0;
+    $display("[cycle %0d] case %s: %0d frames, packets and resets, watchdog %0d cycles, test_mode %0d",
+             cycle, name, stream_ends - 1, case_cycle_limit, test_mode);
   endtask
 
   // Offer one beat and hold it until accepted
+  // A closed port gets the beat at once, so the input is offered a beat in every cycle until it reopens.
   task automatic send_beat(input logic [99:0] item, input bit at_once);
     int gap;
     gap = 0;
-    if (random_flow && !at_once && $urandom_range(99, 0) < gap_percent) begin
+    if (random_flow && !at_once && !(port_state inside {PORT_CLOSED, PORT_REOPEN}) && $urandom_range(99, 0) < gap_percent) begin
       gap = $urandom_range(4, 1);
     end
-    if (gap > 0) begin
-      s_axis_tvalid = 1'b0;
-      repeat (gap) tick();
+
+    // Put noise on the lines while TVALID is low
+    s_axis_tvalid = 1'b0;
+    repeat (gap) begin
+      s_axis_tdata = {$urandom, $urandom, $urandom};
+      s_axis_tuser = 1'($urandom);
+      s_axis_tlast = 1'($urandom);
+      tick();
     end
     s_axis_tdata = item[95:0];
     s_axis_tuser = item[97];
@@ -383,43 +474,56 @@ module ldpc_decoder_tb;
     int low_cycles;
     bit mid_cycle;
     int idle_after;
+    bit hold_output;
     string timing;
     idle_cycles = int'(item[31:0]);
     outputs_before = int'(item[63:32]);
     low_cycles = int'(item[71:64]);
     mid_cycle = item[72];
+    hold_output = item[73];
     idle_after = int'(item[87:80]);
 
-    // Wait for the idle time and the output beats
+    // Wait for the idle time, the output beats and the port to reopen after a status beat
     s_axis_tvalid = 1'b0;
-    while (cycle - last_input_cycle < idle_cycles || matched_beats < outputs_before) begin
+    while (cycle - last_input_cycle < idle_cycles || matched_beats < outputs_before || port_state == PORT_REOPEN) begin
       tick();
+    end
+
+    // Stall the output until its next beat waits at the port
+    if (hold_output) begin
+      hold_ready = 1'b1;
+      m_axis_tready = 1'b0;
+      while (!m_axis_tvalid) begin
+        tick();
+      end
+      $display("[cycle %0d] output beat held at the port through the reset: tdata %h tlast %b", cycle, m_axis_tdata, m_axis_tlast);
     end
     timing = mid_cycle ? "between edges" : "at an edge";
     $display("[cycle %0d] reset %s for %0d cycles, %0d cycles after the last input beat, after %0d output beats",
              cycle, timing, low_cycles, cycle - last_input_cycle, matched_beats);
 
-    // Pull rst_n low with the output ready
+    // Pull rst_n low with the input offered a beat and the output ready unless held
+    // The input is offered a one-beat packet. A beat taken before the reset acts is lost with the reset, so
+    // a rejected-packet flag in the next status word shows a beat taken after it.
     hold_ready = 1'b1;
-    m_axis_tready = 1'b1;
+    m_axis_tready = !hold_output;
     if (mid_cycle) begin
       #(period_ns * 0.2);
-      rst_n = 1'b0;
-      // Offer a one-beat packet as the filler. A beat taken before the reset acts is lost with the reset, so
-      // a rejected-packet flag in the next status word shows a beat taken after it.
-      s_axis_tdata = '0;
-      s_axis_tuser = 1'b1;
-      s_axis_tlast = 1'b1;
-      s_axis_tvalid = 1'b1;
       low_cycles++;
-    end else begin
-      rst_n = 1'b0;
     end
+    rst_n = 1'b0;
+    s_axis_tdata = '0;
+    s_axis_tuser = 1'b1;
+    s_axis_tlast = 1'b1;
+    s_axis_tvalid = 1'b1;
+    reset_window_transfers = 0;
     repeat (low_cycles) tick();
+    $display("[cycle %0d] %0d beats transferred on the two ports after rst_n fell", cycle, reset_window_transfers);
 
     // Release and pass the marker of the expected stream
     rst_n = 1'b1;
     s_axis_tvalid = 1'b0;
+    m_axis_tready = 1'b1;
     hold_ready = 1'b0;
 
     // Keep the input idle with a one-beat packet on its lines, which no cycle may take
@@ -458,6 +562,13 @@ module ldpc_decoder_tb;
       end
       index++;
     end
+
+    // Offer a one-beat packet behind the last frame, which the port must refuse until it reopens
+    if (port_state == PORT_CLOSED) begin
+      send_beat({2'b00, 1'b1, 1'b1, 96'd0}, 1'b1);
+      $display("[cycle %0d] trailing packet beat accepted at edge %0d after the last status beat",
+               cycle, cycle - status_cycle);
+    end
     s_axis_tvalid = 1'b0;
 
     // Wait for the expected stream and a quiet settle time
@@ -471,21 +582,27 @@ module ldpc_decoder_tb;
     if (port_state != PORT_IDLE) begin
       fail($sformatf("case %s: input port state %s at the end, an output frame is still owed", name, port_state.name()));
     end
-    $display("[cycle %0d] case %s done: %0d output beats matched, %0d dropped by resets",
-             cycle, name, matched_beats, dropped_beats);
+    $display("[cycle %0d] case %s done: %0d output beats matched, %0d dropped by resets", cycle, name, matched_beats, dropped_beats);
+    $display("[cycle %0d] case %s: %0d cycles offered a beat to the closed port, %0d status beats held for %0d cycles",
+             cycle, name, closed_offer_cycles, held_status_beats, status_hold_cycles);
   endtask
 
   // Reset between cases of one run
-  task automatic reset_between_cases();
+  // The mode changes while rst_n is low and the synchronizer already holds the reset, so the internal
+  // reset stays active through the change.
+  task automatic reset_between_cases(input bit next_test_mode);
     rst_n = 1'b0;
-    repeat (RESET_CYCLES) tick();
+    repeat (RESET_CYCLES - 1) tick();
+    test_mode = next_test_mode;
+    tick();
     rst_n = 1'b1;
-    $display("[cycle %0d] reset between cases", cycle);
+    $display("[cycle %0d] reset between cases, test_mode %0d", cycle, test_mode);
   endtask
 
   // Run the cases of the selected test
   initial begin : main
     string cases [$];
+    string test_mode_cases [$];
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_directory));
     if ($value$plusargs("seed=%d", seed)) begin
@@ -497,12 +614,16 @@ module ldpc_decoder_tb;
 
     // Map the test to its cases
     case (test_name)
-      "errors":      cases = '{"packet_errors", "frame_errors"};
-      "reset":       cases = '{"reset_idle", "reset_load", "reset_decode", "reset_unload"};
-      "convergence": cases = '{"last_layer", "row0_only", "saturated", "variety"};
-      "mixed":       cases = '{"packets", "packet_errors", "frame_errors", "reset_idle", "reset_load", "reset_decode",
-                              "reset_unload", "limits"};
-      default:       cases = '{test_name};
+      "errors":       cases = '{"packet_errors", "frame_errors"};
+      "reset":        cases = '{"reset_idle", "reset_load", "reset_decode", "reset_unload", "reset_held_status"};
+      "reset_unload": cases = '{"reset_unload", "reset_held_status"};
+      "convergence":  cases = '{"last_layer", "row0_only", "saturated", "variety", "late_slot"};
+      "mixed": begin
+        cases = '{"packets", "packet_errors", "frame_errors", "reset_idle", "reset_load", "reset_decode", "reset_unload",
+                  "reset_held_status", "limits"};
+        test_mode_cases = '{"reset_idle", "reset_load", "reset_decode", "reset_unload", "reset_held_status"};
+      end
+      default:        cases = '{test_name};
     endcase
     $display("test %s, cases from %s, period %0.3f ns, random flow %0d (seed %0d, gaps %0d%%, ready low %0d%%)",
              test_name, case_directory, period_ns, random_flow, seed, gap_percent, ready_low_percent);
@@ -515,9 +636,15 @@ module ldpc_decoder_tb;
     // Run each case
     foreach (cases[number]) begin
       if (number > 0) begin
-        reset_between_cases();
+        reset_between_cases(1'b0);
       end
       run_case(cases[number]);
+    end
+
+    // Run the reset cases again with the synchronizer bypassed
+    foreach (test_mode_cases[number]) begin
+      reset_between_cases(1'b1);
+      run_case(test_mode_cases[number]);
     end
 
     // Report the codeword cycles of the sustained workload

@@ -48,8 +48,8 @@ set tie_net [odb::dbNet_create $block scan_fault_tie]
 puts "scan faults: SE of [$flop getName] tied low"
 
 # Move the tail of chain 0 to the end of chain 1
-set out_0 [[$block findInst scan_out_buffer_0] findITerm A]
-set out_1 [[$block findInst scan_out_buffer_1] findITerm A]
+set out_0 [[$block findInst scan_out_gate_0] findITerm A]
+set out_1 [[$block findInst scan_out_gate_1] findITerm A]
 set tail_net [$out_0 getNet]
 set tail [net_driver $tail_net]
 set before_tail_net [[$tail findITerm SI] getNet]
@@ -61,6 +61,15 @@ $out_0 connect $before_tail_net
 $out_1 disconnect
 $out_1 connect $tail_net
 puts "scan faults: [$tail getName] moved from the end of chain 0 to the end of chain 1"
+
+# Hold the gate at scan_in[3] open
+set gate_enable [[$block findInst scan_in_gate_3] findITerm B]
+set tie [odb::dbInst_create $block [$db findMaster TIEHIx1_ASAP7_75t_R] scan_fault_open]
+set tie_net [odb::dbNet_create $block scan_fault_open]
+[$tie findITerm H] connect $tie_net
+$gate_enable disconnect
+$gate_enable connect $tie_net
+puts "scan faults: scan_in_gate_3 held open"
 
 write_db $::env(FAULT_DB)
 puts "scan faults: written to $::env(FAULT_DB)"

@@ -1,0 +1,194 @@
+# Port register clock branches
+# Every register of a stream slice is a port register, as is the reset synchronizer's first stage, and sign-off
+# holds each one within 5% of the period (44.45 ps) of the register mean. They are taken off the tree before it is
+# built, and each group gets a branch of its own at its edge: a root buffer at the group's centre and leaf buffers
+# along the strip, fed from a nearby ungated tree net whose arrival puts the group nearest the target. Routing
+# moved port registers up to 39 ps later against the mean than the placement estimate read, so the target is
+# 18 ps before the mean.
+set slice_target_ps -18.0
+set slice_leaf_size 20
+set slice_leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set slice_root_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+
+# Take the slice clock pins off the tree
+proc slice_take_clock_pins {block} {
+  set slices {}
+  foreach inst [$block getInsts] {
+    # The output slice's first slot takes the names of the output ports that it drives
+    if {[$inst getName] eq "u_reset_sync.stage_first_reg"} {
+      set slice u_reset_sync
+    } elseif {![regexp {^(u_input_slice|u_output_slice|m_axis)[._]} [$inst getName] -> slice]
+        || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set slice [string map {m_axis u_output_slice} $slice]
+    set pin [$inst findITerm CLK]
+    dict lappend slices $slice $pin
+    $pin disconnect
+  }
+  return $slices
+}
+
+# List the ungated tree nets with their drivers
+# The walk starts at the clk port and passes buffers only, so no candidate lies behind a clock gate.
+proc slice_taps {block} {
+  set taps {}
+  set pending [list [[$block findBTerm clk] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      if {[$pin getIoType] ne "INPUT" || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend taps [list $output $inst]
+        lappend pending $output
+      }
+    }
+  }
+  return $taps
+}
+
+# Read the mean offset of a slice's registers
+proc slice_mean_offset_ps {pins} {
+  lassign [::clock_arrival::measure clk] name arrivals means
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set sta_pin [get_pins "[[$pin getInst] getName]/CLK"]
+    if {![dict exists $arrivals $sta_pin]} {
+      continue
+    }
+    set sum [expr {$sum + [dict get $arrivals $sta_pin slow] - [dict get $means slow]}]
+    incr count
+  }
+  return [sta::time_sta_ui [expr {$sum / $count}]]
+}
+
+# Place a buffer at the centre of some pins
+proc slice_centre {pins} {
+  set x_sum 0
+  set y_sum 0
+  foreach pin $pins {
+    set box [[$pin getInst] getBBox]
+    incr x_sum [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y_sum [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {$x_sum / [llength $pins]}] [expr {$y_sum / [llength $pins]}]]
+}
+
+proc slice_buffer {block master name pins} {
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    $pin connect $net
+  }
+  lassign [slice_centre $pins] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Build a slice's branch
+# The leaves split the strip by height into groups of at most slice_leaf_size registers.
+proc slice_build {block slice pins} {
+  global slice_leaf_size slice_leaf_master slice_root_master
+  set sorted [lsort -command {apply {{a b} {
+    expr {[lindex [[$a getInst] getLocation] 1] - [lindex [[$b getInst] getLocation] 1]}
+  }}} $pins]
+  set groups [expr {([llength $sorted] + $slice_leaf_size - 1) / $slice_leaf_size}]
+  set leaf_inputs {}
+  for {set group 0} {$group < $groups} {incr group} {
+    set first [expr {$group * [llength $sorted] / $groups}]
+    set last [expr {($group + 1) * [llength $sorted] / $groups - 1}]
+    set leaf [slice_buffer $block $slice_leaf_master "clkbuf_${slice}_leaf_$group" [lrange $sorted $first $last]]
+    lappend leaf_inputs [$leaf findITerm A]
+  }
+  return [slice_buffer $block $slice_root_master "clkbuf_${slice}_root" $leaf_inputs]
+}
+
+# Pick the tap whose arrival is nearest the wanted one
+# Only taps near the branch root count, so that the wire to the root, and with it the branch delay, changes
+# little from one pick to the next: those within 60 um, or the eight nearest. Taps within 5 ps of the wanted
+# arrival count as equal, and the nearest of them wins.
+proc slice_pick_tap {taps arrivals root wanted_ps} {
+  lassign [$root getLocation] root_x root_y
+  set by_distance {}
+  foreach tap $taps {
+    lassign [[lindex $tap 1] getLocation] x y
+    lappend by_distance [list [expr {abs($x - $root_x) + abs($y - $root_y)}] $tap]
+  }
+  set by_distance [lsort -integer -index 0 $by_distance]
+  set near {}
+  foreach item $by_distance {
+    if {[lindex $item 0] <= 60000 || [llength $near] < 8} {
+      lappend near [lindex $item 1]
+    }
+  }
+  set best ""
+  set best_key {}
+  foreach tap $near {
+    lassign $tap net driver
+    set error_ps [expr {abs([dict get $arrivals [$net getName]] - $wanted_ps)}]
+    lassign [$driver getLocation] x y
+    set key [list [expr {int($error_ps / 5.0)}] [expr {abs($x - $root_x) + abs($y - $root_y)}]]
+    if {$best eq "" || [lindex $key 0] < [lindex $best_key 0]
+        || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+      set best $net
+      set best_key $key
+    }
+  }
+  return $best
+}
+
+# Hang each slice on a tap and correct the pick from the measured offset
+proc slice_hang {block slices} {
+  global slice_target_ps
+  set taps [slice_taps $block]
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure clk] name pins means
+  set arrivals {}
+  foreach tap $taps {
+    lassign $tap net driver
+    set arrival [::clock_arrival::at_vertex [lindex [[get_pins "[$driver getName]/Y"] vertices] 0] rise 1]
+    dict set arrivals [$net getName] [sta::time_sta_ui [expr {[dict get $arrival $name slow] - [dict get $means slow]}]]
+  }
+  stage_message "cts: [llength $taps] ungated tree nets can feed a slice"
+  dict for {slice pins} $slices {
+    set root [slice_build $block $slice $pins]
+    set input [$root findITerm A]
+
+    # Start from a tap 70 ps before the target, the delay of a root and a leaf stage and the wire to the root
+    set wanted [expr {$slice_target_ps - 70.0}]
+    set best_error ""
+    for {set round 1} {$round <= 4} {incr round} {
+      set tap [slice_pick_tap $taps $arrivals $root $wanted]
+      if {[$input getNet] ne "NULL"} {
+        $input disconnect
+      }
+      $input connect $tap
+      estimate_parasitics -placement
+      set offset [slice_mean_offset_ps $pins]
+      stage_message [format "cts: %s round %d, tap %s at %+.1f ps, registers at %+.1f ps from the mean" \
+        $slice $round [$tap getName] [dict get $arrivals [$tap getName]] $offset]
+      set error [expr {abs($offset - $slice_target_ps)}]
+      if {$best_error eq "" || $error < $best_error} {
+        set best_error $error
+        set best_tap $tap
+      }
+      if {$error < 5.0} {
+        break
+      }
+      set wanted [expr {$wanted + $slice_target_ps - $offset}]
+    }
+    $input disconnect
+    $input connect $best_tap
+    stage_message [format "cts: %s hung on %s, %.1f ps from the target" $slice [$best_tap getName] $best_error]
+  }
+  estimate_parasitics -placement
+}
