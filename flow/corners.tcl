@@ -73,3 +73,55 @@ proc read_constraints {stage} {
       [sta::time_sta_ui [dict get $means $corner]] $corner]
   }
 }
+
+# Move new cells off the macros
+# Repair buffers a long wire along its route, which can cross a macro, and the legalizer searches only about 27 um
+# around a cell. In the first runs with the stream slices, one or two wire buffers of the global-route repair were
+# left unplaced (DPL-0036). Each standard cell that stands over a macro or its halo moves to the nearest side of
+# it, inside the core.
+proc move_off_macros {stage} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set halo 2000
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  set moved {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach box $boxes {
+      lassign $box x_low y_low x_high y_high
+      if {$x < $x_low || $x >= $x_high || $y < $y_low || $y >= $y_high} {
+        continue
+      }
+      set sides [list \
+        [list [expr {$x - $x_low + [$master getWidth]}] [expr {$x_low - [$master getWidth]}] $y] \
+        [list [expr {$x_high - $x}] $x_high $y] \
+        [list [expr {$y - $y_low + [$master getHeight]}] $x [expr {$y_low - [$master getHeight]}]] \
+        [list [expr {$y_high - $y}] $x $y_high]]
+      foreach side [lsort -integer -index 0 $sides] {
+        lassign $side distance new_x new_y
+        if {$new_x >= [$core xMin] && $new_x + [$master getWidth] <= [$core xMax]
+            && $new_y >= [$core yMin] && $new_y + [$master getHeight] <= [$core yMax]} {
+          $inst setLocation $new_x $new_y
+          lappend moved [format "%s (%.1f, %.1f)" [$inst getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+          break
+        }
+      }
+      break
+    }
+  }
+  stage_message "$stage: [llength $moved] cells moved off the macros"
+  foreach item [lrange $moved 0 9] {
+    stage_message "$stage: moved off a macro: $item"
+  }
+}

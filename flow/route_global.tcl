@@ -47,6 +47,7 @@ set_max_fanout 64 [current_design]
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 50 -max_passes 10
 repair_timing -hold -hold_margin 15 -max_buffer_percent 5
+move_off_macros "global route"
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_incremental.rpt
 estimate_parasitics -global_routing
@@ -61,6 +62,7 @@ corner_slacks "global route" "after repair"
 for {set round 1} {$round <= 2 && [sta::worst_slack -corner fast -min] < 5} {incr round} {
   global_route -start_incremental
   repair_timing -hold -hold_margin 15 -max_buffer_percent 5
+  move_off_macros "global route"
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing

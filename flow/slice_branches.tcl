@@ -112,35 +112,42 @@ proc slice_build {block slice pins} {
   return [slice_buffer $block $slice_root_master "clkbuf_${slice}_root" $leaf_inputs]
 }
 
-# Pick the tap whose arrival is nearest the wanted one
-# Only taps near the branch root count, so that the wire to the root, and with it the branch delay, changes
-# little from one pick to the next: those within 60 um, or the eight nearest. Taps within 5 ps of the wanted
-# arrival count as equal, and the nearest of them wins.
-proc slice_pick_tap {taps arrivals root wanted_ps} {
+# Find how far a tap net runs from the branch root
+# The root joins the net's route near the net's pin that is nearest to it.
+proc slice_tap_distance {net root} {
   lassign [$root getLocation] root_x root_y
-  set by_distance {}
-  foreach tap $taps {
-    lassign [[lindex $tap 1] getLocation] x y
-    lappend by_distance [list [expr {abs($x - $root_x) + abs($y - $root_y)}] $tap]
-  }
-  set by_distance [lsort -integer -index 0 $by_distance]
-  set near {}
-  foreach item $by_distance {
-    if {[lindex $item 0] <= 60000 || [llength $near] < 8} {
-      lappend near [lindex $item 1]
+  set nearest ""
+  foreach pin [$net getITerms] {
+    if {[$pin getInst] eq $root} {
+      continue
+    }
+    lassign [[$pin getInst] getLocation] x y
+    set distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
     }
   }
+  return [expr {$nearest / 1000.0}]
+}
+
+# Pick the untried tap that the branch model puts nearest the target
+# The model gives the branch a fixed delay plus 0.1 ps for each um of wire from the tap net to the root. The
+# fixed part is the mean of the measured rounds: single rounds ranged from 24 to 82 ps, because a tap's load
+# also moves the arrival along its net and the register mean.
+proc slice_pick_tap {taps arrivals root fixed_ps tried} {
+  global slice_target_ps
   set best ""
-  set best_key {}
-  foreach tap $near {
-    lassign $tap net driver
-    set error_ps [expr {abs([dict get $arrivals [$net getName]] - $wanted_ps)}]
-    lassign [$driver getLocation] x y
-    set key [list [expr {int($error_ps / 5.0)}] [expr {abs($x - $root_x) + abs($y - $root_y)}]]
-    if {$best eq "" || [lindex $key 0] < [lindex $best_key 0]
-        || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+  set best_error ""
+  foreach tap $taps {
+    set net [lindex $tap 0]
+    if {[lsearch -exact $tried $net] >= 0} {
+      continue
+    }
+    set predicted [expr {[dict get $arrivals [$net getName]] + $fixed_ps + 0.1 * [slice_tap_distance $net $root]}]
+    set error [expr {abs($predicted - $slice_target_ps)}]
+    if {$best eq "" || $error < $best_error} {
       set best $net
-      set best_key $key
+      set best_error $error
     }
   }
   return $best
@@ -163,19 +170,24 @@ proc slice_hang {block slices} {
     set root [slice_build $block $slice $pins]
     set input [$root findITerm A]
 
-    # Start from a tap 70 ps before the target, the delay of a root and a leaf stage and the wire to the root
-    set wanted [expr {$slice_target_ps - 70.0}]
+    # Start from a branch of two buffer stages and a wire, 70 ps, and correct it from each measurement
+    set fixed 70.0
+    set fixed_samples {}
     set best_error ""
-    for {set round 1} {$round <= 4} {incr round} {
-      set tap [slice_pick_tap $taps $arrivals $root $wanted]
+    set tried {}
+    for {set round 1} {$round <= 8} {incr round} {
+      set tap [slice_pick_tap $taps $arrivals $root $fixed $tried]
+      set distance [slice_tap_distance $tap $root]
+      lappend tried $tap
       if {[$input getNet] ne "NULL"} {
         $input disconnect
       }
       $input connect $tap
       estimate_parasitics -placement
       set offset [slice_mean_offset_ps $pins]
-      stage_message [format "cts: %s round %d, tap %s at %+.1f ps, registers at %+.1f ps from the mean" \
-        $slice $round [$tap getName] [dict get $arrivals [$tap getName]] $offset]
+      set tap_arrival [dict get $arrivals [$tap getName]]
+      stage_message [format "cts: %s round %d, tap %s at %+.1f ps and %.0f um, registers at %+.1f ps from the mean" \
+        $slice $round [$tap getName] $tap_arrival $distance $offset]
       set error [expr {abs($offset - $slice_target_ps)}]
       if {$best_error eq "" || $error < $best_error} {
         set best_error $error
@@ -184,7 +196,8 @@ proc slice_hang {block slices} {
       if {$error < 5.0} {
         break
       }
-      set wanted [expr {$wanted + $slice_target_ps - $offset}]
+      lappend fixed_samples [expr {$offset - $tap_arrival - 0.1 * $distance}]
+      set fixed [expr {[tcl::mathop::+ {*}$fixed_samples] / [llength $fixed_samples]}]
     }
     $input disconnect
     $input connect $best_tap
