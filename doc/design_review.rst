@@ -4,8 +4,9 @@ ldpc_decoder design review
 
 The plan was reviewed before design work by working concrete cases through it: area and pin counts against
 the floorplan, timing budgets across boundaries and corners, the clock, reset and power plans, and the
-hazards of the design itself. Rows DR-1 to DR-10 are faults in the plan as first written, and rows R2-1 to
-R2-4 faults in the plan after those fixes. Each fix is part of *ldpc_decoder specification* and
+hazards of the design itself. Rows DR-1 to DR-10 are faults in the plan as first written, rows R2-1 to
+R2-4 faults in the plan after those fixes, and rows RP-1 to RP-5 faults in the plan for the registered stream
+ports of release 1.1. Each fix is part of *ldpc_decoder specification* and
 *ldpc_decoder interface*. The bench runs are named as in the test plan of the specification.
 
 .. list-table::
@@ -136,3 +137,51 @@ R2-4 faults in the plan after those fixes. Each fix is part of *ldpc_decoder spe
        fixed.
      - convergence run (a codeword at full confidence must pass after iteration 1), every run against the
        model: passes on the RTL.
+   * - RP-1
+     - The input is never idle. A slice whose ready looks only at its own free entries takes the first beats
+       of the next frame right behind a data frame's TLAST and holds them through decode and unload, so
+       s_axis_tready no longer falls after TLAST and the codeword figure, counted from the first accepted
+       beat, doubles.
+     - high
+     - The input slice judges each item by its first beat's TUSER, clears its ready register at the edge
+       that accepts a data frame's TLAST, and sets it again only after accept_enable from decode_control has
+       fallen for the decode and risen after the status beat.
+     - workload run (``bench_codeword_cycles`` 7,327); flow_control runs, which keep s_axis_tvalid high while
+       the input is closed and fail on a beat accepted between TLAST and two edges after the status beat:
+       pass on the RTL.
+   * - RP-2
+     - m_axis_tready is low at the status beat. If the packer's hand-over to the slice ended the frame, the
+       input would reopen while the status beat waits at the pins; taking unload-done from the port into the
+       control would bring back the failing path of release 1.0.
+     - high
+     - A register of the output slice records the edge at which the port accepts the status beat and tells
+       decode_control that the unload is done. The slice is not gated.
+     - flow_control runs (each status beat held 1 to 20 cycles, one status beat and no input accepted before
+       it completes): pass on the RTL. A copy of the RTL that took unload-done at the status beat's arrival
+       failed them.
+   * - RP-3
+     - Both handshakes were ANDed with the synchronizer's second stage at the south edge, which then drives
+       paths to the west and east pins as a port register outside the slices.
+     - medium
+     - Each slice holds its own copy of the second stage, loaded from the first stage and bypassed in test
+       mode, and its outputs are ANDed only with it. Synthesis keeps the copies apart.
+     - resets runs (reset in each phase with both handshakes high, once with the status beat held) and the
+       mixed run in test mode: pass on the RTL. Sign-off's port-register item in the release run
+       (``runs/release.rst``).
+   * - RP-4
+     - In mode func the scan ports keep the stream budgets, and the scan flops' SI pin has a setup arc, so the
+       first and last flops of the chains are port registers on the check units' gated branches.
+     - medium
+     - The stitching puts an AND gate with scan_en between each scan port and its chain end, so case analysis
+       in mode func removes those paths. They stay timed in mode shift.
+     - CI chain check (which also fails on a gate held open), sign-off's port-register item in mode func and
+       the shift simulation of the final netlist with its broken-chain run, in the release run.
+   * - RP-5
+     - Only the slices' valid bits are reset, so the output slice's TLAST register is unknown until the
+       first beat and m_axis_tlast is X after reset.
+     - low
+     - The TLAST slot bits are reset and cleared with their slot, and m_axis_tlast is ANDed with the slice's
+       reset copy, so it is low whenever m_axis_tvalid is low.
+     - bench check that m_axis_tlast is low whenever m_axis_tvalid is low (it found m_axis_tlast high in the
+       first cycle of a reset while the status beat was held, before the AND was added); the four-state
+       reset simulation of the synthesized netlist passes.

@@ -366,8 +366,9 @@ load in every cycle, and only the valid register marks an accepted beat.
 the count of slots reserved by the packer's reads. The packer issues a read that completes a beat only while
 the registered room flag is set, so the slots never overflow while m_axis_tready is low. A register records
 the edge at which the port accepts the status beat and tells decode_control that the unload is done.
-m_axis_tready reaches only these registers. The TLAST slot bits are reset and cleared with their slot, so
-m_axis_tlast is low whenever m_axis_tvalid is low.
+m_axis_tready reaches only these registers. The TLAST slot bits are reset and cleared with their slot, and
+m_axis_tlast is ANDed with the slice's reset copy like m_axis_tvalid, so it is low whenever m_axis_tvalid is
+low, in the first cycle of a reset too.
 
 The slices add no cycle to the codeword figure. The input reopens two cycles later than without them: the
 unload-done register, then accept_enable, then the ready register. Back-to-back frames therefore take two

@@ -13,6 +13,7 @@ commit 82d60c1 (D 49, new reset idle case)     90.0%       95.0%       4
 82d60c1 with the check-unit extra bench        90.0%       95.0%       4
 2026-12-21, tree on c5d3b36, late slot case    93.3%       95.0%       3
 release run (3b73562), --release, own bench    90.0%       95.0%       4
+commit fce040b (stream slices), own bench      93.3%       90.0%       4
 ============================================== =========== =========== ==========
 
 The last run used the working tree on top of commit c5d3b36. Its RTL is that of commit 0d24561, and its
@@ -26,6 +27,32 @@ sign-off reported::
 The late slot case is an extra bench, so at a release the figure over all modules falls back to 90.0%. The
 bench and coverage checks passed on the same tree (15 of 15 bench items, lines 97.4%, branches 98.4%).
 Gate-level simulation was not run, and it does not run extra benches.
+
+Survivors with the stream slices
+--------------------------------
+
+With commit fce040b the design's own bench runs the late slot case in its convergence run, and its mixed run
+repeats the reset cases with ``test_mode`` high. ``make mutants`` on the RTL and benches of that commit gave::
+
+    PASS  mutants      2 of 2 items passed, 343 s
+            note: all: 93.3% by the design's own bench alone, which is what binds at a release
+            note: control: 90.0% by the design's own bench alone, which is what binds at a release
+
+The draw numbers moved with the new modules. Survivor 17 of the release run, ``sorted_list.sv:82``, is now
+caught by the design's own bench, at the same beat of ``late_slot`` as below. The mixed run's test-mode cases
+catch a new mutant of the input slice's reset bypass (``stream_in_slice.sv:41``), which no other run reaches.
+Four survive:
+
+* 7, ``check_unit.sv:108``, and 104, ``check_unit.sv:260``, as survivors 6 and 104 below.
+* 14, ``clock_gate.sv:14``, a clock gate's test enable stuck at 0, in the logic of the converter's gate, as
+  survivor 13 below. The bench cannot catch it at the ports. With ``scan_en`` high the gate only stays closed
+  where an open test enable would have held it open, and the functional enable runs the converter in every
+  cycle where its state matters, so every output is the same. The bench keeps ``scan_en`` low, because the
+  gate-level runs repeat it on the stitched netlist, where ``scan_en`` shifts every chain.
+* 109, ``decode_control.sv:401``, bit 1 of ``input_tail`` stuck at 1. The tail then never runs out, and the
+  converter's clock stays enabled through decode and unload. The converter takes no beat in that time, and by
+  reasoning the extra edges only drain its lane pipeline, which is empty by then, so only power changes. No
+  test shows this.
 
 Better tests from the first run
 -------------------------------
