@@ -89,6 +89,100 @@ for {set round 1} {$round <= 20} {incr round} {
 set repaired 0
 corner_slacks eco "after the flavour swaps"
 
+# Repair hold by flavour swaps
+# The release 1.1 run routed one hold miss at FF, -7.8 ps from the synchronizer's first stage to the scan input
+# of the second, because the first stage hangs on a branch of its own 18 ps before the register mean and the
+# second stage on a leaf 75 ps later. For each endpoint under 5 ps of hold at FF, the cells of the data path
+# from the launching register on become one flavour slower (SLVT to LVT, LVT to RVT), which keeps their
+# footprints and wires. Where the data path is all RVT, the clock buffers that clock the launching register
+# alone become RVT too, which delays only that register. A round that takes setup at SS below its start, or
+# below zero, or that does not raise hold at FF, is undone.
+proc slower_master {inst} {
+  set name [[$inst getMaster] getName]
+  if {[regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} slower] || [regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} slower]} {
+    return [[ord::get_db] findMaster $slower]
+  }
+  return ""
+}
+proc private_clock_buffers {register} {
+  set buffers {}
+  set pin [$register findITerm CLK]
+  while {1} {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+      break
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    lappend buffers $driver
+    set pin [$driver findITerm A]
+  }
+  return $buffers
+}
+sta::arrivals_invalid
+set start_setup [sta::worst_slack -corner slow -max]
+set hold_swaps 0
+for {set round 1} {$round <= 4} {incr round} {
+  sta::arrivals_invalid
+  set start_round_hold [sta::worst_slack -corner fast -min]
+  if {$start_round_hold >= 5} {
+    break
+  }
+  set swapped {}
+  foreach path [find_timing_paths -path_delay min -corner fast -slack_max 5 -group_path_count 50 -endpoint_path_count 1] {
+    set data_cells {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[sta::is_clock $pin] || [catch {get_full_name [get_cells -of_objects $pin]} cell_name]} {
+        continue
+      }
+      lappend data_cells $cell_name
+    }
+    set data_cells [lrange [lsort -unique $data_cells] 0 end]
+    set endpoint_cell [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+    set slower_found 0
+    foreach cell_name $data_cells {
+      set inst [$block findInst $cell_name]
+      if {$inst eq "NULL" || $cell_name eq $endpoint_cell || [dict exists $swapped $cell_name]} {
+        continue
+      }
+      set master [slower_master $inst]
+      if {$master ne "" && $master ne "NULL"} {
+        dict set swapped $cell_name [list $inst [$inst getMaster]]
+        $inst swapMaster $master
+        set slower_found 1
+      }
+    }
+    set startpoint [$block findInst [get_full_name [get_cells -of_objects [get_property $path startpoint]]]]
+    if {!$slower_found && $startpoint ne "NULL"} {
+      foreach buffer [private_clock_buffers $startpoint] {
+        set master [slower_master $buffer]
+        if {$master ne "" && $master ne "NULL" && ![dict exists $swapped [$buffer getName]]} {
+          dict set swapped [$buffer getName] [list $buffer [$buffer getMaster]]
+          $buffer swapMaster $master
+        }
+      }
+    }
+  }
+  sta::arrivals_invalid
+  set setup [sta::worst_slack -corner slow -max]
+  set hold [sta::worst_slack -corner fast -min]
+  if {[dict size $swapped] == 0 || $setup < min($start_setup, 0) || $hold <= $start_round_hold} {
+    dict for {name item} $swapped {
+      [lindex $item 0] swapMaster [lindex $item 1]
+    }
+    stage_message [format "eco: hold round %d undone, %d cells, slow setup WNS %.1f ps, fast hold WNS %.1f ps" \
+      $round [dict size $swapped] $setup $hold]
+    break
+  }
+  incr hold_swaps [dict size $swapped]
+  stage_message [format "eco: hold round %d, %d cells one flavour slower (%s), slow setup WNS %.1f ps, fast hold WNS %.1f ps" \
+    $round [dict size $swapped] [join [lrange [dict keys $swapped] 0 5] " "] $setup $hold]
+}
+corner_slacks eco "after the hold swaps"
+
 # Mend slew by flavour swaps
 # The second closing pass left 13 pins at 330 to 350 ps at SS on the extracted wires, against the Liberty limit
 # of 320 ps: hold buffers of the smallest delay size (HB4xp67, swapped to RVT) driving 30 um of wire to their
