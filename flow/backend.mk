@@ -124,11 +124,12 @@ VIEWS_CHECK = $(PYTHON) scripts/check_views.py --build $(BUILD) --interface doc/
 views-check: views $(BUILD)/reports/views_block_slow.tsv $(BUILD)/reports/views_block_fast.tsv
 	$(VIEWS_CHECK) --work $(BUILD)/views_check
 
-# The same check on an abstract without a pin and on a fast model slower than the slow one
+# The same check on an abstract without a pin, on a fast model slower than the slow one and on a block table
+# without the paths of an output that the model times
 # Each copy must fail with its own message, and a check that fails for another reason fails this target.
 views-check-bad-input: views $(BUILD)/reports/views_block_slow.tsv $(BUILD)/reports/views_block_fast.tsv \
   tests/flow/break_views.py
-	@for fault in missing_pin slow_fast_model; do \
+	@for fault in missing_pin slow_fast_model arc_without_path; do \
 	  out=$(BUILD)/views_bad/$$fault; \
 	  echo "views: check of the $$fault copy, which must fail"; \
 	  $(PYTHON) tests/flow/break_views.py $$fault --build $(BUILD) --out $$out || exit 1; \
@@ -136,7 +137,7 @@ views-check-bad-input: views $(BUILD)/reports/views_block_slow.tsv $(BUILD)/repo
 	  grep -E -f $$out/expected $$out/check.log; \
 	  if [ $$status -ne 1 ] || ! grep -E -q -f $$out/expected $$out/check.log; then \
 	    echo "views: FAIL, the $$fault copy was not rejected for its fault (status $$status)"; exit 1; fi; \
-	done; echo "views: both broken copies were rejected"
+	done; echo "views: every broken copy was rejected"
 
 # Pin table of the integration notes from the abstract
 # VIEWS_RUN names the run that built the abstract, for the table's heading.

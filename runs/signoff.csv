@@ -1,15 +1,15 @@
 name,figure,value
 ldpc_decoder,bench_codeword_cycles,7327
-ldpc_decoder,cell_area_um2,9725.27
+ldpc_decoder,cell_area_um2,9581.6
 ldpc_decoder,core_area_um2,31728.4
 ldpc_decoder,die_area_um2,33319.4
 ldpc_decoder,excepted_endpoints,4
 ldpc_decoder,exceptions,5
-ldpc_decoder,hold_slack_ns,0.006943
+ldpc_decoder,hold_slack_ns,-0.00775
 ldpc_decoder,max_delays_ns,0.5
 ldpc_decoder,period_ns,0.889
-ldpc_decoder,power_mw,115.617
-ldpc_decoder,setup_slack_ns,0.006536
-ldpc_decoder,synth_cells,55175
-ldpc_decoder,timed_endpoints,53249
-ldpc_decoder,wire_length_um,482437
+ldpc_decoder,power_mw,115.878
+ldpc_decoder,setup_slack_ns,0.006257
+ldpc_decoder,synth_cells,55202
+ldpc_decoder,timed_endpoints,53258
+ldpc_decoder,wire_length_um,494812

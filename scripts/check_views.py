@@ -304,14 +304,17 @@ def main():
     parser.add_argument("--lef", type=pathlib.Path)
     parser.add_argument("--slow-lib", type=pathlib.Path)
     parser.add_argument("--fast-lib", type=pathlib.Path)
+    parser.add_argument("--slow-block", type=pathlib.Path)
     arguments = parser.parse_args()
     build = arguments.build
     arguments.work.mkdir(parents=True, exist_ok=True)
     libraries = {"slow": arguments.slow_lib or build / "6_final_slow.lib",
                  "fast": arguments.fast_lib or build / "6_final_fast.lib"}
     lef = arguments.lef or build / "6_final.lef"
-    for path in [lef, build / "6_final.v", build / "6_final_model.sdc", *libraries.values()] + \
-            [build / "reports" / f"views_block_{corner}.tsv" for corner in CORNERS]:
+    block_tables = {corner: build / "reports" / f"views_block_{corner}.tsv" for corner in CORNERS}
+    if arguments.slow_block:
+        block_tables["slow"] = arguments.slow_block
+    for path in [lef, build / "6_final.v", build / "6_final_model.sdc", *libraries.values(), *block_tables.values()]:
         if not path.is_file():
             sys.exit(f"views: FAIL, {path} is missing")
 
@@ -368,7 +371,7 @@ def main():
                     print(line, flush=True)
 
         # Parent in a fresh OpenSTA session
-        block = read_slack_table(build / "reports" / f"views_block_{corner}.tsv")
+        block = read_slack_table(block_tables[corner])
         result = arguments.work / f"parent_{corner}.tsv"
         if result.exists():
             result.unlink()
@@ -393,6 +396,7 @@ def main():
                 fail(f"{corner}: {instance}/{name} is timed in {side} alone")
         largest = (0.0, "")
         arcs = 0
+        cut = []
         for name, (direction, slacks) in sorted(block["ports"]["model"].items()):
             if name in SUPPLY_USE:
                 continue
@@ -409,6 +413,14 @@ def main():
             if name in held:
                 if timed:
                     fail(f"{corner}: {name} is held by set_case_analysis but has arcs")
+                continue
+
+            # Expect no arc where the block itself times no path, as at the scan ports behind their gates
+            if not any(math.isfinite(value) for value in own.values()):
+                if timed:
+                    fail(f"{corner}: {name} has arcs but no path in the block")
+                else:
+                    cut.append(name)
                 continue
             needed = ["latest rise", "latest fall"]
             if direction == "input" and name not in no_hold:
@@ -432,6 +444,8 @@ def main():
                 if not close_enough(seen[key], own[key]):
                     fail(f"{corner}: {name} {key} is {seen[key]:.1f} ps on the model and {own[key]:.1f} ps in the "
                          f"block ({difference:+.1f} ps)")
+        if cut:
+            report(f"{corner}: no path in the block, so without arcs: {', '.join(cut)}")
         report(f"{corner}: {arcs} ports with arcs, the same in {len(instances)} instances; largest difference to the "
                f"block {largest[0]:+.2f} ps ({largest[1]})")
 
@@ -485,6 +499,8 @@ def main():
                 continue
             fast = port_figures(direction, slacks, fast_table["period"])
             slow = port_figures(direction, slow_table["ports"][instance][name][1], slow_table["period"])
+            if not any(math.isfinite(fast[key]) or math.isfinite(slow[key]) for key in ("latest rise", "latest fall")):
+                continue
             for key in ("latest rise", "latest fall"):
                 if not fast[key] < slow[key]:
                     fail(f"{name} {key} is {fast[key]:.1f} ps at FF, not below {slow[key]:.1f} ps at SS")

@@ -6,9 +6,10 @@ import sys
 
 REMOVED_PIN = "s_axis_tvalid"
 RAISED_OUTPUT = "m_axis_tlast"
+UNTIMED_OUTPUT = "m_axis_tvalid"
 
 parser = argparse.ArgumentParser()
-parser.add_argument("fault", choices=["missing_pin", "slow_fast_model"])
+parser.add_argument("fault", choices=["missing_pin", "slow_fast_model", "arc_without_path"])
 parser.add_argument("--build", type=pathlib.Path, required=True)
 parser.add_argument("--out", type=pathlib.Path, required=True)
 arguments = parser.parse_args()
@@ -49,3 +50,20 @@ if arguments.fault == "slow_fast_model":
     (arguments.out / "arguments").write_text(f"--fast-lib {broken}\n")
     (arguments.out / "expected").write_text(f"{RAISED_OUTPUT} latest rise is .* ps at FF, not below\n")
     print(f"break views: {broken} with {RAISED_OUTPUT} 10 ps slower than at SS")
+
+# Take one output's paths out of the block's own timing at SS, so that the model's arcs for it have no partner
+if arguments.fault == "arc_without_path":
+    lines = (arguments.build / "reports" / "views_block_slow.tsv").read_text().splitlines()
+    changed = 0
+    for index, line in enumerate(lines):
+        fields = line.split("\t")
+        if fields[:3] == ["port", "model", UNTIMED_OUTPUT]:
+            lines[index] = "\t".join(fields[:4] + ["INF"] * (len(fields) - 4))
+            changed += 1
+    if changed != 1:
+        sys.exit(f"break views: the block table has no model row for {UNTIMED_OUTPUT}")
+    broken = arguments.out / "views_block_slow.tsv"
+    broken.write_text("\n".join(lines) + "\n")
+    (arguments.out / "arguments").write_text(f"--slow-block {broken}\n")
+    (arguments.out / "expected").write_text(f"{UNTIMED_OUTPUT} has arcs but no path in the block\n")
+    print(f"break views: {broken} without paths for {UNTIMED_OUTPUT}")
