@@ -171,10 +171,10 @@ Every budget is referred to the clock edge at the block's mean register arrival.
      - valid 400 ps before the next edge, held until the edge
      - as in ``func``
    * - ``scan_in``
-     - as the stream inputs
+     - carry nothing: a gate with ``scan_en`` cuts them from the chains
      - arrive at most 4 ns after the edge, change no earlier than the edge
    * - ``scan_out``
-     - as the stream outputs
+     - driven low by the same gates
      - valid 4 ns before the next edge, held until the edge
    * - ``scan_en``
      - held low
@@ -213,9 +213,9 @@ table:
 * ``scan_en`` and ``test_mode`` have no arcs, and ``VDD`` and ``VSS`` appear as plain input pins.
 * An output arc does not contain the resistance of the wire from the output's port buffer to its pin. The
   placement stage moves the port buffer of every stream output (``m_axis_tdata``, ``m_axis_tlast``,
-  ``m_axis_tvalid`` and ``s_axis_tready``) to its pin, so that wire is short. The ``scan_out`` buffers are
-  placed beside the last flop of their chain when the chains are stitched, up to about 32 um from their pins
-  in the release run, and these outputs are timed slightly early by the model. The figures table gives the
+  ``m_axis_tvalid`` and ``s_axis_tready``) to its pin, so that wire is short. The ``scan_out`` gates are
+  placed beside the last flop of their chain when the chains are stitched, and these outputs are timed
+  slightly early by the model. The figures table gives the
   largest difference that the views check found between a model arc and the block's own analysis.
 
 For the sign-off of the parent, time the instances flat from their netlist and SPEF, which needs none of

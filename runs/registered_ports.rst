@@ -102,8 +102,11 @@ The reference register of the port budgets
 The port budgets count from the register that ``at_mean_arrival`` picks when the constraints are read. On
 the tree's database of that run, read without wires it picked ``u_check_a.u_merge.held_sum_10_reg``, which the
 placement estimate put 3.8 ps before the mean at SS (3.2 ps at FF). Read again on the estimate, it picked
-``u_check_b.edge_column_57_reg``, 0.4 ps from the mean. On release 1.0's global-route database, the re-read
-moved setup at SS from -32.7 to -16.3 ps.
+``u_check_b.edge_column_57_reg``, 0.4 ps from the mean. On the global-route database of the same run, routed
+afresh, the pick without wires lay 1.3 ps before the mean at SS (1.5 ps at FF), and the re-read picked
+``u_check_a.u_merge.keys_53_reg``, on the mean. On this design the pick therefore moved by less than 4 ps. On
+release 1.0's global-route database, where the pick had been 16 to 27 ps off, the re-read moved setup at SS
+from -32.7 to -16.3 ps.
 
 The incremental global route
 ----------------------------

@@ -88,13 +88,16 @@ not apply.
 
 ## RTL freeze
 
-The RTL is frozen at commit 0d24561, whose files are unchanged in this commit. It differs from the first
-freeze (commit 82d60c1) only where the comparison with the RTL showed state held twice: the message
-generator registers a group's valid bit and reliability once, and each check unit takes the top bit of its
-check index from its slot (`runs/rtl_registers.rst`). Later RTL changes need a reason from a report, a review
-or a failing test. The outline is fixed with it: 56% of the measured area at 1.5:1, die 223.56 x 149.04 um
-with a 2.16 um margin (core 219.24 x 144.72 um). The routed design of the second closing pass measures 17,984 um2
-of cells, taps, tree, hold and repair buffers and macros (8,110 um2 of macros), which gives 56.68% on that core.
+The RTL was frozen at commit 0d24561 and changed once since, at commit fce040b, for the registered stream ports
+of release 1.1. The reason is the record of the port-register skew (`runs/port_skew.rst`): the stream
+handshakes ran into the control unit's load and unload logic, 120 to 180 um from the pins, and four attempts
+on the tree and the placement could not meet both the skew and the setup of those paths. The change adds a
+register slice at each stream edge and gives each slice its own copy of the synchronizer's second stage
+(`runs/registered_ports.rst`); the functions of the units are unchanged, and the bench's codeword figure
+stays 7,327 cycles. The first freeze (commit 82d60c1) differed from 0d24561 only where the comparison with
+the RTL showed state held twice (`runs/rtl_registers.rst`). Later RTL changes need a reason from a report, a
+review or a failing test. The outline is fixed with the freeze: 56% of the measured area at 1.5:1, die
+223.56 x 149.04 um with a 2.16 um margin (core 219.24 x 144.72 um).
 
 ## Using the repository
 
