@@ -166,16 +166,19 @@ ports of release 1.1. Each fix is part of *ldpc_decoder specification* and
      - Each slice holds its own copy of the second stage, loaded from the first stage and bypassed in test
        mode, and its outputs are ANDed only with it. Synthesis keeps the copies apart.
      - resets runs (reset in each phase with both handshakes high, once with the status beat held) and the
-       mixed run in test mode: pass on the RTL. Sign-off's port-register item in the release run
-       (``runs/release.rst``).
+       mixed run in test mode: pass on the RTL. Sign-off's port-register item in the release 1.1 run: 0 of 241
+       port registers over, 20.5 ps at SS. The same run's crossings check fails on this fix, because the first
+       stage now feeds three flops where the rule allows one (``runs/release_1_1.rst``).
    * - RP-4
      - In mode func the scan ports keep the stream budgets, and the scan flops' SI pin has a setup arc, so the
        first and last flops of the chains are port registers on the check units' gated branches.
      - medium
      - The stitching puts an AND gate with scan_en between each scan port and its chain end, so case analysis
        in mode func removes those paths. They stay timed in mode shift.
-     - CI chain check (which also fails on a gate held open), sign-off's port-register item in mode func and
-       the shift simulation of the final netlist with its broken-chain run, in the release run.
+     - CI chain check (which also fails on a gate held open); in the release 1.1 run, sign-off's port-register
+       item in mode func (241 port registers, 0 over) and the shift simulation of the final
+       netlist with its broken-chain run pass. Sign-off's port-buffer item fails on the eight ``scan_out``
+       ports, which the gates now drive without a buffer.
    * - RP-5
      - Only the slices' valid bits are reset, so the output slice's TLAST register is unknown until the
        first beat and m_axis_tlast is X after reset.

@@ -184,3 +184,7 @@ The item stays in ``signoff/pending`` with the figure of the second closing pass
 holds (its stages are those of commit 042012e; rebuilt from commit 6ee7417 through global routing,
 they gave the same hold buffers, repair cells and slack): that flow is the only one whose
 sign-off has no other open item. The layouts of attempts 3 and 4 pass port skew or setup, not both.
+
+Release 1.1 removed the cause in the RTL, with register slices at both stream edges, and the port-register
+skew then passed at every corner: 20.5 ps at SS, 8.6 ps at TT and 5.3 ps at FF, on 241 port registers
+(``registered_ports.rst``, ``release_1_1.rst``). The item left ``signoff/pending``.

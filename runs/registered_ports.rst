@@ -129,8 +129,12 @@ route was 55 ps off for ``u_control.phase_1_reg``. The stage's incremental figur
 routing follows, so the flow is left as it is. A figure at global route carries tens of picoseconds of
 route-to-route spread, mostly through the layers of the clock trunks.
 
-Not checked here
-----------------
+Outcome
+-------
 
-The crossings check on the three second stages of the reset, and every routed figure, come from the release
-run (``release.rst``).
+The release 1.1 run (``release_1_1.rst``) met the port-register skew at every corner: 20.5 ps at SS, 8.6 ps at
+TT and 5.3 ps at FF against 44.45 ps, on 241 port registers, with setup met at every corner (+6.3 ps at SS).
+It missed four other items. Two come from this change: the synchronizer's first stage feeds the slices' reset
+copies besides its second stage, which the crossings rule forbids, and the ``scan_out`` gates drive their ports
+without a buffer. The other two are the hold of the first stage's own branch against its second stage (-7.8 ps at
+FF, closed by the ECO stage after the release) and the clock slew of one leaf of the packer's gated branch.

@@ -185,3 +185,37 @@ propagated, and the full pass gives its slack after the ECO on extracted parasit
      - 0 after detailed routing; sign-off drc passes
      - 17,984 (56.68%) without fill
      - release.rst; SIGNOFF OPEN, 26 pass, then SIGNOFF FAIL at the release, 27 pass, port skew 73.7 ps failing
+   * - registered ports, first runs
+     - stream slices (fce040b and its working state), flow stages of fce040b and cad9e8e in the working
+       checkout
+     - global routing
+     - -229.8 at placement with the merged reset copies; +7.2 at placement once the slices were fixed before
+       the second global placement; +2.2 after the repair at global routing
+     - 0 at global routing
+     - +15.0 ps at FF after the hold round at global routing
+     - 0
+     - not run
+     - not read
+     - registered_ports.rst; two global routes stopped on DPL-0036 before the cells over the macros were moved
+   * - release 1.1
+     - stream slices, scripts of cad9e8e, from a clean clone with ``make signoff``, then ``signoff run
+       --release`` on the same build
+     - GDS and sign-off
+     - +6.3 (sign-off: met at every corner)
+     - 0
+     - -7.8 ps at FF on one endpoint (sign-off)
+     - 0
+     - 0 after detailed routing; sign-off drc passes
+     - 17,840 (56.23%) without fill
+     - release_1_1.rst; SIGNOFF FAIL, 24 pass, then SIGNOFF FAIL at the release, 25 pass; port skew 20.5 ps passes
+   * - ECO after release 1.1
+     - stream slices, scripts of d7cadba (hold repair by flavour swaps in the ECO stage), rerun from the ECO stage
+       on a copy of the release 1.1 build
+     - GDS and sign-off
+     - +6.7 (sign-off: met at every corner)
+     - 0
+     - +8.8 ps at FF (sign-off: met at every corner)
+     - 0
+     - 0 after detailed routing; sign-off drc passes
+     - 17,840 (56.23%) without fill
+     - release_1_1.rst; SIGNOFF OPEN, 26 pass, crossings, clocks and electrical open under ``signoff/pending``

@@ -8,82 +8,93 @@ returns the corrected payload and a status word on a 64-bit output stream. The b
 
 ![routed layout](runs/final_small.png)
 
-The picture shows the routed design of the release run (`runs/release.rst`, larger in `runs/final.png`):
-the four posterior banks and the check-state memory along the north edge, the four edge FIFOs of the two
-check units on the south edge, the input stream on the west edge and the output stream on the east edge.
+The picture shows the routed design of the release 1.1 run (`runs/release_1_1.rst`, larger in
+`runs/final.png`): the four posterior banks and the check-state memory along the north edge, the four edge FIFOs
+of the two check units on the south edge, the input stream on the west edge and the output stream on the east
+edge, each entering through the register slice at its edge.
 
 ## Targets and results
 
-Figures come from the release run: `make signoff` in a clean clone of commit 3b73562 with an empty build
-folder, and `signoff run --release` on that build (`runs/release.rst`, record in `runs/signoff.csv`). The
-design files are the same in this commit, and the RTL is that of commit 0d24561. Every SRAM timing, power and
-IR figure rests on the macros' typical-only views and is an estimate.
+Figures come from the release 1.1 run: `make signoff` in a clean clone of commit cad9e8e with an empty build
+folder, and `signoff run --release` on that build (`runs/release_1_1.rst`, record in `runs/signoff.csv`). The
+hold row also gives the ECO run after the release, which reran the flow from the ECO stage on a copy of that
+build with commit d7cadba. Every SRAM timing, power and IR figure rests on the macros' typical-only views and
+is an estimate.
 
 | target | required | measured | source | state |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C with 5% OCV | 889 ps | setup met in both modes at SS, TT and FF (`slack`, 36 of 36 items), worst +6.5 ps at SS | sign-off run | met |
-| hold at SS and FF, 8 ps uncertainty | no violation | met in both modes at every corner, worst +6.9 ps at FF | sign-off run | met |
+| core clock at SS, 0.63 V, 100 C with 5% OCV | 889 ps | setup met in both modes at SS, TT and FF, worst +6.3 ps at SS | sign-off `slack` | met |
+| hold at SS and FF, 8 ps uncertainty | no violation | -7.8 ps at FF on one endpoint, the synchronizer's first stage to the scan input of its second, in both modes; +8.8 ps at FF in the ECO run after the release | sign-off `slack` | open in the release run, met in the ECO run after it |
 | codeword at eight iterations, load and unload included | at most 7,500 cycles | 7,327 cycles (`bench_codeword_cycles`) | bench, workload | met |
 | cycles per iteration without drains | 768 | 768 (two layers of 384 edge cycles) | by schedule | met |
-| utilization | 56% | 56.68% (cells, taps, tree, hold and repair buffers and macros, 17,984 um2, over a 31,728 um2 core) | `make targets` | met |
+| utilization | 56% | 56.23% (cells, taps, tree, hold and repair buffers and macros, 17,840 um2, over a 31,728 um2 core) | `make targets` | met |
 | outline | 1.5:1, die 33,300 to 33,340 um2 | die 223.56 x 149.04 um (1.5000, 33,319 um2), core 219.24 x 144.72 um | `make targets`, sign-off `goals` | met, fixed at RTL freeze |
 | pins by edge | inputs west, outputs east, clock, reset and scan south | 100 west, 67 east, 20 south, none elsewhere | `make targets` | met |
 | signal routing M2 to M7, power on M8 and M9 | | routed with no violation; DRC and LVS pass | sign-off `routing`, `drc`, `lvs` | met |
-| full scan, eight chains | | 10,323 scan flops in chains of 1,290 or 1,291; the shift simulation of the final netlist passes every chain | `make scan-sim-final` | met |
-| clock skew and insertion delay | | skew 107.5 ps at SS (83.5 at FF) in the own report, 100.7 ps in sign-off; worst clock slew 49.9 ps against 60 ps at TT; port-register skew 73.7 ps against 44.45 ps | `flow/clock_report.tcl`, sign-off `clocks` | open: port skew (9 of 284 port registers) |
-| static IR drop | 2% per rail | 1.15% on VDD, 1.21% on VSS; 1.57% and 0.99% with both bump arrays shifted by half a pitch (`--only ir`) | sign-off `ir` | met |
-| slew | 320 ps (Liberty) | no pin over at any corner in either mode | sign-off `electrical` | met |
-| Vt mix at sign-off | SLVT at most 35%, RVT at least 30% | LVT 63.0%, RVT 36.5%, SLVT 0.4% after leakage recovery (RVT 11.6% before) | `make targets` | met |
-| leakage at TT by Vt class | reported before and after recovery | cells 102.9 uW before (LVT 97.5, RVT 0.8, SLVT 4.6), 79.3 uW after (LVT 69.6, RVT 3.7, SLVT 6.0); macros 1,160 uW (estimate) | `make leakage-report` | reported |
-| power on the sign-off workload | | 115.6 mW at TT (estimate) | sign-off `power` | reported |
-| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | all built; the views check passes, largest model difference 2.9 ps (0.6%) at SS | `make views`, `make views-check` | met |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, clocks (port skew) is open in `signoff/pending`; at the release bars SIGNOFF FAIL: 27 pass, clocks fails | `make signoff`, `signoff run --release` | open: not signed off |
+| full scan, eight chains | | 10,328 scan flops in eight chains of 1,291; the shift simulation of the final netlist passes every chain | `make scan-sim-final` | met |
+| port-register skew | 5% of the period, 44.45 ps, at every corner | 20.5 ps at SS, 8.6 ps at TT, 5.3 ps at FF, 0 of 241 port registers over | sign-off `clocks` | met |
+| clock skew, insertion delay and slew | clock slew at most 60 ps at TT | skew 96.1 ps in sign-off (105.4 ps at SS in the own report); clock slew 76.8 ps at TT on 10 pins of one packer leaf | `flow/clock_report.tcl`, sign-off `clocks` | open: clock slew |
+| reset synchronizer | first stage feeds one flop | feeds three: the second stage and the reset copies of both slices | sign-off `crossings` | open |
+| static IR drop | 2% per rail | 1.15% on VDD, 1.22% on VSS; 1.57% and 1.07% with both bump arrays shifted by half a pitch (`--only ir`) | sign-off `ir` | met |
+| slew and capacitance | 320 ps (Liberty) | no pin over at any corner in either mode | sign-off `electrical` | met |
+| port buffers | a buffer at every port | the eight `scan_out` ports are driven straight by their gates with `scan_en` | sign-off `electrical` | open |
+| Vt mix at sign-off | SLVT at most 35%, RVT at least 30% | LVT 62.0%, RVT 37.6%, SLVT 0.4% after leakage recovery (RVT 8.4% before) | `make targets` | met |
+| leakage at TT by Vt class | reported before and after recovery | cells 104.4 uW before (LVT 97.9, RVT 0.5, SLVT 6.0), 80.3 uW after (LVT 70.9, RVT 3.3, SLVT 6.1); macros 1,160 uW (estimate) | `make leakage-report` | reported |
+| power on the sign-off workload | | 115.9 mW at TT (estimate) | sign-off `power` | reported |
+| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | all built; the views check (as changed in commit 9f1141a) passes, largest model difference 0.71 ps at SS | `make views`, `make views-check` | met |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass, crossings, slack, clocks and electrical fail; at the release bars SIGNOFF FAIL: 25 pass, the same four fail | `make signoff`, `signoff run --release` | open: not signed off |
+
+## Release 1.1
+
+Release 1.1 registers the stream ports at the edges of the block, which closes the port-register skew that
+release 1.0 missed. Each stream passes a register slice at its edge, every port path starts or ends at a slice
+register, and `m_axis_tready` no longer reaches the control unit (*ldpc_decoder specification*, section Stream
+slices, and `runs/registered_ports.rst`). The flow gathers each slice at its edge, clocks it from a branch of
+its own that the tree stage hangs 18 ps before the register mean, gates the scan ports with `scan_en`, and
+reads the constraints again on each stage's parasitics. The input reopens two cycles later after a status beat;
+the codeword figure stays 7,327 cycles.
+
+The release commit is cad9e8e, from which the release run was made in a clean clone beside the working
+checkout (`runs/release_1_1.rst`): `make signoff THREADS=8 SIGNOFF_CORES=4 SIGNOFF_FLAGS=--record` with an empty
+build folder (1 h 51 min), then `signoff run signoff/ldpc_decoder.toml --release` on that build. The verdicts,
+as they came out: SIGNOFF FAIL, with 24 checks passing and crossings, slack, clocks and electrical failing; then,
+at the release bars, SIGNOFF FAIL, with 25 checks passing (the record among them, 16 of 16 figures within their tolerance) and the same four checks failing on the same items. **The design is not signed off.** The port-register skew passes at every
+corner (20.5 ps at SS against 44.45 ps).
+
+After the release, the ECO stage gained a hold repair by flavour swaps (commit 5a056d8) and the views check was
+changed for the scan ports (commit 9f1141a). `make signoff` in a clean clone of commit d7cadba, on a copy of the release build, reran the flow from the ECO stage: SIGNOFF OPEN, with 26 checks passing, slack among them (hold +8.8 ps at FF), and crossings, clocks and electrical open under the rows of `signoff/pending`. That run is not a clean one, since its stages up to detailed routing are those of the release run. The annotated tag `v1.1` marks the commit that records
+this release. The release run's design files are those of commit cad9e8e; the commits after it change the ECO
+stage, the views check, the pending list and the records.
+
+Open, each in `signoff/pending` with its figure and cause: the reset synchronizer's first stage feeds three
+flops, because the plan loads both slices' reset copies from it (an RTL change); the clock slew of one packer
+leaf at TT, 76.8 ps against 60 ps; and the missing buffers at the eight `scan_out` ports.
 
 ## Release 1.0
 
-Release 1.0 is the commit that the annotated tag `v1.0` marks. Its design files are those of
+Release 1.0 is commit 25bd120, which the annotated tag `v1.0` marks. Its design files are those of
 commit 3b73562, from which the release run was made (`runs/release.rst`): `make signoff THREADS=8
 SIGNOFF_CORES=4 SIGNOFF_FLAGS=--record` in a fresh clone with an empty build folder (1 h 37 min on this
 machine), then `signoff run signoff/ldpc_decoder.toml --release` on that build. The verdicts, as they came
-out: SIGNOFF OPEN, with 26 checks passing and clocks open on the port skew that `signoff/pending` lists; then,
-at the release bars, which take no pending row, SIGNOFF FAIL, with 27 checks passing and clocks failing on
-the same port skew. **The design is not signed off.** It builds again from its checkout with `make signoff`.
-
-`make views` builds the hand-off views in the build folder: the routed GDS (the SRAM macros as empty cells
-under the kit's names), the abstract LEF, Liberty timing models at SS and at FF, the final netlist with the
-scan chains, SPEF at both corners and the SDC of both modes. `make views-check` passed on the release build.
-*ldpc_decoder integration* (`doc/integration.rst`) gives the integrator the pin table, clock, budgets, reset,
-scan, power, IR and keep-out rules with that build's figures.
-
-Closed in the release run: timing in both modes at SS, TT and FF, slew and capacitance, clock slew, IR drop,
-placement, routing, DRC, LVS, power, the RTL comparison, the bench, coverage, mutants (four survivors at the
-release, listed in `runs/release.rst` and `runs/mutants.rst`), the gate-level simulations, equivalence,
-crossings, the record and the own checks; the command's other checks passed, and six did not apply, with
-the reasons that the run gives (`runs/release.rst`). Open: the port-register skew, 73.7 ps against 44.45 ps at SS
-(63.9 ps at TT, 57.3 ps at FF), on 9 of 284 port registers, after four attempts (`runs/port_skew.rst`).
+out: SIGNOFF OPEN, with 26 checks passing and clocks open on the port skew; then, at the release bars, SIGNOFF
+FAIL, with 27 checks passing and clocks failing on the port skew, 73.7 ps against 44.45 ps at SS on 9 of 284
+port registers (`runs/port_skew.rst`). That design is not signed off.
 
 ## What is closed and what is open
 
 Closed: the specification and review table (`doc/`), the Python reference model and its tests, the full RTL
-at ENTRIES 6, the bench (twelve runs, bit-exact against the model) with the message-cut and check-unit
-benches and a model-generated late list slot case, coverage and mutants in CI, the constraints of both modes
-with every exception listed in the specification, and a flow from synthesis to GDS and the hand-off views.
-The closing passes fixed the static IR drop in the grid (`runs/ir_drop.rst`), the slew of the clock gates'
-test enables, of unit B's select net and of the hold buffers left after routing (`runs/slew.rst`,
-`runs/closing_pass2.rst`), the clock slew of far registers, the RTL comparison (`runs/rtl_registers.rst`) and
-the leakage recovery's unexplained first-batch step (`runs/leakage_recovery.rst`). In the second closing
-pass, timing in both modes, slew, clock slew, IR drop, placement, routing, DRC, LVS, power, the RTL
-comparison, the gate-level simulations, equivalence, crossings and the own checks pass, and the release
-run gave the same figures.
+at ENTRIES 6 with the stream slices, the bench (twelve runs, bit-exact against the model, with the late list slot
+case and test-mode resets in the design's own bench) with the message-cut and check-unit benches, coverage and
+mutants in CI, the constraints of both modes with every exception listed in the specification, and a flow from
+synthesis to GDS and the hand-off views. In the release 1.1 run, setup in both modes at every corner, the
+port-register skew, slew and capacitance, IR drop, placement, routing, DRC, LVS, power, the RTL comparison, the
+bench, coverage, mutants, the gate-level simulations, equivalence, the lock and the own checks pass, except the
+views check, which failed on the scan ports and passes as changed after the release. The hold miss
+of that run is closed by the ECO stage after it (hold +8.8 ps at FF, slack 36 of 36 items, in that ECO run).
 
-Open, listed in `signoff/pending` with its figure: the port-register skew, 73.7 ps against 44.45 ps at SS, on
-the two leaves of the packer's gated branch that stand far west of its clock gate. Four attempts missed it
-(`runs/port_skew.rst`). Feeding the far leaves one level higher met it (39.2 ps) but missed setup by 32.6 ps:
-the late clock had covered the paths from `m_axis_tready`, which placement runs 137 um west to the control
-logic and back. Splitting long wires at placement as well met setup, but the clock routes of the control
-unit's handshake registers slowed and the skew failed there (59.7 ps), with one slew net over. Neither change
-is in the flow, which is that of the second closing pass; the release run rebuilt it from a clean clone with
-the same figures. The design is not signed off. The design is flat, so flat timing across a hierarchy does
+Open, each listed in `signoff/pending` with its figure: the reset synchronizer's fan-out (crossings), the clock
+slew of one leaf of the packer's gated branch at TT, and the buffers at the `scan_out` ports
+(`runs/release_1_1.rst`). The design is not signed off. The design is flat, so flat timing across a hierarchy does
 not apply.
 
 ## RTL freeze
@@ -108,9 +119,9 @@ control output may be unknown after reset. Once the design is placed, `signoff r
 checks run together: unconstrained endpoints in both modes, constraints that match nothing, macro placement,
 supply connections, the floorplan targets, and the scan check (every flop a scan flop on scan_en, eight
 complete chains from a trial stitching, lengths within one flop), each with a bad input that must fail.
-CI ran it on the landing of commit 23226f7 and passed in 933 s (15.6 minutes) at CI's ten threads; before
-the two lanes, CI took 20 to 27 minutes. `.ci/run` in a fresh clone of commit b27a866, with an empty HOME, passed
-in 9 minutes 40 seconds on this machine while no other run was going.
+CI ran it on the landing of commit 25bd120 and passed in 563 s at CI's ten threads. `.ci/run` in a fresh clone
+of commit 3a941cb, with an empty HOME, passed in 10 minutes 13 seconds on this machine while a detailed route ran
+beside it.
 
 | target | what it does |
 |---|---|
@@ -122,7 +133,7 @@ in 9 minutes 40 seconds on this machine while no other run was going.
 | `make cts`, `make global-route` | the clock tree with setup and hold repair, and global routing |
 | `make build/flow/5_2_route.odb`, `5_3_eco.odb`, `6_final.odb` | detailed routing, the ECO stage, fill and the final database |
 | `make views` | GDS, abstract LEF, timing models at SS and FF, constraints of both modes, netlist and SPEF |
-| `make views-check`, `make views-check-bad-input` | the check of the views against the block's own timing, and its broken copies |
+| `make views-check`, `make views-check-bad-input` | the check of the views against the block's own timing, and its three broken copies |
 | `make pin-table` | regenerates the pin table of the integration notes from the abstract |
 | `make signoff` | the flow to GDS, then the sign-off command beside the own checks |
 | `make targets`, `make leakage-report`, `make clock-report-final` | the own measurements of the targets |
