@@ -42,7 +42,7 @@ is an estimate.
 | leakage at TT by Vt class | reported before and after recovery | cells 104.4 uW before (LVT 97.9, RVT 0.5, SLVT 6.0), 80.3 uW after (LVT 70.9, RVT 3.3, SLVT 6.1); macros 1,160 uW (estimate) | `make leakage-report` | reported |
 | power on the sign-off workload | | 115.9 mW at TT (estimate) | sign-off `power` | reported |
 | hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | all built; the views check (as changed in commit 9f1141a) passes, largest model difference 0.71 ps at SS | `make views`, `make views-check` | met |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass, crossings, slack, clocks and electrical fail; at the release bars SIGNOFF FAIL: 25 pass, the same four fail | `make signoff`, `signoff run --release` | open: not signed off |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass, crossings, slack, clocks and electrical fail; at the release bars SIGNOFF FAIL: 25 pass, the same four fail; in the ECO run after the release SIGNOFF OPEN: 26 pass, crossings, clocks and electrical open | `make signoff`, `signoff run --release` | open: not signed off |
 
 ## Release 1.1
 
