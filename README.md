@@ -120,8 +120,7 @@ checks run together: unconstrained endpoints in both modes, constraints that mat
 supply connections, the floorplan targets, and the scan check (every flop a scan flop on scan_en, eight
 complete chains from a trial stitching, lengths within one flop), each with a bad input that must fail.
 CI ran it on the landing of commit 25bd120 and passed in 563 s at CI's ten threads. `.ci/run` in a fresh clone
-of commit 3a941cb, with an empty HOME, passed in 10 minutes 13 seconds on this machine while a detailed route ran
-beside it.
+of commit 7f3a99d, with an empty HOME, passed in 8 minutes 52 seconds on this machine with no other run going.
 
 | target | what it does |
 |---|---|
