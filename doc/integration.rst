@@ -227,7 +227,7 @@ Reset
 
 ``rst_n`` is asynchronous and active low. Hold it low for at least three ``clk`` cycles with the clock
 running, because the flops take a synchronous reset from the synchronizer and the clock gates open only on
-clock edges. The internal reset follows the assertion and the release of ``rst_n`` at the second or third
+clock edges. The internal reset follows the assertion and the release of ``rst_n`` at the third or fourth
 rising edge, as *ldpc_decoder interface* (section Reset) describes. Inside the block the path from the pin
 to the synchronizer is bounded to 500 ps in ``func``. Do not time ``rst_n`` against ``clk`` in the parent
 in functional mode, and declare a false path to the ``rst_n`` pins of the instances there. In test mode,

@@ -257,15 +257,30 @@ m_axis_tready high throughout.
 Reset
 =====
 
-``rst_n`` may fall at any time, between edges included. The block passes it through two flops, so the
-internal reset rises at the second rising edge after the fall, or the third when the fall comes too close to
-an edge to be captured. Until then the block runs normally, and a transfer at those edges completes as
-usual. From that edge on, s_axis_tready and m_axis_tvalid are low, and they stay low while the internal reset
-is active.
+``rst_n`` may fall at any time, between edges included. The block passes it through two synchronizer flops
+and a third register level, the internal reset and the reset copies of the two stream slices, which all
+change at the same edge. The internal reset therefore rises at the third rising edge after the fall, counting
+the first edge that captures the low level; that is the third edge after a fall between edges, and the
+fourth when the fall comes too close to an edge to be captured by it. Until then the block runs normally, and
+a transfer at those edges completes as usual. From that edge on, s_axis_tready and m_axis_tvalid are both
+low, and they stay low while the internal reset is active.
 
-The release is synchronized in the same way. The internal reset falls at the second or third rising edge
-after ``rst_n`` rises. s_axis_tready is high right after that edge, so a beat offered in the first cycle
-after the reset is accepted at the next edge.
+The release is synchronized in the same way. The internal reset falls at the third rising edge after
+``rst_n`` rises, or the fourth when the rise comes too close to an edge to be captured by it. s_axis_tready
+is high right after that edge, so a beat offered in the first cycle after the reset is accepted at the next
+edge, and m_axis_tvalid stays low until the block has an output beat.
+
+.. list-table:: Reset latencies at both stream ports, with ``test_mode`` low
+   :header-rows: 1
+
+   * - event
+     - edge at which s_axis_tready and m_axis_tvalid change
+   * - ``rst_n`` falls between edges
+     - both fall at the third rising edge after the fall
+   * - ``rst_n`` rises between edges
+     - s_axis_tready rises at the third rising edge after the rise
+   * - ``rst_n`` changes at an edge without meeting its setup time
+     - one edge later than above
 
 The reset has these effects at the ports:
 
@@ -277,7 +292,8 @@ The reset has these effects at the ports:
 * The reset configuration and the limit 8 apply to the next frame, and bit 7 of the next status word is 0
   unless a packet is rejected after the reset.
 
-With ``test_mode`` high the synchronizer is bypassed and the internal reset follows ``rst_n`` directly.
+With ``test_mode`` high the synchronizer is bypassed: the internal reset and both slice copies follow ``rst_n``
+directly, so both ports close as soon as ``rst_n`` is low and s_axis_tready is high right after it rises.
 
 
 Concurrent requests

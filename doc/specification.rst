@@ -550,17 +550,21 @@ Reset
 =====
 
 ``rst_n`` is asynchronous and active low, and must stay low for at least three clock cycles. ``reset_sync``
-passes both its assertion and its release through two flops, so the internal reset ``rst`` is active high,
-registered, and changes only at a clock edge. With ``test_mode`` high the synchronizer is bypassed and
+passes both its assertion and its release through two flops, ``stage_first`` and ``stage_second``, and loads
+the internal reset register ``internal_reset`` from the second stage, so the internal reset ``rst`` is active
+high, registered, and changes only at a clock edge, three edges after the edge that captures ``rst_n``. The
+first stage feeds the second stage and nothing else. With ``test_mode`` high the synchronizer is bypassed and
 ``rst`` follows ``rst_n`` inverted. Each flop that needs a reset takes ``rst`` as a synchronous reset. No flop
 has an asynchronous reset, so every flop can be a scan flop.
 
-Each stream slice holds its own copy of the synchronizer's second stage, loaded from the first stage and
-bypassed in test mode like ``rst``. The slice resets its registers with that copy, and s_axis_tready and
+Each stream slice holds its own copy of the internal reset, ``reset_copy``, loaded from the second stage like
+``internal_reset`` and bypassed in test mode like ``rst``. The internal reset and the two copies form the
+third register level of the synchronizer. The slice resets its registers with its copy, and s_axis_tready and
 m_axis_tvalid are ANDed with its inverse. The copies change at the same edges as ``rst``, so the ports change
 only at clock edges, no port accepts a transfer while the logic behind it is in reset, and no register
-outside the slices drives a stream port. Every clock gate is enabled while ``rst`` is high, because a
-synchronous reset needs clock edges.
+outside the slices drives a stream port. With ``test_mode`` low, the input buffer of ``rst_n`` drives the
+first stage and the three bypass multiplexers and nothing else. Every clock gate is enabled while ``rst`` is
+high, because a synchronous reset needs clock edges.
 
 Until ``rst`` rises the block runs normally, and a transfer in those cycles completes as usual. A reset then
 does the following:
@@ -893,11 +897,17 @@ at most 12 runs, under 40 s together.
        stays high while the input is closed. No beat is lost or repeated, no beat is accepted from a frame's
        TLAST until two edges after its status beat, and s_axis_tready is high from the third edge on.
    * - resets
-     - reset_idle, reset_load, reset_decode, reset_unload, reset_held_status
+     - reset_idle, reset_load, reset_decode, reset_unload, reset_held_status, and the same five with
+       ``_before_edge``
      - A reset in each phase, with s_axis_tvalid and m_axis_tready high through each. After a limit-3 packet
        and a reset of 20 cycles in idle, the limit is 8 again. rst_n falls between edges during load and
-       unload, and once while the status beat is held at the port. Each reset is followed by a beat offered in
-       the first cycle after it ends.
+       unload, and once while the status beat is held at the port. In the ``_before_edge`` cases rst_n falls
+       and rises 0.9 of a period after an edge. The bench counts the edges from each change of rst_n to the
+       change at both ports and requires the latencies of *ldpc_decoder interface* (section Reset): the
+       ports close at the third edge after the fall and s_axis_tready rises at the third edge after the rise.
+       A beat held at the output stays valid up to that edge. Except in reset_idle, whose first beat comes 12
+       cycles later, each reset is followed by a beat offered in the first cycle after it ends, which must be
+       accepted at the next edge.
    * - limits
      - limits
      - Limits 1 and 15. Saturated LLRs, which drive reliabilities to 31: a clean codeword and a frame with
@@ -911,7 +921,7 @@ at most 12 runs, under 40 s together.
      - packets, errors, resets, limits
      - The cases of several runs in one stream with random flow, and the reset cases again with
        ``test_mode`` high, where the reset acts on the ports at once and s_axis_tready is high in the first
-       cycle after rst_n rises.
+       cycle after rst_n rises, with the latency checks of the resets run at zero edges.
 
 The message generator has a bench of its own at ENTRIES 6, 8 and 10. Its directed cases give basis entries of
 equal reliability on different edges, basis entries of the edge itself, short bases, and the example of

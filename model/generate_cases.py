@@ -63,15 +63,18 @@ class Case:
             self.notes.append(f"{note}: not decoded")
 
     def reset(self, idle_cycles=0, outputs_before=0, low_cycles=4, mid_cycle=False, keep_outputs=None,
-              idle_after=0, hold_output=False):
+              idle_after=0, hold_output=False, before_edge=False, accept_held=False):
         """A reset; keep_outputs cuts the expected stream to that many beats before the reset, and hold_output
-        keeps m_axis_tready low from then through the reset, so the next output beat waits at the port."""
+        keeps m_axis_tready low from then through the reset, so the next output beat waits at the port.
+        before_edge moves both changes of rst_n to 0.9 of a period after an edge, and accept_held raises
+        m_axis_tready again in the cycle in which rst_n falls."""
         if keep_outputs is not None:
             beats = [item for item in self.outputs if item[0] == "beat"]
             while len(beats) > keep_outputs:
                 self.outputs.pop()
                 beats.pop()
-        self.inputs.append(("reset", (idle_cycles, outputs_before, low_cycles, mid_cycle, idle_after, hold_output)))
+        self.inputs.append(("reset", (idle_cycles, outputs_before, low_cycles, mid_cycle, idle_after, hold_output,
+                                      before_edge, accept_held)))
         self.outputs.append(("reset", None))
         self.decoder.reset()
 
@@ -82,9 +85,11 @@ class Case:
                 tuser, tlast, data = value
                 lines.append(f"{tuser << 97 | tlast << 96 | data:025x}")
             else:
-                idle_cycles, outputs_before, low_cycles, mid_cycle, idle_after, hold_output = value
-                word = (1 << 98 | idle_after << 80 | int(hold_output) << 73 | int(mid_cycle) << 72 | low_cycles << 64
-                        | outputs_before << 32 | idle_cycles)
+                (idle_cycles, outputs_before, low_cycles, mid_cycle, idle_after, hold_output, before_edge,
+                 accept_held) = value
+                word = (1 << 98 | idle_after << 80 | int(accept_held) << 75 | int(before_edge) << 74
+                        | int(hold_output) << 73 | int(mid_cycle) << 72 | low_cycles << 64 | outputs_before << 32
+                        | idle_cycles)
                 lines.append(f"{word:025x}")
         lines.append("f" * 25)
         (CASES / f"{name}.in.hex").write_text("\n".join(lines) + "\n")
@@ -255,6 +260,61 @@ def case_reset_held_status(entries):
     return case
 
 
+def case_reset_idle_before_edge(entries):
+    rng = make_rng(26)
+    case = Case(entries)
+    config = random_config(rng, 3)
+    case.packet(config)
+    case.frame(config, noisy_frame(config, rng, 0.40), "frame at limit 3")
+    case.reset(idle_cycles=5, outputs_before=output_count(case), low_cycles=4, before_edge=True)
+    default = default_config()
+    case.frame(default, noisy_frame(default, rng, 0.40), "frame after reset, limit 8")
+    return case
+
+
+def case_reset_load_before_edge(entries):
+    rng = make_rng(27)
+    case = Case(entries)
+    config = random_config(rng, 4)
+    case.packet(config)
+    case.send(frame_beats(noisy_frame(config, rng, 0.40))[:101], complete=False)
+    case.reset(idle_cycles=0, outputs_before=0, low_cycles=3, before_edge=True)
+    default = default_config()
+    case.frame(default, noisy_frame(default, rng, 0.40), "frame after reset in load")
+    return case
+
+
+def case_reset_decode_before_edge(entries):
+    rng = make_rng(28)
+    case = Case(entries)
+    default = default_config()
+    case.send(frame_beats(noisy_frame(default, rng, 0.47)), complete=False)
+    case.reset(idle_cycles=1200, outputs_before=0, low_cycles=3, before_edge=True)
+    case.frame(default, noisy_frame(default, rng, 0.40), "frame after reset in decode")
+    return case
+
+
+def case_reset_unload_before_edge(entries):
+    rng = make_rng(29)
+    case = Case(entries)
+    default = default_config()
+    case.frame(default, noisy_frame(default, rng, 0.40), "frame cut by reset in unload")
+    case.reset(idle_cycles=0, outputs_before=45, low_cycles=3, keep_outputs=45, before_edge=True)
+    case.frame(default, noisy_frame(default, rng, 0.40), "frame after reset in unload")
+    return case
+
+
+def case_reset_held_status_before_edge(entries):
+    rng = make_rng(30)
+    case = Case(entries)
+    default = default_config()
+    case.frame(default, noisy_frame(default, rng, 0.40), "frame whose held status beat the port takes as rst_n falls")
+    case.reset(idle_cycles=0, outputs_before=66, low_cycles=4, keep_outputs=66, hold_output=True, before_edge=True,
+               accept_held=True)
+    case.frame(default, noisy_frame(default, rng, 0.40), "frame after the reset")
+    return case
+
+
 def case_limits(entries):
     rng = make_rng(20)
     case = Case(entries)
@@ -354,6 +414,11 @@ ALL = {
     "reset_decode": case_reset_decode,
     "reset_unload": case_reset_unload,
     "reset_held_status": case_reset_held_status,
+    "reset_idle_before_edge": case_reset_idle_before_edge,
+    "reset_load_before_edge": case_reset_load_before_edge,
+    "reset_decode_before_edge": case_reset_decode_before_edge,
+    "reset_unload_before_edge": case_reset_unload_before_edge,
+    "reset_held_status_before_edge": case_reset_held_status_before_edge,
     "limits": case_limits,
     "last_layer": case_last_layer,
     "row0_only": case_row0_only,

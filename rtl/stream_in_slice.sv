@@ -32,8 +32,9 @@ module stream_in_slice (
   logic        ready;
   logic        accepted;
 
-  // Copy the synchronizer's second stage
+  // Copy the internal reset from the synchronizer's second stage
   // The port handshake is gated by a copy placed here, so that no register outside the slice drives the port.
+  // It is loaded from the second stage, as the internal reset register is, so both change at the same edge.
   always_ff @(posedge clk) begin
     reset_copy <= reset_request;
   end

@@ -26,8 +26,9 @@ module stream_out_slice (
   logic [1:0]             next_reserved;
   logic                   pop;
 
-  // Copy the synchronizer's second stage
+  // Copy the internal reset from the synchronizer's second stage
   // The port handshake is gated by a copy placed here, so that no register outside the slice drives the port.
+  // It is loaded from the second stage, as the internal reset register is, so both change at the same edge.
   always_ff @(posedge clk) begin
     reset_copy <= reset_request;
   end

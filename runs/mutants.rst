@@ -14,6 +14,7 @@ commit 82d60c1 (D 49, new reset idle case)     90.0%       95.0%       4
 2026-12-21, tree on c5d3b36, late slot case    93.3%       95.0%       3
 release run (3b73562), --release, own bench    90.0%       95.0%       4
 commit fce040b (stream slices), own bench      93.3%       90.0%       4
+abc1186 tree, third reset level, own bench     93.3%       90.0%       4
 ============================================== =========== =========== ==========
 
 The last run used the working tree on top of commit c5d3b36. Its RTL is that of commit 0d24561, and its
@@ -27,6 +28,22 @@ sign-off reported::
 The late slot case is an extra bench, so at a release the figure over all modules falls back to 90.0%. The
 bench and coverage checks passed on the same tree (15 of 15 bench items, lines 97.4%, branches 98.4%).
 Gate-level simulation was not run, and it does not run extra benches.
+
+Run with the third reset level
+------------------------------
+
+The row of the abc1186 tree used the working tree on top of that commit, with the third register level of
+the reset synchronizer in the RTL and the reset cases whose rst_n changes 0.9 of a period after an edge in
+the bench. ``make mutants`` gave::
+
+    PASS  mutants      2 of 2 items passed, 271 s
+            note: all: 93.3% by the design's own bench alone, which is what binds at a release
+            note: control: 90.0% by the design's own bench alone, which is what binds at a release
+
+That is 28 of 30 and 18 of 20 caught. Mutant 99 of the control draw was proved equivalent and is not
+counted. The survivors are 7, 14, 104 and 109, the four of commit fce040b below. ``make coverage`` on the
+same tree gave lines 97.5% (994 of 1020) and branches 98.8% (322 of 326), and ``make bench`` passed 15 of
+15 items.
 
 Survivors with the stream slices
 --------------------------------

@@ -13,6 +13,7 @@ module ldpc_decoder_tb;
   localparam int STATUS_TO_READY_EDGES = 2;
   localparam int STATUS_HOLD_LIMIT = 20;
   localparam int READY_RUN_LIMIT = 8;
+  localparam int RESET_EDGES = 3;
 
   typedef enum logic [2:0] {
     PORT_IDLE,
@@ -88,10 +89,26 @@ module ldpc_decoder_tb;
   int status_cycle = 0;
 
   // Bench copy of the reset synchronizer, bypassed in test mode
+  // The two synchronizer stages feed a third register level, the internal reset and the slice copies.
   bit reset_first_stage = 1'b1;
+  bit reset_second_stage = 1'b1;
+  bit reset_register = 1'b1;
   bit reset_active = 1'b1;
   bit reset_seen = 1'b0;
   bit judging = 1'b0;
+
+  // Reset latencies seen at the ports
+  bit rst_n_seen = 1'b0;
+  int fall_cycle = 0;
+  int rise_cycle = 0;
+  int input_close_edges = -1;
+  int output_close_edges = -1;
+  int input_open_edges = -1;
+  bit reset_window = 1'b0;
+  int window_input_transfers = 0;
+  int window_output_transfers = 0;
+  bit access_pending = 1'b0;
+  int offer_cycle = 0;
 
   // Port state and held output beat
   port_state_t port_state = PORT_IDLE;
@@ -109,7 +126,6 @@ module ldpc_decoder_tb;
   int dropped_beats = 0;
   int total_frames = 0;
   int closed_offer_cycles = 0;
-  int reset_window_transfers = 0;
   int held_status_beats = 0;
   int status_hold_cycles = 0;
   int largest_codeword_cycles = -1;
@@ -161,6 +177,7 @@ module ldpc_decoder_tb;
     end
 
     // Check both ports closed in reset
+    // The port stays open, as the frame state allows, up to the edge at which the internal reset rises.
     if (reset_active) begin
       assert (!s_axis_tready)
       else fail("s_axis_tready high while the internal reset is active");
@@ -220,7 +237,8 @@ module ldpc_decoder_tb;
     if (item[67:65] == 3'b001) begin
       if (output_beat > 0 || !rst_n) begin
         dropped_beats++;
-        $display("[cycle %0d] beat dropped by the reset: tdata %h tlast %b", cycle, m_axis_tdata, m_axis_tlast);
+        $display("[cycle %0d] beat past the cut of the expected stream at the reset, not compared: tdata %h tlast %b",
+                 cycle, m_axis_tdata, m_axis_tlast);
         if (m_axis_tlast) begin
           output_beat = 0;
         end
@@ -269,9 +287,6 @@ module ldpc_decoder_tb;
     if (s_axis_tvalid && port_state inside {PORT_CLOSED, PORT_REOPEN} && !reset_active) begin
       closed_offer_cycles++;
     end
-    if (!rst_n && (input_transfer || output_transfer)) begin
-      reset_window_transfers++;
-    end
     if (input_transfer) begin
       last_progress_cycle = cycle;
       last_input_cycle = cycle;
@@ -310,14 +325,54 @@ module ldpc_decoder_tb;
     end
   endtask
 
+  // Internal reset after the coming edge
+  function automatic bit reset_after_edge();
+    return test_mode ? !rst_n : reset_register;
+  endfunction
+
+  // Edges at which the ports follow rst_n
+  function automatic int reset_edges();
+    return test_mode ? 0 : RESET_EDGES;
+  endfunction
+
+  // Count the edges from each change of rst_n to the change at the ports
+  // An observation counts the edges that rst_n has passed since it changed, because the values seen here
+  // are those after the last edge.
+  task automatic measure_reset_latency();
+    if (!rst_n && rst_n_seen) begin
+      fall_cycle = cycle;
+      input_close_edges = -1;
+      output_close_edges = -1;
+    end
+    if (rst_n && !rst_n_seen) begin
+      rise_cycle = cycle;
+      input_open_edges = -1;
+    end
+    rst_n_seen = rst_n;
+    if (input_close_edges < 0 && !s_axis_tready) begin
+      input_close_edges = cycle - fall_cycle;
+    end
+    if (output_close_edges < 0 && !m_axis_tvalid) begin
+      output_close_edges = cycle - fall_cycle;
+    end
+    if (rst_n && input_open_edges < 0 && s_axis_tready) begin
+      input_open_edges = cycle - rise_cycle;
+    end
+    if (reset_window && input_transfer) begin
+      window_input_transfers++;
+    end
+    if (reset_window && output_transfer) begin
+      window_output_transfers++;
+    end
+  endtask
+
   // Judge the values the next rising edge sees
   task automatic observe();
     cycle++;
     input_transfer = s_axis_tvalid && s_axis_tready;
     output_transfer = m_axis_tvalid && m_axis_tready;
-    if (test_mode) begin
-      reset_active = !rst_n;
-    end
+    reset_active = test_mode ? !rst_n : reset_register;
+    measure_reset_latency();
     if (judging) begin
       check_ports();
       if (output_transfer) begin
@@ -332,10 +387,12 @@ module ldpc_decoder_tb;
     // Step the reset synchronizer copy
     if (reset_active) begin
       reset_seen = 1'b1;
+      access_pending = 1'b1;
     end
-    reset_active = test_mode ? !rst_n : reset_first_stage;
+    reset_register = reset_second_stage;
+    reset_second_stage = reset_first_stage;
     reset_first_stage = !rst_n;
-    if (reset_seen && !reset_active) begin
+    if (reset_seen && !reset_after_edge()) begin
       judging = 1'b1;
     end
 
@@ -362,6 +419,19 @@ module ldpc_decoder_tb;
     if (random_flow && !hold_ready) begin
       drive_output_ready();
     end
+  endtask
+
+  // Advance one clock cycle with rst_n changing just before the edge
+  // In zero-delay simulation the edge still captures the new level. The ports are observed after the change,
+  // because with test_mode high it reaches them at once.
+  task automatic tick_changing_reset(input bit level);
+    @(negedge clk);
+    #(period_ns * 0.4);
+    rst_n = level;
+    #(period_ns * 0.05);
+    observe();
+    @(posedge clk);
+    #(period_ns * 0.1);
   endtask
 
   // Draw m_axis_tready in runs of 1 to 8 cycles, and hold each status beat 1 to 20 cycles
@@ -462,9 +532,34 @@ module ldpc_decoder_tb;
     s_axis_tuser = item[97];
     s_axis_tlast = item[96];
     s_axis_tvalid = 1'b1;
+    offer_cycle = cycle + 1;
     do begin
       tick();
     end while (!input_transfer);
+
+    // Check the first beat after a reset is taken at the first edge after the reset ends
+    if (access_pending) begin
+      check_access();
+    end
+  endtask
+
+  // Check the release latency and the first access after a reset
+  task automatic check_access();
+    int ready_cycle;
+    int expected_cycle;
+    access_pending = 1'b0;
+    ready_cycle = rise_cycle + reset_edges();
+    expected_cycle = (offer_cycle > ready_cycle) ? offer_cycle : ready_cycle;
+    if (input_open_edges != reset_edges()) begin
+      fail($sformatf("s_axis_tready high %0d edges after rst_n rose, expected %0d (test_mode %0d)",
+                     input_open_edges, reset_edges(), test_mode));
+    end
+    if (cycle != expected_cycle) begin
+      fail($sformatf("first beat after the reset offered after edge %0d and accepted at edge %0d after rst_n rose, expected at edge %0d",
+                     offer_cycle - rise_cycle, cycle - rise_cycle + 1, expected_cycle - rise_cycle + 1));
+    end
+    $display("[cycle %0d] s_axis_tready high %0d edges after rst_n rose, first beat offered after edge %0d and accepted at edge %0d",
+             cycle, input_open_edges, offer_cycle - rise_cycle, cycle - rise_cycle + 1);
   endtask
 
   // Apply a reset marker of the input file
@@ -475,12 +570,18 @@ module ldpc_decoder_tb;
     bit mid_cycle;
     int idle_after;
     bit hold_output;
+    bit before_edge;
+    bit accept_held;
+    bit input_idle;
+    int idle_ticks;
     string timing;
     idle_cycles = int'(item[31:0]);
     outputs_before = int'(item[63:32]);
     low_cycles = int'(item[71:64]);
     mid_cycle = item[72];
     hold_output = item[73];
+    before_edge = item[74];
+    accept_held = item[75];
     idle_after = int'(item[87:80]);
 
     // Wait for the idle time, the output beats and the port to reopen after a status beat
@@ -496,44 +597,80 @@ module ldpc_decoder_tb;
       while (!m_axis_tvalid) begin
         tick();
       end
-      $display("[cycle %0d] output beat held at the port through the reset: tdata %h tlast %b", cycle, m_axis_tdata, m_axis_tlast);
+      $display("[cycle %0d] output beat held at the port: tdata %h tlast %b", cycle, m_axis_tdata, m_axis_tlast);
     end
-    timing = mid_cycle ? "between edges" : "at an edge";
-    $display("[cycle %0d] reset %s for %0d cycles, %0d cycles after the last input beat, after %0d output beats",
-             cycle, timing, low_cycles, cycle - last_input_cycle, matched_beats);
+    timing = before_edge ? "0.9 of a period after an edge" : mid_cycle ? "0.3 of a period after an edge" :
+             "0.1 of a period after an edge";
+    $display("[cycle %0d] reset %s for %0d cycles, %0d cycles after the last input beat, after %0d output beats, test_mode %0d",
+             cycle, timing, low_cycles, cycle - last_input_cycle, matched_beats, test_mode);
 
-    // Pull rst_n low with the input offered a beat and the output ready unless held
+    // Offer a beat and take output through the reset
     // The input is offered a one-beat packet. A beat taken before the reset acts is lost with the reset, so
-    // a rejected-packet flag in the next status word shows a beat taken after it.
+    // a rejected-packet flag in the next status word shows a beat taken after it. A held beat stays held
+    // unless the marker accepts it as rst_n falls.
+    input_idle = (port_state == PORT_IDLE);
     hold_ready = 1'b1;
-    m_axis_tready = !hold_output;
-    if (mid_cycle) begin
-      #(period_ns * 0.2);
-      low_cycles++;
-    end
-    rst_n = 1'b0;
+    m_axis_tready = !hold_output || accept_held;
     s_axis_tdata = '0;
     s_axis_tuser = 1'b1;
     s_axis_tlast = 1'b1;
     s_axis_tvalid = 1'b1;
-    reset_window_transfers = 0;
-    repeat (low_cycles) tick();
-    $display("[cycle %0d] %0d beats transferred on the two ports after rst_n fell", cycle, reset_window_transfers);
+    window_input_transfers = 0;
+    window_output_transfers = 0;
+    reset_window = 1'b1;
 
-    // Release and pass the marker of the expected stream
-    rst_n = 1'b1;
+    // Pull rst_n low
+    if (before_edge) begin
+      tick_changing_reset(1'b0);
+      repeat (low_cycles - 1) tick();
+    end else begin
+      if (mid_cycle) begin
+        #(period_ns * 0.2);
+        low_cycles++;
+      end
+      rst_n = 1'b0;
+      repeat (low_cycles) tick();
+    end
+
+    // Release with the input idle and the output ready
+    // The lines carry a one-beat packet, which no cycle may take.
     s_axis_tvalid = 1'b0;
     m_axis_tready = 1'b1;
-    hold_ready = 1'b0;
-
-    // Keep the input idle with a one-beat packet on its lines, which no cycle may take
-    if (idle_after > 0) begin
-      s_axis_tdata = '0;
-      s_axis_tuser = 1'b1;
-      s_axis_tlast = 1'b1;
-      repeat (idle_after) tick();
-      $display("[cycle %0d] input idle for %0d cycles after the reset", cycle, idle_after);
+    if (before_edge) begin
+      tick_changing_reset(1'b1);
+    end else begin
+      rst_n = 1'b1;
     end
+
+    // Keep the input idle until the reset ends and for the idle time
+    idle_ticks = 0;
+    while (reset_after_edge() || idle_ticks < idle_after) begin
+      tick();
+      idle_ticks++;
+    end
+    reset_window = 1'b0;
+    hold_ready = 1'b0;
+    if (idle_after > 0) begin
+      $display("[cycle %0d] input idle for %0d cycles after the reset", cycle, idle_ticks);
+    end
+
+    // Check the assertion latency at both ports
+    $display("[cycle %0d] after rst_n fell: s_axis_tready low from edge %0d, m_axis_tvalid low from edge %0d, %0d input and %0d output beats accepted",
+             cycle, input_close_edges, output_close_edges, window_input_transfers, window_output_transfers);
+    if (input_idle && (input_close_edges != reset_edges() || window_input_transfers != reset_edges())) begin
+      fail($sformatf("idle input after rst_n fell: s_axis_tready low from edge %0d with %0d beats accepted, expected edge %0d and %0d beats (test_mode %0d)",
+                     input_close_edges, window_input_transfers, reset_edges(), reset_edges(), test_mode));
+    end
+    if (hold_output && !accept_held && (output_close_edges != reset_edges() || window_output_transfers != 0)) begin
+      fail($sformatf("held output beat after rst_n fell: m_axis_tvalid low from edge %0d, expected edge %0d (test_mode %0d)",
+                     output_close_edges, reset_edges(), test_mode));
+    end
+    if (hold_output && accept_held && window_output_transfers != (test_mode ? 0 : 1)) begin
+      fail($sformatf("held output beat with m_axis_tready high as rst_n fell: %0d beats accepted, expected %0d (test_mode %0d)",
+                     window_output_transfers, test_mode ? 0 : 1, test_mode));
+    end
+
+    // Pass the marker of the expected stream
     last_progress_cycle = cycle;
     if (expected[expected_index][67:65] != 3'b001) begin
       fail($sformatf("case %s: reset reached with expected beat %0d of output frame %0d still missing",
@@ -615,13 +752,22 @@ module ldpc_decoder_tb;
     // Map the test to its cases
     case (test_name)
       "errors":       cases = '{"packet_errors", "frame_errors"};
-      "reset":        cases = '{"reset_idle", "reset_load", "reset_decode", "reset_unload", "reset_held_status"};
-      "reset_unload": cases = '{"reset_unload", "reset_held_status"};
+      "reset":        cases = '{"reset_idle", "reset_load", "reset_decode", "reset_unload", "reset_held_status",
+                                "reset_idle_before_edge", "reset_load_before_edge", "reset_decode_before_edge",
+                                "reset_unload_before_edge", "reset_held_status_before_edge"};
+      "reset_idle":   cases = '{"reset_idle", "reset_idle_before_edge"};
+      "reset_load":   cases = '{"reset_load", "reset_load_before_edge"};
+      "reset_decode": cases = '{"reset_decode", "reset_decode_before_edge"};
+      "reset_unload": cases = '{"reset_unload", "reset_held_status", "reset_unload_before_edge",
+                                "reset_held_status_before_edge"};
       "convergence":  cases = '{"last_layer", "row0_only", "saturated", "variety", "late_slot"};
       "mixed": begin
         cases = '{"packets", "packet_errors", "frame_errors", "reset_idle", "reset_load", "reset_decode", "reset_unload",
-                  "reset_held_status", "limits"};
-        test_mode_cases = '{"reset_idle", "reset_load", "reset_decode", "reset_unload", "reset_held_status"};
+                  "reset_held_status", "reset_idle_before_edge", "reset_load_before_edge", "reset_decode_before_edge",
+                  "reset_unload_before_edge", "reset_held_status_before_edge", "limits"};
+        test_mode_cases = '{"reset_idle", "reset_load", "reset_decode", "reset_unload", "reset_held_status",
+                            "reset_idle_before_edge", "reset_load_before_edge", "reset_decode_before_edge",
+                            "reset_unload_before_edge", "reset_held_status_before_edge"};
       end
       default:        cases = '{test_name};
     endcase
