@@ -164,7 +164,8 @@ ports of release 1.1. Each fix is part of *ldpc_decoder specification* and
        paths to the west and east pins as a port register outside the slices.
      - medium
      - Each slice holds its own copy of the second stage, loaded from the first stage and bypassed in test
-       mode, and its outputs are ANDed only with it. Synthesis keeps the copies apart.
+       mode, and its outputs are ANDed only with it. Synthesis keeps the copies apart. Replaced in release
+       1.2 by the fix of SC-1, which loads the copies from the second stage.
      - resets runs (reset in each phase with both handshakes high, once with the status beat held) and the
        mixed run in test mode: pass on the RTL. Sign-off's port-register item in the release 1.1 run: 0 of 241
        port registers over, 20.5 ps at SS. The same run's crossings check fails on this fix, because the first

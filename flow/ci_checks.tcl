@@ -197,6 +197,34 @@ if {$tied == [llength $scan_flops]} {
   if {[llength $lengths] != $chain_count} {
     lappend failures "[llength $lengths] complete scan chains, $chain_count planned"
   }
+
+  # Check the buffers at scan_out
+  # Each scan_out pin is driven by a buffer whose input comes from the chain's port gate.
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+      lappend failures "scan_out\[$chain\] is missing or unconnected"
+      continue
+    }
+    set driver ""
+    foreach iterm [[$port getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set gate ""
+    if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+      foreach iterm [[[$driver findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set gate [[$iterm getInst] getName]
+        }
+      }
+    }
+    if {![string match scan_out_gate_* $gate]} {
+      set name [expr {$driver eq "" ? "nothing" : [$driver getName]}]
+      lappend failures "scan_out\[$chain\] driven by $name, not by a buffer after its port gate"
+    }
+  }
   set unchained [expr {[llength $scan_flops] - [dict size $chained]}]
   if {$unchained} {
     lappend failures "$unchained scan flops lie in no chain"

@@ -5,26 +5,13 @@ source $flow_dir/timing_setup.tcl
 source $flow_dir/parasitics.tcl
 estimate_parasitics -placement
 
-# Free the gathered registers
-# Global placement held the stream slices and the reset synchronizer's first stage fixed at their pins.
-set block [ord::get_db_block]
-set core [$block getCoreArea]
-set freed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[regexp {^(u_input_slice\.|u_output_slice\.|m_axis_)} $name] && [[$inst getMaster] isSequential]
-      || $name eq "u_reset_sync.stage_first_reg"} {
-    $inst setPlacementStatus PLACED
-    incr freed
-  }
-}
-stage_message "place: $freed gathered registers free to move"
-
 # Move the output buffers to their pins
 # The timing models of the hand-off views leave out the wire between an output buffer and its pin, and global
 # placement had left some output buffers 40 to 50 um inside, beside their logic. At the pin that wire is short.
 # Input buffers stay beside their logic: moved to the pins, m_axis_tready's drove a 40 um wire into the
 # control and missed setup by 45 ps at global routing.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
 set moved 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]

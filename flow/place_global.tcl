@@ -19,8 +19,8 @@ source $flow_dir/pins.tcl
 # Gather the stream slices at their edges
 # Every stream port meets a register of its slice, and each slice shares one clock branch at its edge. The first
 # placement spread the input slice up to 65 um into the die, so each slice register moves to the core edge of its
-# stream, within the height of its pins. The synchronizer's first stage, the one register on the rst_n path, moves
-# to the rst_n pin. Legalized and held fixed, they draw the logic around them in the second placement.
+# stream, within the height of its pins. The synchronizer's two stages, the first of them the one register on
+# the rst_n path, move to the rst_n pin. Legalized and held fixed, they draw the logic around them in the second placement.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 proc pin_centre {bterm} {
@@ -54,11 +54,14 @@ foreach {slice registers pattern side} {
   stage_message [format "global place: %d registers of %s gathered at the %s edge, y %.1f to %.1f um" $gathered \
     $slice $side [expr {$low / 1000.0}] [expr {$high / 1000.0}]]
 }
-set sync_first [$block findInst u_reset_sync.stage_first_reg]
 lassign [pin_centre [$block findBTerm rst_n]] x y
-$sync_first setLocation $x [$core yMin]
-lappend gathered_insts $sync_first
-stage_message [format "global place: u_reset_sync.stage_first_reg moved to the rst_n pin at x %.1f um" [expr {$x / 1000.0}]]
+stage_message [format "global place: the reset synchronizer moved to the rst_n pin at x %.1f um" [expr {$x / 1000.0}]]
+foreach name {u_reset_sync.stage_first_reg u_reset_sync.stage_second_reg} {
+  set inst [$block findInst $name]
+  $inst setLocation $x [$core yMin]
+  lappend gathered_insts $inst
+  set x [expr {$x + [[$inst getMaster] getWidth]}]
+}
 detailed_placement
 foreach inst $gathered_insts {
   $inst setPlacementStatus FIRM
@@ -66,6 +69,13 @@ foreach inst $gathered_insts {
 
 # Place again around the gathered registers
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# Free the gathered registers
+# Timing-driven placement resizes cells, and a fixed register grown in place overlapped its neighbour, which
+# no later legalization may then move.
+foreach inst $gathered_insts {
+  $inst setPlacementStatus PLACED
+}
 
 # Connect the supplies of the new cells
 global_connect

@@ -48,7 +48,7 @@ scan-ci: $(SCAN_TRIAL)/3_2_scan.odb flow/ci_checks.tcl
 
 # The same check on a copy with a plain flop, a scan enable tied low and one flop moved between chains
 # Each expected failure must be named, so a crash, which names none, fails this target.
-SCAN_FAULTS := "plain flops" "SE off scan_en" "7 complete scan chains" "differ by more than one flop" "B off scan_en"
+SCAN_FAULTS := "plain flops" "SE off scan_en" "7 complete scan chains" "differ by more than one flop" "B off scan_en" "not by a buffer after its port gate"
 scan-ci-bad-input: $(SCAN_TRIAL)/3_2_scan.odb flow/ci_checks.tcl tests/flow/scan_faults.tcl
 	@echo "flow: scan checks with tests/flow/scan_faults.tcl, which must fail"
 	@DESIGN_DB=$< FAULT_DB=$(SCAN_TRIAL)/3_2_scan_faults.odb $(OPENROAD_RUN) tests/flow/scan_faults.tcl \

@@ -104,9 +104,10 @@ foreach band $bands {
   lappend chains $chain
 }
 
-# Start a chain with the reset synchronizer
-# Its first stage must not end a chain, where it would drive a port. Placed first, with the second stage
-# right behind it, its output reaches only the second stage, on D and on SI alike.
+# End a chain with the reset synchronizer
+# The pair hangs on an early clock branch of its own. Stitched last, the second stage feeds only the gated
+# scan_out and the link into the first stage runs from a later clock into an earlier one, which adds to its
+# hold margin. A link out of the pair into a flop on a later leaf missed hold at FF by 7.8 ps in release 1.1.
 set reordered {}
 foreach chain $chains {
   set rest {}
@@ -116,7 +117,7 @@ foreach chain $chains {
     }
   }
   if {[lsearch -exact $chain $sync_first] >= 0} {
-    set rest [concat [list $sync_first $sync_second] $rest]
+    lappend rest $sync_first $sync_second
   }
   lappend reordered $rest
 }
@@ -263,13 +264,23 @@ foreach flops $chains {
     set tail_net [odb::dbNet_create $block "scan_tail_$chain"]
     [$last findITerm QN] connect $tail_net
   }
-  port_gate $block "scan_out_gate_$chain" $last $tail_net $out_net
+  set gate_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  port_gate $block "scan_out_gate_$chain" $last $tail_net $gate_net
+
+  # Buffer scan_out at its pin
+  # Every other output leaves through a buffer at its pin, which the hand-off views rely on.
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $gate_net
+  [$buffer findITerm Y] connect $out_net
 
   # Move the ports under the chain ends
   set first_box [$first getBBox]
   set last_box [$last getBBox]
   place_scan_pin $block "scan_in\[$chain\]" [$first_box xMin]
   place_scan_pin $block "scan_out\[$chain\]" [$last_box xMin]
+  set pin_box [[[$block findBTerm "scan_out\[$chain\]"] getBPins] getBBox]
+  $buffer setLocation [expr {[$pin_box xMin] - [[$buffer getMaster] getWidth] / 2}] [[$block getCoreArea] yMin]
+  $buffer setPlacementStatus PLACED
 
   # Measure the chain
   set length 0

@@ -1,6 +1,7 @@
 # Port register clock branches
 # Every register of a stream slice is a port register, as is the reset synchronizer's first stage, and sign-off
-# holds each one within 5% of the period (44.45 ps) of the register mean. They are taken off the tree before it is
+# holds each one within 5% of the period (44.45 ps) of the register mean. The second stage shares the first
+# stage's branch, so the path between them sees only local skew. They are taken off the tree before it is
 # built, and each group gets a branch of its own at its edge: a root buffer at the group's centre and leaf buffers
 # along the strip, fed from a nearby ungated tree net whose arrival puts the group nearest the target. Routing
 # moved port registers up to 39 ps later against the mean than the placement estimate read, so the target is
@@ -15,7 +16,7 @@ proc slice_take_clock_pins {block} {
   set slices {}
   foreach inst [$block getInsts] {
     # The output slice's first slot takes the names of the output ports that it drives
-    if {[$inst getName] eq "u_reset_sync.stage_first_reg"} {
+    if {[regexp {^u_reset_sync\.stage_(first|second)_reg$} [$inst getName]]} {
       set slice u_reset_sync
     } elseif {![regexp {^(u_input_slice|u_output_slice|m_axis)[._]} [$inst getName] -> slice]
         || ![[$inst getMaster] isSequential]} {

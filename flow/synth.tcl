@@ -53,23 +53,28 @@ hierarchy -check -top $design
 select -assert-count 8 w:low_cost_q w:high_cost_q
 setattr -set register_name 1 w:low_cost_q w:high_cost_q
 
-# Keep the reset copies apart
-# Both stream slices and the synchronizer's second stage load the same first stage, and the merge of equal
-# registers made one flop of the three, which then reset the whole design from the west edge and missed setup
-# by 166.8 ps at placement. Every flop of these modules stays a flop of its own.
+# Keep the reset registers apart
+# The internal reset register and both slice copies load the same second stage, and the merge of equal
+# registers made one flop of such copies, which then reset the whole design from the west edge and missed
+# setup by 166.8 ps at placement. Every flop of these modules stays a flop of its own.
 yosys proc
-select -assert-min 3 {stream_in_slice*/t:$dff} {stream_out_slice*/t:$dff} {reset_sync*/t:$dff}
+select -assert-min 5 {stream_in_slice*/t:$dff} {stream_out_slice*/t:$dff} {reset_sync*/t:$dff}
 setattr -set keep 1 {stream_in_slice*/t:$dff} {stream_out_slice*/t:$dff} {reset_sync*/t:$dff}
 
-# Keep the slice registers named
+# Keep the port, reset and packer registers named
 # A register that drives a module output takes the name of the net in the parent, so the output slice's
-# unload-done register came out as u_control.unload_done_reg and the input slice's beat registers as
-# beat_data_*_reg. The attribute keeps the slice's own names, and the synchronizer's first stage keeps its name.
+# unload-done register came out as u_control.unload_done_reg, the input slice's beat registers as
+# beat_data_*_reg and the packer's issue index as u_control.unload_read_address_*_reg. The attribute keeps
+# the module's own names, which the stitching and the tree stage look up.
 select -assert-count 6 stream_in_slice*/w:beat_*
-select -assert-count 2 stream_out_slice*/w:room stream_out_slice*/w:unload_done
-select -assert-count 1 reset_sync*/w:stage_first
+select -assert-count 4 stream_out_slice*/w:room stream_out_slice*/w:unload_done stream_in_slice*/w:reset_copy \
+  stream_out_slice*/w:reset_copy
+select -assert-count 3 reset_sync*/w:stage_first reset_sync*/w:stage_second reset_sync*/w:internal_reset
+select -assert-count 3 output_packer*/w:issue_index output_packer*/w:active output_packer*/w:pending_short
 setattr -set register_name 1 stream_in_slice*/w:beat_* stream_out_slice*/w:room stream_out_slice*/w:unload_done \
-  reset_sync*/w:stage_first
+  stream_in_slice*/w:reset_copy stream_out_slice*/w:reset_copy reset_sync*/w:stage_first \
+  reset_sync*/w:stage_second reset_sync*/w:internal_reset output_packer*/w:issue_index output_packer*/w:active \
+  output_packer*/w:pending_short
 
 # Generic synthesis
 # The state machines keep their RTL encoding. With Yosys's fsm pass, which recoded the phase register of the
@@ -104,7 +109,13 @@ hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
 opt_clean -purge
 
 # Check and report
+# The stitching and the tree stage find these registers by name.
 check -assert -mapped
+select -assert-count 3 c:u_reset_sync.stage_first_reg c:u_reset_sync.stage_second_reg \
+  c:u_reset_sync.internal_reset_reg
+select -assert-count 2 c:u_input_slice.reset_copy_reg c:u_output_slice.reset_copy_reg
+select -assert-count 8 c:u_packer.issue_index_*_reg
+select -assert-count 1 c:u_packer.active_reg
 set stat_args {}
 foreach file [concat $liberty_files $macro_files] {
   lappend stat_args -liberty $file

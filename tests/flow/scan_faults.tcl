@@ -71,5 +71,15 @@ $gate_enable disconnect
 $gate_enable connect $tie_net
 puts "scan faults: scan_in_gate_3 held open"
 
+# Drive scan_out[6] from its port gate straight
+set buffer [$block findInst scan_out_buffer_6]
+set gate_net [[$buffer findITerm A] getNet]
+set out_net [[$buffer findITerm Y] getNet]
+odb::dbInst_destroy $buffer
+[[$block findInst scan_out_gate_6] findITerm Y] disconnect
+[[$block findInst scan_out_gate_6] findITerm Y] connect $out_net
+odb::dbNet_destroy $gate_net
+puts "scan faults: buffer at scan_out\[6\] removed"
+
 write_db $::env(FAULT_DB)
 puts "scan faults: written to $::env(FAULT_DB)"
