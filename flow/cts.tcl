@@ -145,38 +145,206 @@ foreach {pin root} $sram_clock_pins {
   $pin connect [dict get $sram_nets [$macro getName]]
 }
 
+# Find the root of a clock net
+# The root is the first net above it that no buffer drives: a clock gate's output or the clk port.
+proc clock_root {net} {
+  for {set depth 0} {$depth < 30} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+# Check for a register clock pin
+proc is_register_clock {pin} {
+  return [expr {[$pin getIoType] eq "INPUT" && [[$pin getMTerm] getName] eq "CLK"
+    && ![string match ICG* [[[$pin getInst] getMaster] getName]]}]
+}
+
+# Give far groups of a gated clock a leaf of their own
+# The tree builder can stand the leaf buffer of a small gated branch far from the registers that it drives. In
+# the release 1.1 run the packer's issue-index registers (u_control.unload_read_address_* in that netlist),
+# u_packer.active and u_packer.pending_short_0, at x 61 to 69 um, were the only registers of
+# clknet_3_2__leaf_packer_clock, whose buffer stood at x 138 um, and their clock slew after routing was 76.8 ps
+# at TT against the limit of 60 ps. They had not moved since placement.
+# Registers more than 40 um from their leaf buffer are grouped within 30 um of each other. A group joins the
+# nearest leaf of its branch within 40 um of its centre, or else gets a leaf buffer of its own at its centre.
+# The registers keep their places, and a leaf left without registers goes with its dummy loads.
+set micron [$block getDbUnitsPerMicron]
+set far_limit [expr {40 * $micron}]
+set group_span [expr {30 * $micron}]
+set group_index 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set root [[$gate findITerm GCLK] getNet]
+  set leaves [leaf_nets $root]
+  set far {}
+  foreach leaf $leaves {
+    lassign [[[$leaf getFirstOutput] getInst] getLocation] driver_x driver_y
+    foreach sink [$leaf getITerms] {
+      if {![is_register_clock $sink]} {
+        continue
+      }
+      lassign [[$sink getInst] getLocation] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
+        lappend far [list $sink $x $y $leaf]
+      }
+    }
+  }
+  while {[llength $far] > 0} {
+    lassign [lindex $far 0] seed_sink seed_x seed_y seed_leaf
+    set members {}
+    set rest {}
+    foreach item $far {
+      lassign $item sink x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $group_span} {
+        lappend members $item
+      } else {
+        lappend rest $item
+      }
+    }
+    set far $rest
+    set x_sum 0
+    set y_sum 0
+    foreach item $members {
+      incr x_sum [lindex $item 1]
+      incr y_sum [lindex $item 2]
+    }
+    set centre_x [expr {$x_sum / [llength $members]}]
+    set centre_y [expr {$y_sum / [llength $members]}]
+    set near_leaf ""
+    set near_distance $far_limit
+    foreach leaf $leaves {
+      lassign [[[$leaf getFirstOutput] getInst] getLocation] x y
+      set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+      if {$distance <= $near_distance} {
+        set near_leaf $leaf
+        set near_distance $distance
+      }
+    }
+
+    # Build the group's leaf, or join the leaf nearby
+    set seed_buffer [[$seed_leaf getFirstOutput] getInst]
+    lassign [$seed_buffer getLocation] seed_buffer_x seed_buffer_y
+    if {$near_leaf ne ""} {
+      set net $near_leaf
+      set name [[[$near_leaf getFirstOutput] getInst] getName]
+    } else {
+      set master [$seed_buffer getMaster]
+      if {![string match BUF* [$master getName]]} {
+        set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+      }
+
+      # Choose the feed
+      # The group is fed from the net above its leaf whose driver stands nearest to it, through one buffer for
+      # each level between, spread along the way. The group keeps the depth of the other leaves, and the long
+      # wire is split, which a single new leaf fed from the net above would only move to its own input.
+      set feed ""
+      set levels 0
+      set ancestor $seed_buffer
+      while {[string match BUF* [[$ancestor getMaster] getName]]} {
+        set input_net [[$ancestor findITerm A] getNet]
+        if {[$input_net getFirstOutput] eq "NULL"} {
+          break
+        }
+        set ancestor [[$input_net getFirstOutput] getInst]
+        incr levels
+        lassign [$ancestor getLocation] x y
+        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        if {$feed eq "" || $distance < $feed_distance} {
+          set feed $input_net
+          set feed_levels $levels
+          set feed_distance $distance
+          set feed_x $x
+          set feed_y $y
+        }
+      }
+      if {$feed eq ""} {
+        set feed $seed_leaf
+        set feed_levels 1
+        lassign [$seed_buffer getLocation] feed_x feed_y
+      }
+
+      # Place the buffers from the feed to the group's centre
+      set net $feed
+      for {set step 1} {$step <= $feed_levels} {incr step} {
+        set suffix [expr {$step < $feed_levels ? "group_${group_index}_feed_${step}" : "group_${group_index}"}]
+        append suffix _[$root getName]
+        set buffer [odb::dbInst_create $block $master clkbuf_$suffix]
+        set output [odb::dbNet_create $block clknet_$suffix]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation [expr {$feed_x + ($centre_x - $feed_x) * $step / $feed_levels - [$master getWidth] / 2}] \
+          [expr {$feed_y + ($centre_y - $feed_y) * $step / $feed_levels}]
+        $buffer setPlacementStatus PLACED
+        set net $output
+      }
+      set name [$buffer getName]
+      incr group_index
+      lappend leaves $net
+    }
+    set old_leaves {}
+    set moved 0
+    foreach item $members {
+      set sink [lindex $item 0]
+      set leaf [lindex $item 3]
+      if {$leaf ne $net} {
+        dict set old_leaves [$leaf getName] $leaf
+        $sink disconnect
+        $sink connect $net
+        incr moved
+      }
+    }
+    stage_message [format "cts: %d of %d registers of %s at (%.1f, %.1f) moved from %s at (%.1f, %.1f) to %s%s" \
+      $moved [llength $members] [$root getName] [expr {double($centre_x) / $micron}] [expr {double($centre_y) / $micron}] \
+      [$seed_leaf getName] [expr {double($seed_buffer_x) / $micron}] [expr {double($seed_buffer_y) / $micron}] $name \
+      [expr {$near_leaf eq "" ? ", a new leaf fed from [$feed getName], [expr {$feed_levels - 1}] feed buffers between" : ", the leaf nearby"}]]
+
+    # Remove the leaves left without registers
+    dict for {leaf_name leaf} $old_leaves {
+      set loads {}
+      set others 0
+      foreach pin [$leaf getITerms] {
+        if {[$pin getIoType] ne "INPUT"} {
+          continue
+        }
+        set output_pin [[$pin getInst] findITerm Y]
+        if {$output_pin ne "NULL" && [$output_pin getNet] eq "NULL"} {
+          lappend loads [$pin getInst]
+        } else {
+          incr others
+        }
+      }
+      set driver [[$leaf getFirstOutput] getInst]
+      if {$others > 0 || ![string match BUF* [[$driver getMaster] getName]]} {
+        continue
+      }
+      foreach load $loads {
+        odb::dbInst_destroy $load
+      }
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $leaf
+      set leaves [lsearch -all -inline -not -exact $leaves $leaf]
+      stage_message "cts: leaf $leaf_name removed with [llength $loads] dummy loads"
+    }
+  }
+}
+
 # Hang far registers on a leaf of their own clock
 # The tree builder can join a register that stands far from the rest of its clock's registers straight to a
 # net above the leaves. In the closing pass, u_check_b.edge_column_2_reg, placed 110 um west of its unit's
 # tree, hung on a net four levels above the leaves with its driver 112 um away, and its clock slew at TT was
 # 116 ps against the limit of 60 ps. A register clock pin more than 40 um from its driver is moved to the leaf
-# net of the same clock whose driver is nearest, where the leaf is nearer; the leaf buffers are the tree
-# builder's clkbuf_leaf_N_CLOCK cells, and the clock is found by walking up the buffers to a named tree cell.
-proc tree_clock_name {inst} {
-  for {set depth 0} {$depth < 20} {incr depth} {
-    if {[regexp {^clkbuf_(?:leaf_)?[0-9_]+(?:_f)?_(.+)$} [$inst getName] -> name]} {
-      return $name
-    }
-    set input [$inst findITerm A]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      return ""
-    }
-    set driver [[$input getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-  }
-  return ""
-}
-set micron [$block getDbUnitsPerMicron]
-set far_limit [expr {40 * $micron}]
-set leaves_by_clock {}
-foreach inst [$block getInsts] {
-  if {[regexp {^clkbuf_leaf_[0-9]+_(.+)$} [$inst getName] -> name]} {
-    dict lappend leaves_by_clock $name $inst
-  }
-}
+# net below the same root whose driver is nearest, where the leaf is nearer. The leaves are found by walking
+# the tree from its root, because their buffers are named clkbuf_leaf_N_CLOCK where the builder clustered the
+# sinks and clkbuf_L_N__f_CLOCK at the last level of an H-tree where it did not.
+set leaves_by_root {}
 set far_moved 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -189,25 +357,26 @@ foreach net [$block getNets] {
   set driver_inst [$driver getInst]
   lassign [$driver_inst getLocation] driver_x driver_y
   foreach sink [$net getITerms] {
-    if {[$sink getIoType] ne "INPUT" || [[$sink getMTerm] getName] ne "CLK"} {
+    if {![is_register_clock $sink]} {
       continue
     }
     set register [$sink getInst]
-    if {[string match ICG* [[$register getMaster] getName]]} {
-      continue
-    }
     lassign [$register getLocation] x y
     set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
     if {$distance <= $far_limit} {
       continue
     }
-    set clock [tree_clock_name $driver_inst]
-    if {$clock eq "" || ![dict exists $leaves_by_clock $clock]} {
-      continue
+    set root [clock_root $net]
+    if {![dict exists $leaves_by_root [$root getName]]} {
+      set drivers {}
+      foreach leaf [leaf_nets $root] {
+        lappend drivers [[$leaf getFirstOutput] getInst]
+      }
+      dict set leaves_by_root [$root getName] $drivers
     }
     set best ""
     set best_distance $distance
-    foreach leaf [dict get $leaves_by_clock $clock] {
+    foreach leaf [dict get $leaves_by_root [$root getName]] {
       lassign [$leaf getLocation] leaf_x leaf_y
       set leaf_distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
       if {$leaf_distance < $best_distance} {
@@ -216,6 +385,8 @@ foreach net [$block getNets] {
       }
     }
     if {$best eq ""} {
+      stage_message [format "cts: %s stays on %s (%.1f um away), no leaf of %s is nearer" [$register getName] \
+        [$net getName] [expr {double($distance) / $micron}] [$root getName]]
       continue
     }
     $sink disconnect
@@ -313,6 +484,30 @@ set hold_file [open $reports/4_cts_hold_buffers.txt w]
 puts $hold_file $hold_buffers
 close $hold_file
 report_design_area
+
+# Check the clock slew at TT
+# Routing added 16 to 21 ps at TT to the worst register clock pin between this estimate and extraction in
+# earlier runs, so the tree stops at 38 ps on its estimate to keep the routed tree within the limit of 60 ps.
+# The clock gates hang on the long shared nets of the macro tree, which read higher here than after extraction
+# (41.2 against 33.0 ps at u_config_clock_gate.u_icg in the release 1.1 run), so their pins and the macros' are
+# reported only, and the ECO stage holds every clock pin to the limit on the extracted wires.
+source $flow_dir/clock_slew.tcl
+estimate_parasitics -placement -spef_file $build/4_cts_estimate.spef
+add_typical_scene $build/4_cts_estimate_slow.spef
+file delete $build/4_cts_estimate_slow.spef $build/4_cts_estimate_fast.spef
+set tree_slew_limit 38
+set slews [typical_clock_slews]
+report_clock_slews cts $slews
+set over [clock_slews_over $slews $tree_slew_limit register]
+stage_message "cts: [llength $over] register clock pins over $tree_slew_limit ps at TT on the estimate"
+foreach item [lrange $over 0 9] {
+  lassign $item slew pin
+  stage_message [format "cts: clock slew %.1f ps at %s on %s" $slew [get_full_name $pin] \
+    [get_full_name [get_nets -of_objects $pin]]]
+}
+if {[llength $over] > 0} {
+  error "cts: [llength $over] register clock pins over $tree_slew_limit ps at TT on the estimate"
+}
 
 # Save
 write_db $build/4_cts.odb

@@ -249,6 +249,59 @@ source $flow_dir/leakage_recovery.tcl
 recover_leakage 10 300 0.32
 corner_slacks eco "after leakage recovery"
 
+# Repair clock slew at TT
+# Every clock pin must be within 60 ps at TT. The driver of each clock net with a pin over 57 ps becomes SLVT,
+# which keeps its footprint and wires, and the 3 ps under the limit leave room for sign-off's own extraction.
+# A swap gains little where the wire dominates (76.8 to 75.6 ps on the 75 um packer leaf of the release 1.1
+# database), so such a net needs a new leaf from the tree stage. A pin still over the limit is listed, and
+# sign-off's clock check judges it, so that the run still reaches the layout.
+source $flow_dir/clock_slew.tcl
+add_typical_scene $build/5_2_route.spef
+set clock_slew_target 57
+set clock_slew_limit 60
+set clock_kinds {register gate macro}
+set clock_swapped {}
+for {set round 1} {$round <= 3} {incr round} {
+  set slews [typical_clock_slews]
+  set over [clock_slews_over $slews $clock_slew_target $clock_kinds]
+  stage_message [format "eco: clock slew round %d, %d clock pins over %d ps at TT" $round [llength $over] \
+    $clock_slew_target]
+  set swapped 0
+  foreach item $over {
+    set net [[sta::sta_to_db_pin [lindex $item 1]] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [dict exists $clock_swapped [[$driver getInst] getName]]} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [faster_master $inst]
+    if {$master eq "" || $master eq "NULL"} {
+      continue
+    }
+    incr swapped
+    dict set clock_swapped [$inst getName] [$net getName]
+    stage_message [format "eco: clock driver %s (%s) of %s to %s, %.1f ps at %s" [$inst getName] \
+      [[$inst getMaster] getName] [$net getName] [$master getName] [lindex $item 0] [get_full_name [lindex $item 1]]]
+    $inst swapMaster $master
+  }
+  if {$swapped == 0} {
+    break
+  }
+  sta::arrivals_invalid
+}
+set slews [typical_clock_slews]
+report_clock_slews eco $slews
+set over [clock_slews_over $slews $clock_slew_limit $clock_kinds]
+stage_message "eco: [llength $over] clock pins over $clock_slew_limit ps at TT after [dict size $clock_swapped] swaps"
+corner_slacks eco "after the clock slew swaps"
+if {[llength $over] > 0} {
+  foreach item [lrange $over 0 9] {
+    lassign $item slew pin
+    stage_message [format "eco: clock slew %.1f ps at %s on %s" $slew [get_full_name $pin] \
+      [[[sta::sta_to_db_pin $pin] getNet] getName]]
+  }
+}
+
 # Find the changed nets
 # A net needs new wires when one of its cells moved, changed size or is new, or when its pins changed. A swap
 # between flavours keeps the footprint and the pins, so it leaves the wires in place.
