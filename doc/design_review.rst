@@ -5,8 +5,8 @@ ldpc_decoder design review
 The plan was reviewed before design work by working concrete cases through it: area and pin counts against
 the floorplan, timing budgets across boundaries and corners, the clock, reset and power plans, and the
 hazards of the design itself. Rows DR-1 to DR-10 are faults in the plan as first written, rows R2-1 to
-R2-4 faults in the plan after those fixes, and rows RP-1 to RP-5 faults in the plan for the registered stream
-ports of release 1.1. Each fix is part of *ldpc_decoder specification* and
+R2-4 faults in the plan after those fixes, rows RP-1 to RP-5 faults in the plan for the registered stream
+ports of release 1.1, and rows SC-1 to SC-5 faults in the plan for the sign-off closure of release 1.2. Each fix is part of *ldpc_decoder specification* and
 *ldpc_decoder interface*. The bench runs are named as in the test plan of the specification.
 
 .. list-table::
@@ -189,3 +189,48 @@ ports of release 1.1. Each fix is part of *ldpc_decoder specification* and
      - bench check that m_axis_tlast is low whenever m_axis_tvalid is low (it found m_axis_tlast high in the
        first cycle of a reset while the status beat was held, before the AND was added); the four-state
        reset simulation of the synthesized netlist passes.
+   * - SC-1
+     - RP-3 loads both slice reset copies from the synchronizer's first stage, so the first stage feeds
+       three flops where a synchronizer's first stage may feed only its second. Sign-off's crossings item
+       fails on reset/rst_n in the release 1.1 run.
+     - high
+     - The internal reset register and both slice copies are a third register level, each loaded from the
+       second stage, so all three change at one edge. Assertion and release take one cycle more, as
+       *ldpc_decoder interface* (section Reset) states.
+     - resets runs, in each phase with both handshakes high and rst_n changing between edges and 0.9 of a
+       period after one, with the exact latency at both ports and a beat offered in the first cycle after
+       each reset, and the mixed run with the same resets in test mode: pass on the RTL (15 of 15 bench
+       items). A copy of the RTL with the release 1.1 depth fails every run. Sign-off crossings: see
+       SIGNOFF_RESULT.
+   * - SC-2
+     - With both synchronizer flops on their early branch and the next flop of the chain on an ordinary
+       leaf, the scan link out of the second stage repeats the release 1.1 hold miss on the next flop's SI.
+     - medium
+     - Both synchronizer flops stand at the rst_n pin on the synchronizer's own branch, and the pair is
+       stitched at the end of its chain, so the second stage feeds only the gated scan_out and the link into
+       the first stage runs from a later clock into an earlier one.
+     - hold at FF on the global route's estimate in the trial build: +38.6 ps into the first stage's SI,
+       +16.8 ps into the second stage's SI, +24.0 ps into its D. Sign-off slack: see SIGNOFF_RESULT. The shift
+       simulation of the final netlist.
+   * - SC-3
+     - A tree that stops above 50 ps at TT on its estimate can sign off at 65 to 70 ps, because routing added
+       16 to 21 ps at TT to the worst clock pin in earlier runs.
+     - medium
+     - The tree stage stops above 38 ps at TT on its estimate, and the ECO stage reads clock slew at TT on
+       the extracted wires and repairs what is over before fill.
+     - SC3_RESULT
+   * - SC-4
+     - Exporting the second stage to both slices makes synthesis name it after the parent's net, so the
+       stitching stops on the missing synchronizer flops and the tree stage cannot find the pair.
+     - low
+     - Synthesis keeps the names of both synchronizer flops, the internal reset register, the slice copies
+       and the packer's own registers, with count checks on the netlist.
+     - synthesis count checks (stop on a missing name); the CI scan check; the stitching of the release run.
+   * - SC-5
+     - Taken literally, "the only load of rst_n" contradicts the test-mode bypass, which needs rst_n at three
+       multiplexers, so either the bypass loses rst_n or the pin loses its buffer and fails port_buffers.
+     - low
+     - With test_mode low, rst_n's input buffer drives the first stage and the three bypass multiplexers
+       (through one inverter that synthesis shares) and nothing else.
+     - sign-off electrical (port_buffers): see SIGNOFF_RESULT. The four-state reset simulation of the
+       synthesized netlist and its run without a reset; the bench's test-mode resets.

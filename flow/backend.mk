@@ -8,7 +8,7 @@ cts: $(BUILD)/4_cts.odb $(BUILD)/reports/4_cts_clock_slow.txt $(BUILD)/reports/4
 global-route: $(BUILD)/5_1_grt.odb
 
 # Clock tree with setup and hold repair, on the stitched database
-STAGE_INPUTS_cts := flow/cts.tcl flow/scan_enable_tree.tcl flow/slice_branches.tcl $(BACKEND_SCRIPTS)
+STAGE_INPUTS_cts := flow/cts.tcl flow/scan_enable_tree.tcl flow/slice_branches.tcl flow/clock_slew.tcl $(BACKEND_SCRIPTS)
 $(BUILD)/4_cts.odb: $(BUILD)/3_2_scan.odb $(call STAGE_STAMP,cts) | $(BUILD)/logs $(BUILD)/reports
 	@echo "flow: clock tree and repair, log in $(BUILD)/logs/4_cts.log"
 	$(OPENROAD_RUN) $(FLOW_DIR)/cts.tcl > $(BUILD)/logs/4_cts.log 2>&1
@@ -46,7 +46,7 @@ $(BUILD)/5_2_route.spef: $(BUILD)/5_2_route.odb flow/extract.tcl
 	@grep '^flow:' $(BUILD)/logs/5_2_extract.log
 
 # ECO on the routed database: leakage recovery, then setup and hold repair on extracted parasitics
-STAGE_INPUTS_eco := flow/eco.tcl flow/leakage_recovery.tcl $(BACKEND_SCRIPTS)
+STAGE_INPUTS_eco := flow/eco.tcl flow/leakage_recovery.tcl flow/clock_slew.tcl $(BACKEND_SCRIPTS)
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef $(call STAGE_STAMP,eco)
 	@echo "flow: ECO on the routed database, log in $(BUILD)/logs/5_3_eco.log"
 	$(OPENROAD_RUN) $(FLOW_DIR)/eco.tcl > $(BUILD)/logs/5_3_eco.log 2>&1
