@@ -222,6 +222,25 @@ for {set round 1} {$round <= 3} {incr round} {
     if {$master ne "" && $master ne "NULL"} {
       dict set swapped [$inst getName] [list $inst [$inst getMaster]]
       $inst swapMaster $master
+      continue
+    }
+
+    # Sharpen the input of a driver that is SLVT already
+    # The release 1.2 run left one pin at 322.6 ps: an SLVT OAI22x1, the largest of its kind, driving 63 um of
+    # wire, whose input came from a buffer with 33 loads at 166 ps. A sharper input edge gives a sharper
+    # output, so the drivers of its inputs become SLVT too.
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {![$pin isInputSignal] || $net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        continue
+      }
+      set source [[$net getFirstOutput] getInst]
+      set master [faster_master $source]
+      if {$master ne "" && $master ne "NULL" && ![dict exists $swapped [$source getName]]
+          && ![[$source getMaster] isSequential]} {
+        dict set swapped [$source getName] [list $source [$source getMaster]]
+        $source swapMaster $master
+      }
     }
   }
   if {[dict size $swapped] == 0} {

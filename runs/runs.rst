@@ -219,3 +219,24 @@ propagated, and the full pass gives its slack after the ECO on extracted parasit
      - 0 after detailed routing; sign-off drc passes
      - 17,840 (56.23%) without fill
      - release_1_1.rst; SIGNOFF OPEN, 26 pass, crossings, clocks and electrical open under ``signoff/pending``
+   * - trial_b (release 1.2 trial)
+     - third reset level (commit 52c6243), scripts of ab27dd8 with the tree stage of release 1.1
+     - global routing
+     - -47.8 after repair (packer issue-index registers to the bank addresses, their clock 170 ps of slew at SS)
+     - -245.8
+     - +15.0 ps at FF after the hold round; synchronizer links +38.6, +16.8 and +24.0 ps at FF
+     - 0
+     - not run
+     - not read
+     - release_1_2.rst; the packer leaf's wire stands out at every corner, so the tree was changed
+   * - trial_c (release 1.2 trial)
+     - as trial_b, with the tree stage of b493709 (far register groups, clock slew stop)
+     - global routing
+     - -34.6 after repair (unit A's old-message selection, its leaf fed 60 um away by its H-tree buffer; a
+       fresh global route of the same database read -3.6)
+     - -381.1
+     - +2.5 ps at FF after the hold round
+     - 0
+     - not run
+     - 17,800 (56%) after the tree
+     - release_1_2.rst; clock slew at TT 34.1 ps on the tree's estimate, packer group on a leaf of its own

@@ -105,7 +105,10 @@ handshakes ran into the control unit's load and unload logic, 120 to 180 um from
 on the tree and the placement could not meet both the skew and the setup of those paths. The change adds a
 register slice at each stream edge and gives each slice its own copy of the synchronizer's second stage
 (`runs/registered_ports.rst`); the functions of the units are unchanged, and the bench's codeword figure
-stays 7,327 cycles. The first freeze (commit 82d60c1) differed from 0d24561 only where the comparison with
+stays 7,327 cycles. It changed a second time, at commit 52c6243 for release 1.2, because the crossings check of
+the release 1.1 run failed on the synchronizer's first stage, which fed both slice copies as well as the second
+stage (`runs/release_1_1.rst`): the internal reset register and both copies became a third register level
+loaded from the second stage, which adds one cycle to the reset's assertion and release. The first freeze (commit 82d60c1) differed from 0d24561 only where the comparison with
 the RTL showed state held twice (`runs/rtl_registers.rst`). Later RTL changes need a reason from a report, a
 review or a failing test. The outline is fixed with the freeze: 56% of the measured area at 1.5:1, die
 223.56 x 149.04 um with a 2.16 um margin (core 219.24 x 144.72 um).
