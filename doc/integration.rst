@@ -330,13 +330,11 @@ the captured input beats in the order accepted and compare the output beats.
 Figures of the current build
 ============================
 
-The figures below come from the release 1.1 run, which ran ``make signoff`` in a clean clone of commit cad9e8e
-(see *Release 1.1 run* in the run records). That run wrote the views (``make views``), and the source column
-names the target or report of that run that gives each figure. The views check of that run failed on the scan
-ports, which the functional models no longer time behind their gates; the figures of the views check come from
-the check as changed in commit 9f1141a, run on that build, where it passed. The pin tables come from the same
-abstract. Power, leakage of the macros and IR drop rest on the typical-only SRAM views and are estimates. The
-release build is not signed off (see *tacna-ldpc*, section Release 1.1).
+The figures below come from the release 1.2 run, which ran ``make signoff`` in a clean clone of commit 6984240
+(see *Release 1.2 run* in the run records). That run wrote the views (``make views``) and passed the views
+check, and the source column names the target or report of that run that gives each figure. The pin tables
+come from the same abstract. Power, leakage of the macros and IR drop rest on the typical-only SRAM views and
+are estimates. The release build is not signed off (see *tacna-ldpc*, section Release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -347,58 +345,59 @@ release build is not signed off (see *tacna-ldpc*, section Release 1.1).
      - FF
      - Source
    * - Capacitance of the clk pin
-     - 2.6 fF
+     - 2.5 fF
      - 3.0 fF
      - timing models
    * - Insertion delay from the clk pin, earliest to latest register
-     - 283.6 to 394.0 ps
-     - 174.5 to 263.7 ps
+     - 275.2 to 425.5 ps
+     - 175.8 to 293.7 ps
      - timing models, ``make views-check``
    * - Mean register arrival, the reference of the port budgets
-     - 322.2 ps
-     - 202.7 ps
+     - 322.3 ps
+     - 205.2 ps
      - ``make views-check``
    * - Input setup margin left out of the models
-     - 31.0 ps
-     - 19.4 ps
+     - 31.8 ps
+     - 19.7 ps
      - ``make views-check``
    * - Input hold margin left out of the models
-     - 27.4 ps
-     - 15.7 ps
+     - 25.1 ps
+     - 14.7 ps
      - ``make views-check``
    * - Output derate left out of the models, given by a 5% derate in the parent
-     - 28.2 ps
-     - 16.6 ps
+     - 27.7 ps
+     - 16.3 ps
      - ``make views-check``
    * - Earliest output change after the edge at the clk pin, without derates
-     - 428.9 ps
-     - 267.9 ps
+     - 418.2 ps
+     - 257.5 ps
      - ``make views-check``
    * - Largest lead of an output's latest delay over its earliest change
-     - 113.5 ps
-     - 54.7 ps
+     - 102.2 ps
+     - 47.2 ps
      - ``make views-check``
    * - Largest difference between a model arc and the block's analysis
-     - -0.71 ps, ``m_axis_tdata[58]``
-     - -0.69 ps, ``m_axis_tdata[58]``
+     - -0.66 ps, ``m_axis_tdata[48]``
+     - -0.65 ps, ``m_axis_tdata[25]``
      - ``make views-check``
    * - Scan chain lengths
-     - 1,291 flops in each of the eight chains
+     - 1,291 flops in chains 0 to 6, 1,292 in chain 7
      -
      - ``make scan``, chain report
    * - Power of one instance on the sign-off workload at TT and 889 ps (estimate)
-     - 115.9 mW
+     - 116.3 mW
      -
-     - sign-off ``power`` of the release 1.1 run
+     - sign-off ``power`` of the release 1.2 run
    * - Leakage of one instance at TT (macros estimated)
-     - 1,240 uW: cells 80.3 uW, macros 1,160 uW (1,265 uW before leakage recovery)
+     - 1,246 uW: cells 85.6 uW, macros 1,160 uW (1,264 uW before leakage recovery)
      -
      - ``make leakage-report``
    * - Static IR drop inside the block (estimate), limit 2%
-     - VDD 1.15% (8.1 mV), VSS 1.22% (8.5 mV) (met)
+     - VDD 1.15% (8.0 mV), VSS 1.22% (8.5 mV) (met)
      -
-     - sign-off ``ir`` of the release 1.1 run
+     - sign-off ``ir`` of the release 1.2 run
    * - Static IR drop with the bump arrays shifted on the package grid
      - VDD 1.57% (11.0 mV), VSS 1.07% (7.5 mV), with both arrays moved by 25 um in x and y (met)
      -
-     - ``flow/power_sources.tcl`` with ``BUMP_SHIFT=25`` on the release 1.1 build, then sign-off ``ir`` alone
+     - ``flow/power_sources.tcl`` with ``BUMP_SHIFT=25`` on the release 1.1 build, then sign-off ``ir`` alone;
+       not repeated on the release 1.2 build, whose grid and macros are the same

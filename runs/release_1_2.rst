@@ -6,7 +6,89 @@ synchronizer's first stage that fed three flops, the hold miss on the link from 
 scan input of the second, the clock slew of one leaf of the packer's gated branch, and the missing buffers
 at the ``scan_out`` ports.
 
-RELEASE_RESULT
+``make signoff THREADS=8 SIGNOFF_CORES=4 SIGNOFF_FLAGS=--record`` ran in a fresh clone of commit 6984240 beside
+the working checkout, so that the locked limits applied, with an empty build folder and an empty
+``signoff/pending`` (1 h 37 min). It ended SIGNOFF FAIL: 27 checks pass, among them crossings, slack and
+clocks, and electrical fails on one pin. Then ``signoff run signoff/ldpc_decoder.toml --release -j 6 --out
+build/signoff/release`` ran on the same build and ended SIGNOFF FAIL, with 28 checks passing (the record among
+them, 16 of 16 figures within their tolerance) and electrical failing on the same pin. **The design is not
+signed off.** ::
+
+    PASS  crossings    5 of 5 items passed, 106 s
+    FAIL  electrical   11 of 13 items passed, 368 s
+            fail slew/func/SS: 1 pins over; worst u_check_state.ram_write_data_130_reg/D 0.3226 ns (at most 0.32)
+            fail slew/shift/SS: 1 pins over; worst u_check_state.ram_write_data_130_reg/D 0.3226 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed, 369 s
+    PASS  clocks       10 of 10 items passed, 657 s
+    SIGNOFF FAIL ldpc_decoder (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - crossings, reset/rst_n
+     - fail, first stage feeds three flops
+     - pass
+   * - hold at FF, both modes
+     - -7.8 ps
+     - +6.3 ps
+   * - setup at SS
+     - +6.3 ps
+     - +8.3 ps
+   * - clock slew at TT
+     - 76.8 ps, 10 pins over 60 ps
+     - 51.3 ps (``u_check_a.old_state_227_reg``), 0 over
+   * - port-register skew at SS, TT, FF
+     - 20.5, 8.6, 5.3 ps
+     - 31.8, 18.8, 11.8 ps, 0 of 241 over 44.45 ps
+   * - port buffers
+     - fail on the eight ``scan_out`` ports
+     - pass
+   * - slew and capacitance
+     - pass
+     - fail, 322.6 ps against 320 ps at SS on one pin
+   * - clock skew (sign-off figure)
+     - 96.1 ps
+     - 135.8 ps
+   * - utilization
+     - 56.23%
+     - 56.41%
+   * - Vt mix after leakage recovery
+     - LVT 62.0%, RVT 37.6%, SLVT 0.4%
+     - LVT 64.8%, RVT 34.5%, SLVT 0.7%
+   * - cell leakage at TT before and after recovery
+     - 104.4 and 80.3 uW
+     - 104.4 and 85.6 uW
+   * - IR drop, VDD and VSS (estimate)
+     - 1.15% and 1.22%
+     - 1.15% and 1.22%
+   * - power at TT on the workload (estimate)
+     - 115.9 mW
+     - 116.3 mW
+
+The own checks of the run passed: the shift simulation of the final netlist (8 chains) and its cut run, the
+four-state reset simulation and its run without a reset, the targets, the clock and leakage reports, and the
+views check (largest model difference -0.66 ps at SS) with its three broken copies.
+
+The slew miss
+-------------
+
+``u_check_state.ram_write_data_130_reg/D`` is driven by ``_61071_``, an OAI22x1 at x 164.0 um, over 62.6 um of
+wire (27.2 fF) to the register at x 101.4 um, beside the check-state macro. The ECO stage's slew round swapped
+the gate to SLVT, which left the pin 2.6 ps over, and OAI22x1 is the largest OAI22 of the library. The gate's
+input came from ``place16888``, a buffer with 33 loads, at 166 ps of slew. The ECO stage now also swaps the
+drivers of such a gate's inputs to SLVT (commit 6c7d907).
+
+ECO run after the release: ``make signoff THREADS=8 SIGNOFF_CORES=4`` in a clean clone of commit 6c7d907, on a
+copy of the release build, reran from extraction and the ECO stage. The slew round swapped ``place16879`` and
+``place16888`` in a second round and left no pin over; setup at SS stayed +8.3 ps and hold at FF +6.3 ps. It
+ended SIGNOFF FAIL, 27 pass, on two items that the clone carried from before the release: the pending row of the
+slew miss, under which nothing failed any more (``remove the row``), and the record, whose copy of
+``runs/signoff.csv`` predated the release run. Both files are now updated. That run is not a clean run, since
+its stages up to detailed routing are those of the release run, so it does not sign the design off.
+
 
 Reset synchronizer
 ------------------

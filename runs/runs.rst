@@ -240,3 +240,24 @@ propagated, and the full pass gives its slack after the ECO on extracted parasit
      - not run
      - 17,800 (56%) after the tree
      - release_1_2.rst; clock slew at TT 34.1 ps on the tree's estimate, packer group on a leaf of its own
+   * - release 1.2
+     - third reset level, scripts of 6984240, clean clone, empty build
+     - GDS and sign-off
+     - -40.3 routed, +8.3 after the ECO (sign-off: met at every corner)
+     - 0
+     - +6.3 ps at FF (sign-off: met at every corner)
+     - 0
+     - 0 after detailed routing; sign-off drc passes
+     - 17,899 (56.41%) without fill
+     - release_1_2.rst; SIGNOFF FAIL, 27 pass, electrical (one pin at 322.6 ps); --release SIGNOFF FAIL, 28 pass
+   * - ECO after release 1.2
+     - as release 1.2, scripts of 6c7d907 (input drivers of an SLVT gate over the slew limit), rerun from
+       extraction on a copy of the release build
+     - GDS and sign-off
+     - +8.3 (sign-off: met)
+     - 0
+     - +6.3 ps at FF
+     - 0
+     - 0; sign-off drc passes
+     - 17,899 (56.41%) without fill
+     - release_1_2.rst; slew met; SIGNOFF FAIL, 27 pass, on a stale pending row and the old record copy

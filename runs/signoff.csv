@@ -1,15 +1,15 @@
 name,figure,value
 ldpc_decoder,bench_codeword_cycles,7327
-ldpc_decoder,cell_area_um2,9581.6
+ldpc_decoder,cell_area_um2,9640.5
 ldpc_decoder,core_area_um2,31728.4
 ldpc_decoder,die_area_um2,33319.4
 ldpc_decoder,excepted_endpoints,4
 ldpc_decoder,exceptions,5
-ldpc_decoder,hold_slack_ns,-0.00775
+ldpc_decoder,hold_slack_ns,0.006335
 ldpc_decoder,max_delays_ns,0.5
 ldpc_decoder,period_ns,0.889
-ldpc_decoder,power_mw,115.878
-ldpc_decoder,setup_slack_ns,0.006257
-ldpc_decoder,synth_cells,55202
-ldpc_decoder,timed_endpoints,53258
-ldpc_decoder,wire_length_um,494812
+ldpc_decoder,power_mw,116.276
+ldpc_decoder,setup_slack_ns,0.00834
+ldpc_decoder,synth_cells,55290
+ldpc_decoder,timed_endpoints,53263
+ldpc_decoder,wire_length_um,508101

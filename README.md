@@ -8,41 +8,67 @@ returns the corrected payload and a status word on a 64-bit output stream. The b
 
 ![routed layout](runs/final_small.png)
 
-The picture shows the routed design of the release 1.1 run (`runs/release_1_1.rst`, larger in
+The picture shows the routed design of the release 1.2 run (`runs/release_1_2.rst`, larger in
 `runs/final.png`): the four posterior banks and the check-state memory along the north edge, the four edge FIFOs
 of the two check units on the south edge, the input stream on the west edge and the output stream on the east
 edge, each entering through the register slice at its edge.
 
 ## Targets and results
 
-Figures come from the release 1.1 run: `make signoff` in a clean clone of commit cad9e8e with an empty build
-folder, and `signoff run --release` on that build (`runs/release_1_1.rst`, record in `runs/signoff.csv`). The
-hold row also gives the ECO run after the release, which reran the flow from the ECO stage on a copy of that
-build with commit d7cadba. Every SRAM timing, power and IR figure rests on the macros' typical-only views and
-is an estimate.
+Figures come from the release 1.2 run: `make signoff` in a clean clone of commit 6984240 with an empty build
+folder, and `signoff run --release` on that build (`runs/release_1_2.rst`, record in `runs/signoff.csv`). The
+slew row also gives the ECO run after the release, which reran the flow from extraction on a copy of that build
+with commit 6c7d907. Every SRAM timing, power and IR figure rests on the macros' typical-only views and is an
+estimate.
 
 | target | required | measured | source | state |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C with 5% OCV | 889 ps | setup met in both modes at SS, TT and FF, worst +6.3 ps at SS | sign-off `slack` | met |
-| hold at SS and FF, 8 ps uncertainty | no violation | -7.8 ps at FF on one endpoint, the synchronizer's first stage to the scan input of its second, in both modes; +8.8 ps at FF in the ECO run after the release | sign-off `slack` | open in the release run, met in the ECO run after it |
+| core clock at SS, 0.63 V, 100 C with 5% OCV | 889 ps | setup met in both modes at SS, TT and FF, worst +8.3 ps at SS | sign-off `slack` | met |
+| hold at SS and FF, 8 ps uncertainty | no violation | worst +6.3 ps at FF in both modes | sign-off `slack` | met |
 | codeword at eight iterations, load and unload included | at most 7,500 cycles | 7,327 cycles (`bench_codeword_cycles`) | bench, workload | met |
 | cycles per iteration without drains | 768 | 768 (two layers of 384 edge cycles) | by schedule | met |
-| utilization | 56% | 56.23% (cells, taps, tree, hold and repair buffers and macros, 17,840 um2, over a 31,728 um2 core) | `make targets` | met |
+| utilization | 56% | 56.41% (cells, taps, tree, hold and repair buffers and macros, 17,899 um2, over a 31,728 um2 core) | `make targets` | met |
 | outline | 1.5:1, die 33,300 to 33,340 um2 | die 223.56 x 149.04 um (1.5000, 33,319 um2), core 219.24 x 144.72 um | `make targets`, sign-off `goals` | met, fixed at RTL freeze |
 | pins by edge | inputs west, outputs east, clock, reset and scan south | 100 west, 67 east, 20 south, none elsewhere | `make targets` | met |
 | signal routing M2 to M7, power on M8 and M9 | | routed with no violation; DRC and LVS pass | sign-off `routing`, `drc`, `lvs` | met |
-| full scan, eight chains | | 10,328 scan flops in eight chains of 1,291; the shift simulation of the final netlist passes every chain | `make scan-sim-final` | met |
-| port-register skew | 5% of the period, 44.45 ps, at every corner | 20.5 ps at SS, 8.6 ps at TT, 5.3 ps at FF, 0 of 241 port registers over | sign-off `clocks` | met |
-| clock skew, insertion delay and slew | clock slew at most 60 ps at TT | skew 96.1 ps in sign-off (105.4 ps at SS in the own report); clock slew 76.8 ps at TT on 10 pins of one packer leaf | `flow/clock_report.tcl`, sign-off `clocks` | open: clock slew |
-| reset synchronizer | first stage feeds one flop | feeds three: the second stage and the reset copies of both slices | sign-off `crossings` | open |
-| static IR drop | 2% per rail | 1.15% on VDD, 1.22% on VSS; 1.57% and 1.07% with both bump arrays shifted by half a pitch (`--only ir`) | sign-off `ir` | met |
-| slew and capacitance | 320 ps (Liberty) | no pin over at any corner in either mode | sign-off `electrical` | met |
-| port buffers | a buffer at every port | the eight `scan_out` ports are driven straight by their gates with `scan_en` | sign-off `electrical` | open |
-| Vt mix at sign-off | SLVT at most 35%, RVT at least 30% | LVT 62.0%, RVT 37.6%, SLVT 0.4% after leakage recovery (RVT 8.4% before) | `make targets` | met |
-| leakage at TT by Vt class | reported before and after recovery | cells 104.4 uW before (LVT 97.9, RVT 0.5, SLVT 6.0), 80.3 uW after (LVT 70.9, RVT 3.3, SLVT 6.1); macros 1,160 uW (estimate) | `make leakage-report` | reported |
-| power on the sign-off workload | | 115.9 mW at TT (estimate) | sign-off `power` | reported |
-| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | all built; the views check (as changed in commit 9f1141a) passes, largest model difference 0.71 ps at SS | `make views`, `make views-check` | met |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass, crossings, slack, clocks and electrical fail; at the release bars SIGNOFF FAIL: 25 pass, the same four fail; in the ECO run after the release SIGNOFF OPEN: 26 pass, crossings, clocks and electrical open | `make signoff`, `signoff run --release` | open: not signed off |
+| full scan, eight chains | | 10,329 scan flops in eight chains of 1,291 and 1,292; the shift simulation of the final netlist passes every chain | `make scan-sim-final` | met |
+| port-register skew | 5% of the period, 44.45 ps, at every corner | 31.8 ps at SS, 18.8 ps at TT, 11.8 ps at FF, 0 of 241 port registers over | sign-off `clocks` | met |
+| clock skew, insertion delay and slew | clock slew at most 60 ps at TT | skew 135.8 ps in sign-off (147.2 ps at SS in the own report); clock slew 51.3 ps at TT, 0 pins over | `flow/clock_report.tcl`, sign-off `clocks` | met |
+| reset synchronizer | first stage feeds one flop | feeds the second stage only | sign-off `crossings` | met |
+| static IR drop | 2% per rail | 1.15% on VDD, 1.22% on VSS | sign-off `ir` | met |
+| slew and capacitance | 320 ps (Liberty) | one pin at 322.6 ps at SS in both modes (`u_check_state.ram_write_data_130_reg/D`); none over in the ECO run after the release | sign-off `electrical` | open in the release run, met in the ECO run after it |
+| port buffers | a buffer at every port | every port, the eight `scan_out` buffers included | sign-off `electrical` | met |
+| Vt mix at sign-off | SLVT at most 35%, RVT at least 30% | LVT 64.8%, RVT 34.5%, SLVT 0.7% after leakage recovery (RVT 9.6% before) | `make targets` | met |
+| leakage at TT by Vt class | reported before and after recovery | cells 104.4 uW before (LVT 98.0, RVT 0.6, SLVT 5.8), 85.6 uW after (LVT 73.1, RVT 3.2, SLVT 9.3); macros 1,160 uW (estimate) | `make leakage-report` | reported |
+| power on the sign-off workload | | 116.3 mW at TT (estimate) | sign-off `power` | reported |
+| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | all built; the views check passes, largest model difference -0.66 ps at SS | `make views`, `make views-check` | met |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, electrical fails on one slew pin; at the release bars SIGNOFF FAIL: 28 pass, the same item fails | `make signoff`, `signoff run --release` | open: not signed off |
+
+## Release 1.2
+
+Release 1.2 removes the four misses of release 1.1 at their causes (`runs/release_1_2.rst`). The internal reset
+register and both slice reset copies are a third register level loaded from the synchronizer's second stage,
+so the first stage feeds the second and nothing else; reset assertion and release take one cycle more, as the
+interface states, and the codeword figure stays 7,327 cycles. Both synchronizer flops stand at the `rst_n` pin
+on one branch and are stitched at the end of chain 7. The tree stage hangs far register groups of a gated clock
+on a leaf of their own (the packer leaf stood 75 um from its registers) and stops above 38 ps of clock slew at
+TT on its estimate; the ECO stage reads clock slew at TT on the extracted wires. Each `scan_out` pin has a
+buffer after its gate. Synthesis keeps the names of the synchronizer, reset and packer registers.
+
+The release commit is 6984240, from which the release run was made in a clean clone beside the working
+checkout: `make signoff THREADS=8 SIGNOFF_CORES=4 SIGNOFF_FLAGS=--record` with an empty build folder (1 h 37
+min), then `signoff run signoff/ldpc_decoder.toml --release` on that build. The verdicts, as they came out:
+SIGNOFF FAIL, with 27 checks passing (crossings, slack and clocks among them) and electrical failing on one pin,
+322.6 ps of slew against 320 ps at SS at `u_check_state.ram_write_data_130_reg/D`; then, at the release bars,
+SIGNOFF FAIL, with 28 checks passing (the record among them, 16 of 16 figures) and the same item failing.
+**The design is not signed off.**
+
+The slew miss comes from an SLVT OAI22x1, the largest of its kind, driving 63 um of wire from a slow input.
+Commit 6c7d907 makes the ECO stage swap the drivers of such a gate's inputs to SLVT. `make signoff` in a clean
+clone of 6c7d907, on a copy of the release build and rerun from extraction, left no pin over the limit; it ended
+SIGNOFF FAIL on the pending row of that miss, under which nothing failed, and on its outdated copy of the
+record, both updated since. That run is not a clean one, so a clean run of the current commit is the next step
+to sign-off. `signoff/pending` is empty. The annotated tag `v1.2` marks the commit that records this release.
 
 ## Release 1.1
 
@@ -83,19 +109,16 @@ port registers (`runs/port_skew.rst`). That design is not signed off.
 ## What is closed and what is open
 
 Closed: the specification and review table (`doc/`), the Python reference model and its tests, the full RTL
-at ENTRIES 6 with the stream slices, the bench (twelve runs, bit-exact against the model, with the late list slot
-case and test-mode resets in the design's own bench) with the message-cut and check-unit benches, coverage and
-mutants in CI, the constraints of both modes with every exception listed in the specification, and a flow from
-synthesis to GDS and the hand-off views. In the release 1.1 run, setup in both modes at every corner, the
-port-register skew, slew and capacitance, IR drop, placement, routing, DRC, LVS, power, the RTL comparison, the
-bench, coverage, mutants, the gate-level simulations, equivalence, the lock and the own checks pass, except the
-views check, which failed on the scan ports and passes as changed after the release. The hold miss
-of that run is closed by the ECO stage after it (hold +8.8 ps at FF, slack 36 of 36 items, in that ECO run).
+at ENTRIES 6 with the stream slices and the three-level reset synchronizer, the bench (twelve runs, bit-exact
+against the model, with exact reset latencies at both ports), coverage and mutants in CI, the constraints of both
+modes with every exception listed in the specification, and a flow from synthesis to GDS and the hand-off views.
+In the release 1.2 run every sign-off check passes except electrical, whose one slew pin the ECO stage of commit
+6c7d907 mends in the ECO run after the release; the own checks pass.
 
-Open, each listed in `signoff/pending` with its figure: the reset synchronizer's fan-out (crossings), the clock
-slew of one leaf of the packer's gated branch at TT, and the buffers at the `scan_out` ports
-(`runs/release_1_1.rst`). The design is not signed off. The design is flat, so flat timing across a hierarchy does
-not apply.
+Open: a clean run of the current commit, which is needed to sign the design off (release 1.2's clean run failed
+on the one slew pin). Seen and left alone: unit A's branch has a last-level H-tree buffer 60 um from its leaves,
+which sets the worst setup path on the global route's estimate (-34.6 ps before the ECO's swaps); clock skew rose
+to 135.8 ps. The design is flat, so flat timing across a hierarchy does not apply.
 
 ## RTL freeze
 
@@ -124,6 +147,8 @@ supply connections, the floorplan targets, and the scan check (every flop a scan
 complete chains from a trial stitching, lengths within one flop), each with a bad input that must fail.
 CI ran it on the landing of commit 25bd120 and passed in 563 s at CI's ten threads. `.ci/run` in a fresh clone
 of commit 7f3a99d, with an empty HOME, passed in 8 minutes 52 seconds on this machine with no other run going.
+`make ci THREADS=4 SIGNOFF_CORES=3` in a fresh clone of commit 6984240, with an empty HOME, passed in 8 min 24 s
+beside a detailed route.
 
 | target | what it does |
 |---|---|
