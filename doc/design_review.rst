@@ -201,7 +201,7 @@ Each fix is part of *ldpc_decoder specification* and *ldpc_decoder interface*. T
        period after one, with the exact latency at both ports and a beat offered in the first cycle after
        each reset, and the mixed run with the same resets in test mode: pass on the RTL (15 of 15 bench
        items). A copy of the RTL with the release 1.1 depth fails every run. Sign-off crossings in the
-       release 1.2 run: pass (5 of 5 items).
+       release 1.2 and 1.3 runs: pass (5 of 5 items).
    * - SC-2
      - With both synchronizer flops on their early branch and the next flop of the chain on an ordinary
        leaf, the scan link out of the second stage repeats the release 1.1 hold miss on the next flop's SI.
@@ -210,7 +210,7 @@ Each fix is part of *ldpc_decoder specification* and *ldpc_decoder interface*. T
        stitched at the end of its chain, so the second stage feeds only the gated scan_out and the link into
        the first stage runs from a later clock into an earlier one.
      - hold at FF on the global route's estimate in the trial build: +38.6 ps into the first stage's SI,
-       +16.8 ps into the second stage's SI, +24.0 ps into its D. Sign-off slack in the release 1.2 run, without
+       +16.8 ps into the second stage's SI, +24.0 ps into its D. Sign-off slack in the release 1.2 and 1.3 runs, without
        a hold swap on that path: 36 of 36 items, hold +6.3 ps at FF. The shift simulation of the final
        netlist passes.
    * - SC-3
@@ -219,7 +219,7 @@ Each fix is part of *ldpc_decoder specification* and *ldpc_decoder interface*. T
      - medium
      - The tree stage stops above 38 ps at TT on its estimate, and the ECO stage reads clock slew at TT on
        the extracted wires and repairs what is over before fill.
-     - Release 1.2 run: the tree stage's worst register clock pin 29.9 ps at TT on its estimate, the ECO
+     - Release 1.2 and 1.3 runs (the same figures): the tree stage's worst register clock pin 29.9 ps at TT on its estimate, the ECO
        stage's 51.3 ps on the extracted wires, and sign-off clocks 51.3 ps at TT in both modes, 0 of 10,329
        pins over 60 ps.
    * - SC-4
@@ -235,5 +235,5 @@ Each fix is part of *ldpc_decoder specification* and *ldpc_decoder interface*. T
      - low
      - With test_mode low, rst_n's input buffer drives the first stage and the three bypass multiplexers
        (through one inverter that synthesis shares) and nothing else.
-     - sign-off electrical in the release 1.2 run: port_buffers passes (the item fails on one slew pin). The four-state reset simulation of the
+     - sign-off electrical in the release 1.3 run: 13 of 13 items pass, port_buffers among them (in release 1.2 the item failed on one slew pin). The four-state reset simulation of the
        synthesized netlist and its run without a reset; the bench's test-mode resets.

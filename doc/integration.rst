@@ -330,11 +330,12 @@ the captured input beats in the order accepted and compare the output beats.
 Figures of the current build
 ============================
 
-The figures below come from the release 1.2 run, which ran ``make signoff`` in a clean clone of commit 6984240
-(see *Release 1.2 run* in the run records). That run wrote the views (``make views``) and passed the views
+The figures below come from the release 1.3 run, which ran ``make signoff`` in a clean clone of commit 22f11e7
+(see *Release 1.3 run* in the run records). That run wrote the views (``make views``) and passed the views
 check, and the source column names the target or report of that run that gives each figure. The pin tables
 come from the same abstract. Power, leakage of the macros and IR drop rest on the typical-only SRAM views and
-are estimates. The release build is not signed off (see *tacna-ldpc*, section Release 1.2).
+are estimates. The release build is signed off: SIGNOFF PASS in the run and at the release bars (see
+*tacna-ldpc*, section Release 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -387,7 +388,7 @@ are estimates. The release build is not signed off (see *tacna-ldpc*, section Re
    * - Power of one instance on the sign-off workload at TT and 889 ps (estimate)
      - 116.3 mW
      -
-     - sign-off ``power`` of the release 1.2 run
+     - sign-off ``power`` of the release 1.3 run
    * - Leakage of one instance at TT (macros estimated)
      - 1,246 uW: cells 85.6 uW, macros 1,160 uW (1,264 uW before leakage recovery)
      -
@@ -395,9 +396,9 @@ are estimates. The release build is not signed off (see *tacna-ldpc*, section Re
    * - Static IR drop inside the block (estimate), limit 2%
      - VDD 1.15% (8.0 mV), VSS 1.22% (8.5 mV) (met)
      -
-     - sign-off ``ir`` of the release 1.2 run
+     - sign-off ``ir`` of the release 1.3 run
    * - Static IR drop with the bump arrays shifted on the package grid
      - VDD 1.57% (11.0 mV), VSS 1.07% (7.5 mV), with both arrays moved by 25 um in x and y (met)
      -
      - ``flow/power_sources.tcl`` with ``BUMP_SHIFT=25`` on the release 1.1 build, then sign-off ``ir`` alone;
-       not repeated on the release 1.2 build, whose grid and macros are the same
+       not repeated on the release 1.2 and 1.3 builds, whose grid and macros are the same

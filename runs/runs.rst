@@ -261,3 +261,14 @@ propagated, and the full pass gives its slack after the ECO on extracted parasit
      - 0; sign-off drc passes
      - 17,899 (56.41%) without fill
      - release_1_2.rst; slew met; SIGNOFF FAIL, 27 pass, on a stale pending row and the old record copy
+   * - release 1.3
+     - as release 1.2, scripts of 22f11e7 (slew round also sharpens the inputs of an SLVT driver left over),
+       clean clone, empty build
+     - GDS and sign-off
+     - -40.3 routed, +8.3 after the ECO (sign-off: met at every corner)
+     - 0
+     - +6.3 ps at FF (sign-off: met at every corner)
+     - 0
+     - 0 after detailed routing; sign-off drc passes
+     - 17,899 (56.41%) without fill
+     - release_1_3.rst; SIGNOFF PASS, 28 pass; --release SIGNOFF PASS, 29 pass; clock tree figures by branch

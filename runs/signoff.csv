@@ -8,7 +8,7 @@ ldpc_decoder,exceptions,5
 ldpc_decoder,hold_slack_ns,0.006335
 ldpc_decoder,max_delays_ns,0.5
 ldpc_decoder,period_ns,0.889
-ldpc_decoder,power_mw,116.276
+ldpc_decoder,power_mw,116.277
 ldpc_decoder,setup_slack_ns,0.00834
 ldpc_decoder,synth_cells,55290
 ldpc_decoder,timed_endpoints,53263

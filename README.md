@@ -8,18 +8,16 @@ returns the corrected payload and a status word on a 64-bit output stream. The b
 
 ![routed layout](runs/final_small.png)
 
-The picture shows the routed design of the release 1.2 run (`runs/release_1_2.rst`, larger in
+The picture shows the routed design of the release 1.3 run (`runs/release_1_3.rst`, larger in
 `runs/final.png`): the four posterior banks and the check-state memory along the north edge, the four edge FIFOs
 of the two check units on the south edge, the input stream on the west edge and the output stream on the east
 edge, each entering through the register slice at its edge.
 
 ## Targets and results
 
-Figures come from the release 1.2 run: `make signoff` in a clean clone of commit 6984240 with an empty build
-folder, and `signoff run --release` on that build (`runs/release_1_2.rst`, record in `runs/signoff.csv`). The
-slew row also gives the ECO run after the release, which reran the flow from extraction on a copy of that build
-with commit 6c7d907. Every SRAM timing, power and IR figure rests on the macros' typical-only views and is an
-estimate.
+Figures come from the release 1.3 run: `make signoff` in a clean clone of commit 22f11e7 with an empty build
+folder, and `signoff run --release` on that build (`runs/release_1_3.rst`, record in `runs/signoff.csv`). Every
+SRAM timing, power and IR figure rests on the macros' typical-only views and is an estimate.
 
 | target | required | measured | source | state |
 |---|---|---|---|---|
@@ -33,16 +31,39 @@ estimate.
 | signal routing M2 to M7, power on M8 and M9 | | routed with no violation; DRC and LVS pass | sign-off `routing`, `drc`, `lvs` | met |
 | full scan, eight chains | | 10,329 scan flops in eight chains of 1,291 and 1,292; the shift simulation of the final netlist passes every chain | `make scan-sim-final` | met |
 | port-register skew | 5% of the period, 44.45 ps, at every corner | 31.8 ps at SS, 18.8 ps at TT, 11.8 ps at FF, 0 of 241 port registers over | sign-off `clocks` | met |
-| clock skew, insertion delay and slew | clock slew at most 60 ps at TT | skew 135.8 ps in sign-off (147.2 ps at SS in the own report); clock slew 51.3 ps at TT, 0 pins over | `flow/clock_report.tcl`, sign-off `clocks` | met |
+| clock skew, insertion delay and slew | clock slew at most 60 ps at TT | skew 135.8 ps in sign-off (147.2 ps at SS in the own report; by branch in `runs/release_1_3.rst`); clock slew 51.3 ps at TT, 0 pins over | `flow/clock_report.tcl`, `runs/clock_tree_figures.tcl`, sign-off `clocks` | met |
 | reset synchronizer | first stage feeds one flop | feeds the second stage only | sign-off `crossings` | met |
 | static IR drop | 2% per rail | 1.15% on VDD, 1.22% on VSS | sign-off `ir` | met |
-| slew and capacitance | 320 ps (Liberty) | one pin at 322.6 ps at SS in both modes (`u_check_state.ram_write_data_130_reg/D`); none over in the ECO run after the release | sign-off `electrical` | open in the release run, met in the ECO run after it |
+| slew and capacitance | 320 ps (Liberty) | no pin over at any corner in either mode (release 1.2 had one at 322.6 ps) | sign-off `electrical` | met |
 | port buffers | a buffer at every port | every port, the eight `scan_out` buffers included | sign-off `electrical` | met |
 | Vt mix at sign-off | SLVT at most 35%, RVT at least 30% | LVT 64.8%, RVT 34.5%, SLVT 0.7% after leakage recovery (RVT 9.6% before) | `make targets` | met |
 | leakage at TT by Vt class | reported before and after recovery | cells 104.4 uW before (LVT 98.0, RVT 0.6, SLVT 5.8), 85.6 uW after (LVT 73.1, RVT 3.2, SLVT 9.3); macros 1,160 uW (estimate) | `make leakage-report` | reported |
 | power on the sign-off workload | | 116.3 mW at TT (estimate) | sign-off `power` | reported |
 | hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | all built; the views check passes, largest model difference -0.66 ps at SS | `make views`, `make views-check` | met |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, electrical fails on one slew pin; at the release bars SIGNOFF FAIL: 28 pass, the same item fails | `make signoff`, `signoff run --release` | open: not signed off |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass; at the release bars SIGNOFF PASS: 29 pass, the record among them. Notes printed: `rtl` and `equiv` compare only with scan_en = 0 and test_mode = 0 and leave the eight `scan_out` outputs out; `rtl`: "not a full proof: 1 of 33784 compare points rest on 20000 random cycles (state_read_address_a_4)"; `drc` ran on 69 of the die's 345 windows | `make signoff`, `signoff run --release` | met: signed off |
+
+## Release 1.3
+
+Release 1.3 signs the design off from one clean run (`runs/release_1_3.rst`). The only change since the release
+1.2 run is in the ECO stage's slew round (commit 6c7d907): where an SLVT driver is still over the slew limit,
+the drivers of its inputs are swapped to SLVT too. The release 1.2 run had failed on one pin that the round
+left 2.6 ps over; in this run the round's second pass swapped those two input drivers and left no pin over. The
+RTL, constraints, outline and locked limits are those of release 1.2, and every other stage repeated the
+release 1.2 run's figures.
+
+The release commit is 22f11e7, from which the release run was made in a clean clone beside the working
+checkout: `make signoff THREADS=8 SIGNOFF_CORES=4 SIGNOFF_FLAGS=--record` with an empty build folder and an
+empty `signoff/pending` (1 h 20 min to GDS, 1 h 47 min in all), then `signoff run signoff/ldpc_decoder.toml
+--release` on that build. The verdicts, as they came out: SIGNOFF PASS, with 28 checks passing; then, at the
+release bars, SIGNOFF PASS, with 29 checks passing (the record among them, 16 of 16 figures). **The design is
+signed off.** The sign-off `rtl` item is not a full proof for one compare point, `state_read_address_a_4`,
+which rests on 20,000 random cycles, and neither `rtl` nor `equiv` compares the scan outputs or the test modes;
+the own shift simulation of the final netlist covers the chains. The commits after 22f11e7 change only `runs/`,
+the README and the documents. The annotated tag `v1.3` marks the commit that records this release.
+
+The release record also gives the clock tree by branch at SS and TT, the worst clock transitions, the buffers
+farthest from their sinks, the hold buffers by endpoint, and where the skew rose from release 1.1, read from the
+release build by `runs/clock_tree_figures.tcl` and not acted on in this release.
 
 ## Release 1.2
 
@@ -112,13 +133,17 @@ Closed: the specification and review table (`doc/`), the Python reference model 
 at ENTRIES 6 with the stream slices and the three-level reset synchronizer, the bench (twelve runs, bit-exact
 against the model, with exact reset latencies at both ports), coverage and mutants in CI, the constraints of both
 modes with every exception listed in the specification, and a flow from synthesis to GDS and the hand-off views.
-In the release 1.2 run every sign-off check passes except electrical, whose one slew pin the ECO stage of commit
-6c7d907 mends in the ECO run after the release; the own checks pass.
 
-Open: a clean run of the current commit, which is needed to sign the design off (release 1.2's clean run failed
-on the one slew pin). Seen and left alone: unit A's branch has a last-level H-tree buffer 60 um from its leaves,
-which sets the worst setup path on the global route's estimate (-34.6 ps before the ECO's swaps); clock skew rose
-to 135.8 ps. The design is flat, so flat timing across a hierarchy does not apply.
+Signed off: the release 1.3 run of commit 22f11e7 passes every sign-off check, in the run (SIGNOFF PASS, 28
+pass) and at the release bars (SIGNOFF PASS, 29 pass); the own checks pass.
+
+Open: nothing in `signoff/pending`. Seen and left alone, with figures in `runs/release_1_3.rst`: the tree
+builder's H-tree stands buffers of the level above the leaves up to 89 um from the leaf buffers they drive
+(eight over 60 um, on unit A's branch and the free branch), which gives leaf-buffer inputs up to 244 ps of transition at TT, sets the
+latest register arrivals and the worst setup path on the global route's estimate (-34.6 ps before the ECO's
+swaps); clock skew is 135.8 ps (96.1 in release 1.1); 64% of the 4,881 hold buffers sit on scan links; the `rtl`
+item rests one compare point on random cycles. The design is flat, so flat timing across a hierarchy does not
+apply.
 
 ## RTL freeze
 
@@ -148,7 +173,7 @@ complete chains from a trial stitching, lengths within one flop), each with a ba
 CI ran it on the landing of commit 25bd120 and passed in 563 s at CI's ten threads. `.ci/run` in a fresh clone
 of commit 7f3a99d, with an empty HOME, passed in 8 minutes 52 seconds on this machine with no other run going.
 `make ci THREADS=4 SIGNOFF_CORES=3` in a fresh clone of commit 6984240, with an empty HOME, passed in 8 min 24 s
-beside a detailed route.
+beside a detailed route. CI passed on the landing of commit 22f11e7 in 597 s.
 
 | target | what it does |
 |---|---|
