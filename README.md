@@ -58,7 +58,7 @@ empty `signoff/pending` (1 h 20 min to GDS, 1 h 47 min in all), then `signoff ru
 release bars, SIGNOFF PASS, with 29 checks passing (the record among them, 16 of 16 figures). **The design is
 signed off.** The sign-off `rtl` item is not a full proof for one compare point, `state_read_address_a_4`,
 which rests on 20,000 random cycles, and neither `rtl` nor `equiv` compares the scan outputs or the test modes;
-the own shift simulation of the final netlist covers the chains. The commits after 22f11e7 change only `runs/`,
+the own shift simulation of the final netlist covers the shifting of the chains. The commits after 22f11e7 change only `runs/`,
 the README and the documents. The annotated tag `v1.3` marks the commit that records this release.
 
 The release record also gives the clock tree by branch at SS and TT, the worst clock transitions, the buffers
@@ -173,7 +173,7 @@ complete chains from a trial stitching, lengths within one flop), each with a ba
 CI ran it on the landing of commit 25bd120 and passed in 563 s at CI's ten threads. `.ci/run` in a fresh clone
 of commit 7f3a99d, with an empty HOME, passed in 8 minutes 52 seconds on this machine with no other run going.
 `make ci THREADS=4 SIGNOFF_CORES=3` in a fresh clone of commit 6984240, with an empty HOME, passed in 8 min 24 s
-beside a detailed route. CI passed on the landing of commit 22f11e7 in 597 s.
+beside a detailed route. CI passed on the landing of commit 22f11e7 in 597 s. `.ci/run` in a fresh clone of commit 9e89574, with an empty HOME, passed in 10 min 11 s on a newly set up machine with no other run going.
 
 | target | what it does |
 |---|---|
