@@ -16,6 +16,7 @@ include flow/flow.mk
 include flow/scan.mk
 include flow/backend.mk
 include flow/targets.mk
+include flow/tree_report.mk
 
 # Run what CI runs
 # The sign-off runs follow one another on SIGNOFF_CORES cores, beside the flow on THREADS cores and the reset
@@ -85,7 +86,9 @@ reset-sim-bad-input: $(BUILD)/1_synth.v reset-sim
 # which cover what it does not: the scan shift through every chain of the final netlist, the four-state
 # reset simulation, the targets of the specification, the clock tree and the leakage by Vt class. Every
 # step runs to its end (make -k), and the recipe fails if any of them failed.
-OWN_CHECKS := scan-sim-final reset-sim reset-sim-bad-input targets clock-report-final leakage-report views-check \
+OWN_CHECKS := scan-sim-final scan-check scan-check-bad-input reset-sim reset-sim-bad-input targets clock-report-final \
+  tree-report-cts tree-report-grt tree-report-final tree-report-bad-input \
+  leakage-report views-check \
   views-check-bad-input
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-run signoff-record clock-report-final
