@@ -147,6 +147,7 @@ if {$tied == [llength $scan_flops]} {
 } else {
   set chained {}
   set lengths {}
+  set complete {}
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set port [$block findBTerm "scan_in\[$chain\]"]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -155,6 +156,7 @@ if {$tied == [llength $scan_flops]} {
     }
     set net [$port getNet]
     set length 0
+    set order {}
     set end ""
     while {$end eq ""} {
       set next {}
@@ -181,6 +183,7 @@ if {$tied == [llength $scan_flops]} {
         break
       }
       dict set chained [$inst getName] $chain
+      lappend order [$inst getName]
       incr length
       set net [[$inst findITerm QN] getNet]
       if {$net eq "NULL"} {
@@ -190,6 +193,7 @@ if {$tied == [llength $scan_flops]} {
     stage_message "ci: scan chain $chain, $length flops, from scan_in\[$chain\] to $end"
     if {$end eq "scan_out\[$chain\]"} {
       lappend lengths $length
+      dict set complete $chain $order
     } else {
       lappend failures "scan chain $chain ends in $end"
     }
@@ -231,6 +235,46 @@ if {$tied == [llength $scan_flops]} {
   }
   if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
     lappend failures "scan chain lengths [lsort -integer -unique $lengths] differ by more than one flop"
+  }
+
+  # Check the reset synchronizer's place
+  # The first stage must come immediately before the second, and the second must end a complete chain, its QN
+  # feeding no scan input, so that no scan link runs out of the pair into a later clock.
+  set sync_first u_reset_sync.stage_first_reg
+  set sync_second u_reset_sync.stage_second_reg
+  set sync_chain ""
+  dict for {chain order} $complete {
+    if {[lsearch -exact $order $sync_second] >= 0} {
+      set sync_chain $chain
+    }
+  }
+  set second_inst [$block findInst $sync_second]
+  if {[$block findInst $sync_first] eq "NULL" || $second_inst eq "NULL"} {
+    lappend failures "the reset synchronizer flops are missing"
+  } elseif {$sync_chain eq ""} {
+    lappend failures "the reset synchronizer's second stage lies in no complete chain"
+  } else {
+    set order [dict get $complete $sync_chain]
+    set second_index [lsearch -exact $order $sync_second]
+    if {[lindex $order [expr {$second_index - 1}]] ne $sync_first || $second_index == 0} {
+      lappend failures "the reset synchronizer's first stage is not immediately before its second stage in chain $sync_chain"
+    }
+    if {$second_index != [llength $order] - 1} {
+      lappend failures "the reset synchronizer's second stage is not last in chain $sync_chain"
+    }
+    set scan_loads {}
+    foreach load [buffered_loads [[$second_inst findITerm QN] getNet]] {
+      lassign $load kind object
+      if {$kind eq "pin" && [[$object getMTerm] getName] eq "SI"} {
+        lappend scan_loads [[$object getInst] getName]
+      }
+    }
+    if {[llength $scan_loads]} {
+      lappend failures "the reset synchronizer's second stage feeds the scan input of [lrange $scan_loads 0 4]"
+    }
+    stage_message "ci: reset synchronizer in chain $sync_chain, first stage at flop\
+      [expr {[lsearch -exact $order $sync_first] + 1}] and second stage at flop [expr {$second_index + 1}] of\
+      [llength $order], the second stage feeding [llength $scan_loads] scan inputs"
   }
 }
 

@@ -1,5 +1,6 @@
 # Scan chain stitching
 source $::env(FLOW_DIR)/platform.tcl
+source $::env(FLOW_DIR)/scan_ports.tcl
 read_db $build/3_place.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -150,63 +151,7 @@ foreach chain $chains {
 stage_message "scan: $removed scan input ties removed"
 
 # Find the south edge pin slots
-# Scan ports move under the ends of their chains, clear of the other south pins and of the south macros.
-set die [$block getDieArea]
-set south_used {}
-foreach bterm [$block getBTerms] {
-  if {[string match scan_in* [$bterm getName]] || [string match scan_out* [$bterm getName]]} {
-    continue
-  }
-  set box [$bterm getBBox]
-  if {[$box yMin] == [$die yMin]} {
-    lappend south_used [expr {([$box xMin] + [$box xMax]) / 2}]
-  }
-}
-set south_macros {}
-set halo 2000
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[[$inst getMaster] isBlock] && [$box yMin] < [[$block getCoreArea] yMin] + $halo} {
-    lappend south_macros [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}]]
-  }
-}
-set pin_layer [[$db getTech] findLayer M5]
-set pin_pitch [lindex [[$block findTrackGrid $pin_layer] getGridPatternX 0] 2]
-
-# Pick a free pin position near x
-proc pin_slot {x} {
-  global south_used south_macros pin_pitch die
-  set spacing 1000
-  foreach span $south_macros {
-    if {$x > [lindex $span 0] && $x < [lindex $span 1]} {
-      set x [expr {$x - [lindex $span 0] < [lindex $span 1] - $x ? [lindex $span 0] : [lindex $span 1]}]
-    }
-  }
-  set x [expr {max($x, [$die xMin] + 5000)}]
-  set x [expr {min($x, [$die xMax] - 5000)}]
-  set free 0
-  while {!$free} {
-    set free 1
-    foreach used $south_used {
-      if {abs($x - $used) < $spacing} {
-        set free 0
-        set x [expr {$x + $pin_pitch}]
-        break
-      }
-    }
-  }
-  lappend south_used $x
-  return $x
-}
-
-# Place one scan port under a flop
-proc place_scan_pin {block name x} {
-  set box [[[$block findBTerm $name] getBPins] getBBox]
-  set width [expr {([$box xMax] - [$box xMin]) / 1000.0}]
-  set height [expr {([$box yMax] - [$box yMin]) / 1000.0}]
-  place_pin -pin_name $name -layer M5 -location [list [expr {[pin_slot $x] / 1000.0}] 0] \
-    -pin_size [list $width $height] -force_to_die_boundary -placed_status
-}
+scan_pin_slots $block
 
 # Find the buffered scan enable
 set scan_port_loads [[[$block findBTerm scan_en] getNet] getITerms]
@@ -233,8 +178,6 @@ proc port_gate {block name inst input output} {
 # Stitch the chains
 # SDFH has only QN, so every stage inverts. Each flop's QN net also feeds the next SI, and both ports of a
 # chain pass a gate with the scan enable.
-set report [open $build/reports/3_2_scan_chains.txt w]
-puts $report "chain length first last"
 set chain 0
 foreach flops $chains {
   set first [lindex $flops 0]
@@ -274,38 +217,15 @@ foreach flops $chains {
   [$buffer findITerm Y] connect $out_net
 
   # Move the ports under the chain ends
-  set first_box [$first getBBox]
-  set last_box [$last getBBox]
-  place_scan_pin $block "scan_in\[$chain\]" [$first_box xMin]
-  place_scan_pin $block "scan_out\[$chain\]" [$last_box xMin]
-  set pin_box [[[$block findBTerm "scan_out\[$chain\]"] getBPins] getBBox]
-  $buffer setLocation [expr {[$pin_box xMin] - [[$buffer getMaster] getWidth] / 2}] [[$block getCoreArea] yMin]
-  $buffer setPlacementStatus PLACED
-
-  # Measure the chain
-  set length 0
-  set previous $first
-  foreach inst [lrange $flops 1 end] {
-    set a [$previous getBBox]
-    set b [$inst getBBox]
-    set length [expr {$length + abs([$a xMin] - [$b xMin]) + abs([$a yMin] - [$b yMin])}]
-    set previous $inst
-  }
-  puts $report "$chain [llength $flops] [$first getName] [$last getName]"
-  stage_message [format "scan: chain %d, %d flops, %.0f um between flops, from %s to %s" \
-    $chain [llength $flops] [expr {$length / 1000.0}] [$first getName] [$last getName]]
+  place_chain_ports $block $chain $first $last
   incr chain
 }
-close $report
+
+# Report the chains
+write_scan_chains $build/reports/3_2_scan_chains.txt $chains
 
 # Check that every scan flop sits in exactly one chain
-set stitched 0
-foreach flops $chains {
-  incr stitched [llength $flops]
-}
-if {$stitched != $flop_total} {
-  error "scan: $stitched flops stitched out of $flop_total"
-}
+check_scan_chains $block $chains
 foreach inst [$block getInsts] {
   if {[string match TIELO* [[$inst getMaster] getName]]} {
     foreach iterm [[[$inst findITerm L] getNet] getITerms] {

@@ -3,25 +3,65 @@ read_db $::env(DESIGN_DB)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Find the flop that drives a net
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  error "scan faults: [$net getName] has no driver"
+# Check for a buffer or hold buffer
+# After the tree stage's hold repair, scan links can pass such buffers.
+proc is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
 }
 
-# Find the first flop of a chain
-proc head_flop {block chain} {
-  foreach iterm [[$block findNet "scan_head_$chain"] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      return [$iterm getInst]
+# Find the flop that drives a net, through buffers
+proc net_driver {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "scan faults: [$net getName] has no driver"
     }
+    if {![is_buffer [$driver getInst]]} {
+      return [$driver getInst]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+# Find the first flop of a chain, through buffers
+proc head_flop {block chain} {
+  set net [$block findNet "scan_head_$chain"]
+  while {$net ne "NULL"} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return [$iterm getInst]
+      }
+      if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    set net $next
   }
   error "scan faults: chain $chain has no head flop"
 }
+
+# Stitch the reset synchronizer's second stage before its first
+set first [$block findInst u_reset_sync.stage_first_reg]
+set second [$block findInst u_reset_sync.stage_second_reg]
+set tail_pin ""
+for {set chain 0} {$chain < 8} {incr chain} {
+  set pin [[$block findInst "scan_out_gate_$chain"] findITerm A]
+  if {[net_driver [$pin getNet]] eq $second} {
+    set tail_pin $pin
+  }
+}
+if {$tail_pin eq ""} {
+  error "scan faults: the synchronizer's second stage ends no chain"
+}
+set into_first [[$first findITerm SI] getNet]
+[$first findITerm SI] disconnect
+[$second findITerm SI] disconnect
+[$second findITerm SI] connect $into_first
+[$first findITerm SI] connect [[$second findITerm QN] getNet]
+$tail_pin disconnect
+$tail_pin connect [[$first findITerm QN] getNet]
+puts "scan faults: synchronizer stages swapped, the second stage before the first"
 
 # Put back a plain flop at the head of chain 2
 set flop [head_flop $block 2]
