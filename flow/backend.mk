@@ -8,7 +8,8 @@ cts: $(BUILD)/4_cts.odb $(BUILD)/reports/4_cts_clock_slow.txt $(BUILD)/reports/4
 global-route: $(BUILD)/5_1_grt.odb
 
 # Clock tree with setup and hold repair, on the stitched database
-STAGE_INPUTS_cts := flow/cts.tcl flow/scan_enable_tree.tcl flow/slice_branches.tcl flow/clock_slew.tcl $(BACKEND_SCRIPTS)
+STAGE_INPUTS_cts := flow/cts.tcl flow/scan_enable_tree.tcl flow/slice_branches.tcl flow/clock_slew.tcl flow/tree_balance.tcl \
+  flow/scan_restitch.tcl flow/scan_ports.tcl $(BACKEND_SCRIPTS)
 $(BUILD)/4_cts.odb: $(BUILD)/3_2_scan.odb $(call STAGE_STAMP,cts) | $(BUILD)/logs $(BUILD)/reports
 	@echo "flow: clock tree and repair, log in $(BUILD)/logs/4_cts.log"
 	$(OPENROAD_RUN) $(FLOW_DIR)/cts.tcl > $(BUILD)/logs/4_cts.log 2>&1

@@ -60,19 +60,23 @@ dict for {slice pins} $slices {
 # Take the SRAM clock pins off the tree
 # The tree builder would give the macros a tree of their own, balanced apart from the registers that they
 # talk to. Their clock pins are joined to the register tree once it stands.
-set sram_clock_pins {}
+set macro_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach pin [$inst getITerms] {
     if {[[$pin getMTerm] getName] in {clk wclk rclk}} {
-      lappend sram_clock_pins $pin [$pin getNet]
+      set known {}
+      if {[dict exists $macro_pins [$inst getName]]} {
+        set known [lindex [dict get $macro_pins [$inst getName]] 0]
+      }
+      dict set macro_pins [$inst getName] [list [concat $known $pin] [$pin getNet]]
       $pin disconnect
     }
   }
 }
-stage_message "cts: [expr {[llength $sram_clock_pins] / 2}] SRAM clock pins taken off the tree"
+stage_message "cts: [dict size $macro_pins] SRAM clock roots taken off the tree"
 
 # Build the tree
 # Clock wires are estimated on M5 (parasitics setup), and LVT buffers match the flops.
@@ -104,45 +108,6 @@ proc leaf_nets {net} {
     lappend leaves $net
   }
   return $leaves
-}
-
-# Give each SRAM a clock buffer of its own
-# Each macro gets a buffer at its clock pin, fed from the nearest net two levels above the leaves of its branch
-# (below its unit's clock gate for a FIFO). Pins hung on a leaf or on the net above came up to 55 ps after the
-# register mean at SS, and their long wires delayed that net's own registers by up to 100 ps.
-set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set sram_nets {}
-foreach {pin root} $sram_clock_pins {
-  set macro [$pin getInst]
-  if {![dict exists $sram_nets [$macro getName]]} {
-    set pin_box [$pin getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set best ""
-    set best_distance 0
-    foreach leaf [leaf_nets $root] {
-      set upper [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
-      set upper [[[[$upper getFirstOutput] getInst] findITerm A] getNet]
-      lassign [[[$upper getFirstOutput] getInst] getLocation] x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $upper
-        set best_distance $distance
-      }
-    }
-    set name "clkbuf_sram_[string map {. _} [$macro getName]]"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $best
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation $pin_x $pin_y
-    $buffer setPlacementStatus PLACED
-    dict set sram_nets [$macro getName] $net
-    stage_message [format "cts: %s gets %s, fed from %s %.1f um away" [$macro getName] $name [$best getName] \
-      [expr {$best_distance / 1000.0}]]
-  }
-  $pin connect [dict get $sram_nets [$macro getName]]
 }
 
 # Find the root of a clock net
@@ -425,10 +390,43 @@ if {$port_far} {
 repair_clock_nets
 detailed_placement
 
-# Give each slice its branch
+# Rework the tree
+# The tree builder stands the buffers above the leaves on its own grid, up to 89 um from the leaf buffers that
+# they drive, so those leaves saw up to 244 ps of input transition at TT in release 1.3. Each buffer moves to the
+# centre of its loads, a wire still too long gets a repeater, and the early stages above the leaves are delayed
+# to the latest register by measured arrival.
+source $flow_dir/tree_balance.tcl
 set ::clock_tree_built 1
+set clock_root_net [[$block findBTerm clk] getNet]
+tree_remove_delay_chains $block
+tree_rebuild_upper $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+tree_centre_buffers $block $clock_root_net
+set repeaters [tree_repeat_long_nets $block $clock_root_net [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] 70]
+stage_message "cts: $repeaters repeaters on long clock nets"
+tree_centre_buffers $block $clock_root_net
+detailed_placement
+estimate_parasitics -placement
+tree_report_slews $block "after centring"
+write_db $build/4_cts_centred.odb
+tree_balance $block $clock_root_net [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] 4
+detailed_placement
+estimate_parasitics -placement
+tree_report_slews $block "after balancing"
+write_db $build/4_cts_balanced.odb
+
+# Give each slice its branch
 slice_hang $block $slices
 detailed_placement
+
+# Hang the SRAMs by measured arrival
+tree_hang_macros $block $macro_pins [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+detailed_placement
+
+# Stitch the chains through the tree
+source $flow_dir/scan_restitch.tcl
+scan_restitch $block $build
+detailed_placement
+write_db $build/4_cts_tree.odb
 
 # Time the built tree
 # The constraints are read again so that the port budgets count from the propagated clock arrivals.
@@ -511,3 +509,4 @@ if {[llength $over] > 0} {
 
 # Save
 write_db $build/4_cts.odb
+write_verilog $build/4_cts.v

@@ -5,8 +5,11 @@
 # built, and each group gets a branch of its own at its edge: a root buffer at the group's centre and leaf buffers
 # along the strip, fed from a nearby ungated tree net whose arrival puts the group nearest the target. Routing
 # moved port registers up to 39 ps later against the mean than the placement estimate read, so the target is
-# 18 ps before the mean.
-set slice_target_ps -18.0
+# 18 ps before the mean. The synchronizer pair aims at 10 ps before it, so that it does not set the early end of
+# the tree and still keeps room under the port bound.
+set slice_targets_ps {u_input_slice -18.0 u_output_slice -18.0 u_reset_sync -10.0}
+set slice_reach 60
+set slice_delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set slice_leaf_size 20
 set slice_leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set slice_root_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
@@ -131,23 +134,86 @@ proc slice_tap_distance {net root} {
   return [expr {$nearest / 1000.0}]
 }
 
+# Join a branch root to a tap
+# A tap farther than the reach feeds the root through repeaters spread along the way, which are built before
+# the branch is measured, so that the root input stays within the transition aim and the measured offset
+# includes them. Delay buffers at the root then set the aim. The result is the number of repeaters.
+proc slice_connect {block slice root tap delays} {
+  global slice_reach slice_root_master slice_delay_master
+  set input [$root findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  foreach inst [$block getInsts] {
+    if {[string match "clkbuf_${slice}_feed_*" [$inst getName]] || [string match "clkbuf_${slice}_delay_*" [$inst getName]]} {
+      set feed_net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $feed_net
+    }
+  }
+  set distance [slice_tap_distance $tap $root]
+  set count [expr {max(0, int(ceil($distance / $slice_reach)) - 1)}]
+  lassign [$root getLocation] root_x root_y
+  set nearest ""
+  foreach pin [$tap getITerms] {
+    lassign [[$pin getInst] getLocation] x y
+    set pin_distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
+    if {$nearest eq "" || $pin_distance < $nearest} {
+      set nearest $pin_distance
+      set near_x $x
+      set near_y $y
+    }
+  }
+  set net $tap
+  for {set index 1} {$index <= $count} {incr index} {
+    set feed [odb::dbInst_create $block $slice_root_master "clkbuf_${slice}_feed_$index"]
+    set feed_net [odb::dbNet_create $block "clkbuf_${slice}_feed_${index}_net"]
+    $feed_net setSigType CLOCK
+    [$feed findITerm A] connect $net
+    [$feed findITerm Y] connect $feed_net
+    set fraction [expr {double($index) / ($count + 1)}]
+    $feed setLocation [expr {round($near_x + ($root_x - $near_x) * $fraction)}] \
+      [expr {round($near_y + ($root_y - $near_y) * $fraction)}]
+    $feed setPlacementStatus PLACED
+    set net $feed_net
+  }
+  for {set index 1} {$index <= $delays} {incr index} {
+    set delay [odb::dbInst_create $block $slice_delay_master "clkbuf_${slice}_delay_$index"]
+    set delay_net [odb::dbNet_create $block "clkbuf_${slice}_delay_${index}_net"]
+    $delay_net setSigType CLOCK
+    [$delay findITerm A] connect $net
+    [$delay findITerm Y] connect $delay_net
+    $delay setLocation $root_x $root_y
+    $delay setPlacementStatus PLACED
+    set net $delay_net
+  }
+  $input connect $net
+  return $count
+}
+
 # Pick the untried tap that the branch model puts nearest the target
-# The model gives the branch a fixed delay plus 0.1 ps for each um of wire from the tap net to the root. The
-# fixed part is the mean of the measured rounds: single rounds ranged from 24 to 82 ps, because a tap's load
-# also moves the arrival along its net and the register mean.
-proc slice_pick_tap {taps arrivals root fixed_ps tried} {
-  global slice_target_ps
+# The model gives the branch a fixed delay, 0.1 ps for each um of wire from the tap net to the root and 15 ps
+# for each repeater, and the delay buffers fill what is left below the target in whole steps. Each um counts as
+# 0.05 ps of error, so that of two equal taps the nearer wins.
+proc slice_pick_tap {taps arrivals root fixed_ps tried target_ps step_ps} {
+  global slice_reach
   set best ""
   set best_error ""
   foreach tap $taps {
     set net [lindex $tap 0]
-    if {[lsearch -exact $tried $net] >= 0} {
+    if {[lsearch -exact $tried $net] >= 0 || [tree_feeds_branch $net]} {
       continue
     }
-    set predicted [expr {[dict get $arrivals [$net getName]] + $fixed_ps + 0.1 * [slice_tap_distance $net $root]}]
-    set error [expr {abs($predicted - $slice_target_ps)}]
+    set distance [slice_tap_distance $net $root]
+    if {$distance > 3 * $slice_reach} {
+      continue
+    }
+    set repeaters [expr {max(0, int(ceil($distance / $slice_reach)) - 1)}]
+    set predicted [expr {[dict get $arrivals [$net getName]] + $fixed_ps + 0.1 * $distance + 15.0 * $repeaters}]
+    set delays [expr {max(0, round(($target_ps - $predicted) / $step_ps))}]
+    set error [expr {abs($predicted + $delays * $step_ps - $target_ps) + 0.05 * $distance}]
     if {$best eq "" || $error < $best_error} {
-      set best $net
+      set best [list $net $delays]
       set best_error $error
     }
   }
@@ -156,7 +222,7 @@ proc slice_pick_tap {taps arrivals root fixed_ps tried} {
 
 # Hang each slice on a tap and correct the pick from the measured offset
 proc slice_hang {block slices} {
-  global slice_target_ps
+  global slice_targets_ps
   set taps [slice_taps $block]
   estimate_parasitics -placement
   lassign [::clock_arrival::measure clk] name pins means
@@ -169,40 +235,55 @@ proc slice_hang {block slices} {
   stage_message "cts: [llength $taps] ungated tree nets can feed a slice"
   dict for {slice pins} $slices {
     set root [slice_build $block $slice $pins]
-    set input [$root findITerm A]
+    set target [dict get $slice_targets_ps $slice]
 
     # Start from a branch of two buffer stages and a wire, 70 ps, and correct it from each measurement
     set fixed 70.0
-    set fixed_samples {}
+    set step 18.0
     set best_error ""
     set tried {}
-    for {set round 1} {$round <= 8} {incr round} {
-      set tap [slice_pick_tap $taps $arrivals $root $fixed $tried]
-      set distance [slice_tap_distance $tap $root]
-      lappend tried $tap
-      if {[$input getNet] ne "NULL"} {
-        $input disconnect
+    set tap ""
+    for {set round 1} {$round <= 6} {incr round} {
+      if {$tap eq ""} {
+        lassign [slice_pick_tap $taps $arrivals $root $fixed $tried $target $step] tap delays
+        lappend tried $tap
       }
-      $input connect $tap
+      set distance [slice_tap_distance $tap $root]
+      set repeated [slice_connect $block $slice $root $tap $delays]
       estimate_parasitics -placement
       set offset [slice_mean_offset_ps $pins]
       set tap_arrival [dict get $arrivals [$tap getName]]
-      stage_message [format "cts: %s round %d, tap %s at %+.1f ps and %.0f um, registers at %+.1f ps from the mean" \
-        $slice $round [$tap getName] $tap_arrival $distance $offset]
-      set error [expr {abs($offset - $slice_target_ps)}]
+      stage_message [format "cts: %s round %d, tap %s at %+.1f ps and %.0f um through %d repeaters and %d delay buffers,\
+        registers at %+.1f ps from the mean" $slice $round [$tap getName] $tap_arrival $distance $repeated $delays $offset]
+      set error [expr {abs($offset - $target)}]
       if {$best_error eq "" || $error < $best_error} {
         set best_error $error
-        set best_tap $tap
+        set best [list $tap $delays]
       }
-      if {$error < 5.0} {
+      if {$error < 6.0} {
         break
       }
-      lappend fixed_samples [expr {$offset - $tap_arrival - 0.1 * $distance}]
-      set fixed [expr {[tcl::mathop::+ {*}$fixed_samples] / [llength $fixed_samples]}]
+
+      # Correct the delay buffers, or the tap where none are left to take out
+      if {[info exists last_offset] && $last_tap eq $tap && $last_delays != $delays} {
+        set step [expr {max(8.0, abs(($offset - $last_offset) / ($delays - $last_delays)))}]
+      }
+      set last_offset $offset
+      set last_tap $tap
+      set last_delays $delays
+      set change [expr {round(($target - $offset) / $step)}]
+      if {$change != 0 && $delays + $change >= 0} {
+        incr delays $change
+      } else {
+        set fixed [expr {$offset - $delays * $step - $tap_arrival - 0.1 * $distance - 15.0 * $repeated}]
+        set tap ""
+      }
     }
-    $input disconnect
-    $input connect $best_tap
-    stage_message [format "cts: %s hung on %s, %.1f ps from the target" $slice [$best_tap getName] $best_error]
+    unset -nocomplain last_offset
+    lassign $best tap delays
+    slice_connect $block $slice $root $tap $delays
+    stage_message [format "cts: %s hung on %s through %d delay buffers, %.1f ps from the target" $slice [$tap getName] \
+      $delays $best_error]
   }
   estimate_parasitics -placement
 }

@@ -1,0 +1,787 @@
+# Clock tree rework
+
+# Find the timing pin of a database pin
+proc tree_sta_pin {pin} {
+  return [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+}
+
+# List the clock stages that a net drives
+# Each item is the load pin, its instance and the net that the instance drives: tree buffers and clock gates
+# with a connected output. Dummy loads, whose output is open, are left out.
+proc tree_stage_loads {net} {
+  set stages {}
+  foreach pin [$net getITerms] {
+    if {[$pin getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$pin getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match BUF* $master_name]} {
+      set output [[$inst findITerm Y] getNet]
+    } elseif {[string match ICG* $master_name] && [[$pin getMTerm] getName] eq "CLK"} {
+      set output [[$inst findITerm GCLK] getNet]
+    } else {
+      continue
+    }
+    if {$output ne "NULL"} {
+      lappend stages [list $pin $inst $output]
+    }
+  }
+  return $stages
+}
+
+# List the dummy loads of a net
+proc tree_dummy_loads {net} {
+  set dummies {}
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {[$pin getIoType] eq "INPUT" && [string match BUF* [[$inst getMaster] getName]]
+        && [[$inst findITerm Y] getNet] eq "NULL"} {
+      lappend dummies $inst
+    }
+  }
+  return $dummies
+}
+
+# Check for a register or macro clock pin
+proc tree_is_sink {pin} {
+  if {[$pin getIoType] ne "INPUT"} {
+    return 0
+  }
+  set master [[$pin getInst] getMaster]
+  if {[$master isBlock]} {
+    return 1
+  }
+  return [expr {[[$pin getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]]}]
+}
+
+# Give every clock net its height above the sinks
+# A net that drives a sink has height 0, whatever else it drives, and any other net is one above its highest
+# stage load.
+proc tree_heights {net heights_name} {
+  upvar 1 $heights_name heights
+  set height -1
+  foreach pin [$net getITerms] {
+    if {[tree_is_sink $pin]} {
+      set height 0
+    }
+  }
+  foreach stage [tree_stage_loads $net] {
+    set child [tree_heights [lindex $stage 2] heights]
+    if {$height != 0} {
+      set height [expr {max($height, $child + 1)}]
+    }
+  }
+  dict set heights [$net getName] [list $net [expr {max($height, 0)}]]
+  return [expr {max($height, 0)}]
+}
+
+# Check for a buffer in a chain
+# A buffer whose only load is another tree stage is a delay or wire buffer of a chain, which stands along the
+# way from the chain's driver to the chain's end rather than at its load.
+proc tree_in_chain {inst} {
+  if {![string match BUF* [[$inst getMaster] getName]] || [regexp {^clkbuf_(port_clk|repeat_)} [$inst getName]]} {
+    return 0
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} {
+    return 0
+  }
+  set loads 0
+  foreach pin [$output getITerms] {
+    if {[$pin getIoType] ne "INPUT"} {
+      continue
+    }
+    if {[tree_is_sink $pin]} {
+      return 0
+    }
+    set load [$pin getInst]
+    if {[string match BUF* [[$load getMaster] getName]] && [[$load findITerm Y] getNet] eq "NULL"} {
+      continue
+    }
+    incr loads
+  }
+  return [expr {$loads == 1}]
+}
+
+# Find where a load pin counts for its driver
+# A chain counts at its end.
+proc tree_load_point {pin} {
+  for {set depth 0} {$depth < 50} {incr depth} {
+    set inst [$pin getInst]
+    if {![tree_in_chain $inst]} {
+      break
+    }
+    set stages [tree_stage_loads [[$inst findITerm Y] getNet]]
+    set pin [lindex $stages 0 0]
+  }
+  set box [$pin getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+# Find the centre of a net's load pins
+# Dummy loads follow their driver and do not count.
+proc tree_load_centre {net} {
+  set x_sum 0.0
+  set y_sum 0.0
+  set count 0
+  foreach pin [$net getITerms] {
+    if {[$pin getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$pin getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] eq "NULL"} {
+      continue
+    }
+    lassign [tree_load_point $pin] x y
+    set x_sum [expr {$x_sum + $x}]
+    set y_sum [expr {$y_sum + $y}]
+    incr count
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [list [expr {round($x_sum / $count)}] [expr {round($y_sum / $count)}]]
+}
+
+# Stand a cell with its centre at a point
+proc tree_place_at {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Find the centre of a cell
+proc tree_inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+# Move every tree buffer to the centre of its loads
+# The lowest buffers move first, so that each level above centres on the places below it. The buffer at the
+# clk pin stays, because it takes the port's wire, and so do the repeaters, which stand halfway along theirs.
+# The buffers of a chain are then spread evenly between the chain's driver and its end.
+proc tree_centre_buffers {block root_net} {
+  set heights {}
+  tree_heights $root_net heights
+  set top [tcl::mathfunc::max {*}[lmap item [dict values $heights] {lindex $item 1}]]
+  set moved 0
+  set worst 0.0
+  set chain_heads {}
+  for {set level 0} {$level <= $top} {incr level} {
+    dict for {name item} $heights {
+      lassign $item net height
+      if {$height != $level} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {![string match BUF* [[$inst getMaster] getName]] || [regexp {^clkbuf_(port_clk|repeat_)} [$inst getName]]} {
+        continue
+      }
+      if {[tree_in_chain $inst]} {
+        set upper_driver [[[$inst findITerm A] getNet] getFirstOutput]
+        if {$upper_driver ne "NULL" && ![tree_in_chain [$upper_driver getInst]]} {
+          lappend chain_heads $inst
+        }
+        continue
+      }
+      set centre [tree_load_centre $net]
+      if {$centre eq ""} {
+        continue
+      }
+      lassign $centre x y
+      lassign [tree_inst_centre $inst] old_x old_y
+      set worst [expr {max($worst, (abs($old_x - $x) + abs($old_y - $y)) / 1000.0)}]
+      tree_place_at $inst $x $y
+      foreach dummy [tree_dummy_loads $net] {
+        tree_place_at $dummy $x $y
+      }
+      incr moved
+    }
+  }
+
+  # Spread the chains
+  foreach head $chain_heads {
+    set chain [list $head]
+    set inst $head
+    while {[tree_in_chain $inst]} {
+      set end [lindex [tree_stage_loads [[$inst findITerm Y] getNet]] 0 0]
+      set inst [$end getInst]
+      if {[tree_in_chain $inst]} {
+        lappend chain $inst
+      }
+    }
+    lassign [tree_inst_centre [[[[$head findITerm A] getNet] getFirstOutput] getInst]] start_x start_y
+    set box [$end getBBox]
+    set end_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set end_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set count [llength $chain]
+    for {set index 0} {$index < $count} {incr index} {
+      set fraction [expr {($index + 1.0) / ($count + 1.0)}]
+      set buffer [lindex $chain $index]
+      tree_place_at $buffer [expr {$start_x + ($end_x - $start_x) * $fraction}] \
+        [expr {$start_y + ($end_y - $start_y) * $fraction}]
+      foreach dummy [tree_dummy_loads [[$buffer findITerm Y] getNet]] {
+        tree_place_at $dummy [expr {$start_x + ($end_x - $start_x) * $fraction}] \
+          [expr {$start_y + ($end_y - $start_y) * $fraction}]
+      }
+    }
+  }
+  stage_message [format "cts: %d tree buffers moved to the centre of their loads, the farthest by %.1f um, %d chains spread" \
+    $moved $worst [llength $chain_heads]]
+}
+
+# Split a clock net whose far loads stand too long a wire away
+# The loads beyond the reach are driven by a repeater halfway to their centre, fed from the net. A clock gate
+# drives half as far as a tree buffer.
+proc tree_repeat_long_nets {block root_net master reach} {
+  set micron [$block getDbUnitsPerMicron]
+  set heights {}
+  tree_heights $root_net heights
+  set added 0
+  dict for {name item} $heights {
+    set net [lindex $item 0]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set net_reach $reach
+    if {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set net_reach [expr {$reach / 2.0}]
+    }
+    set box [[$driver getInst] getBBox]
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set far {}
+    set farthest 0
+    foreach pin [$net getITerms] {
+      if {[$pin getIoType] ne "INPUT" || [$pin getInst] eq [$driver getInst]} {
+        continue
+      }
+      set pin_box [$pin getBBox]
+      set distance [expr {abs(([$pin_box xMin] + [$pin_box xMax]) / 2 - $driver_x)
+        + abs(([$pin_box yMin] + [$pin_box yMax]) / 2 - $driver_y)}]
+      if {$distance > $net_reach * $micron} {
+        lappend far $pin
+        set farthest [expr {max($farthest, $distance)}]
+      }
+    }
+    if {[llength $far] == 0} {
+      continue
+    }
+    # A lone far load takes a longer wire, which does not branch
+    if {[llength $far] == 1 && $farthest <= 1.5 * $net_reach * $micron} {
+      continue
+    }
+    set repeater_name "clkbuf_repeat_${added}_[string map {. _ / _} [$net getName]]"
+    set repeater [odb::dbInst_create $block $master $repeater_name]
+    set output [odb::dbNet_create $block clknet_repeat_${added}]
+    $output setSigType CLOCK
+    foreach pin $far {
+      $pin disconnect
+      $pin connect $output
+    }
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $output
+    lassign [tree_load_centre $output] x y
+    set x [expr {($x + $driver_x) / 2}]
+    set y [expr {($y + $driver_y) / 2}]
+    tree_place_at $repeater $x $y
+    incr added
+    stage_message [format "cts: %s drives %d loads beyond %.0f um through %s" [$net getName] [llength $far] $reach \
+      $repeater_name]
+  }
+  return $added
+}
+
+# Read the late clock arrival of every register at both corners
+# The result maps each register clock pin's name to its slow and fast arrival in ps.
+proc tree_arrivals {} {
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure clk] name pins means
+  set arrivals {}
+  dict for {pin corners} $pins {
+    dict set arrivals [get_full_name $pin] [list [sta::time_sta_ui [dict get $corners slow]] \
+      [sta::time_sta_ui [dict get $corners fast]]]
+  }
+  return [list $arrivals [sta::time_sta_ui [dict get $means slow]] [sta::time_sta_ui [dict get $means fast]]]
+}
+
+# Find the latest and earliest slow arrival below a net
+proc tree_span {net arrivals spans_name} {
+  upvar 1 $spans_name spans
+  set latest ""
+  set earliest ""
+  foreach pin [$net getITerms] {
+    if {![tree_is_sink $pin] || [[$pin getInst] getMaster] eq "" || [[[$pin getInst] getMaster] isBlock]} {
+      continue
+    }
+    set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    if {![dict exists $arrivals $name]} {
+      continue
+    }
+    set arrival [lindex [dict get $arrivals $name] 0]
+    set latest [expr {$latest eq "" ? $arrival : max($latest, $arrival)}]
+    set earliest [expr {$earliest eq "" ? $arrival : min($earliest, $arrival)}]
+  }
+  foreach stage [tree_stage_loads $net] {
+    lassign [tree_span [lindex $stage 2] $arrivals spans] child_latest child_earliest
+    if {$child_latest ne ""} {
+      set latest [expr {$latest eq "" ? $child_latest : max($latest, $child_latest)}]
+      set earliest [expr {$earliest eq "" ? $child_earliest : min($earliest, $child_earliest)}]
+    }
+  }
+  dict set spans [$net getName] [list $latest $earliest]
+  return [list $latest $earliest]
+}
+
+# Delay a stage by buffers at its input
+proc tree_delay_stage {block pin master count tag} {
+  set inst [$pin getInst]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set net [$pin getNet]
+  for {set step 0} {$step < $count} {incr step} {
+    set name "clkbuf_balance_${tag}_$step"
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block clknet_balance_${tag}_$step]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    tree_place_at $buffer $x $y
+    set net $output
+  }
+  $pin disconnect
+  $pin connect $net
+}
+
+# Balance the stages below a net against a target
+# Each stage above the leaves whose latest register is short of the target by most of a buffer's delay gets
+# buffers at its input. The shortfall is counted again below it, so the leaves themselves carry no balancing.
+proc tree_balance_below {block net target offset spans master step_ps tag_name inserted_name} {
+  upvar 1 $tag_name tag
+  upvar 1 $inserted_name inserted
+  foreach stage [tree_stage_loads $net] {
+    lassign $stage pin inst child
+    lassign [dict get $spans [$child getName]] latest earliest
+    if {$latest eq ""} {
+      continue
+    }
+    set upper [expr {[llength [tree_stage_loads $child]] > 0}]
+    set shortfall [expr {$target - $latest - $offset}]
+    set count [expr {$upper ? int(floor($shortfall / $step_ps)) : 0}]
+    set added $offset
+    if {$count > 0} {
+      tree_delay_stage $block $pin $master $count $tag
+      incr tag
+      incr inserted $count
+      set added [expr {$offset + $count * $step_ps}]
+    }
+    if {$upper} {
+      tree_balance_below $block $child $target $added $spans $master $step_ps tag inserted
+    }
+  }
+}
+
+# Remove the tree builder's delay chains
+# Its latency balancing strings delay buffers ahead of whole branches, which this balancing would only stack
+# upon. Each chain's load goes back to the net ahead of the chain.
+proc tree_remove_delay_chains {block} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach pin [$output getITerms] {
+      if {[$pin getIoType] eq "INPUT"} {
+        lappend loads $pin
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach pin $loads {
+      $pin disconnect
+      $pin connect $input
+    }
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  stage_message "cts: $removed delay buffers of the tree builder removed"
+}
+
+# Balance the tree by measured arrivals
+# The first round sets the target at the latest register, and each round delays the early stages above the
+# leaves by whole buffers that do not pass it. The buffer's delay is taken at the top of its range, so the
+# rounds approach the target from below.
+proc tree_balance {block root_net master rounds} {
+  set step_ps 24.0
+  set tag 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    lassign [tree_arrivals] arrivals mean_slow mean_fast
+    set spans {}
+    lassign [tree_span $root_net $arrivals spans] latest earliest
+    stage_message [format "cts: balance round %d, registers %.1f to %.1f ps at SS, skew %.1f ps, mean %.1f ps" \
+      $round $earliest $latest [expr {$latest - $earliest}] $mean_slow]
+    if {$round == 1} {
+      set target $latest
+    }
+    set inserted 0
+    tree_balance_below $block $root_net $target 0.0 $spans $master $step_ps tag inserted
+    stage_message "cts: balance round $round, $inserted buffers added"
+    if {$inserted == 0} {
+      break
+    }
+  }
+}
+
+# Check whether a net already feeds a side branch
+# A slice branch or an SRAM buffer on a net shifts the net's own arrival, so each side branch takes a net of its
+# own.
+proc tree_feeds_branch {net} {
+  foreach pin [$net getITerms] {
+    if {[regexp {^clkbuf_(sram_|u_\w+_(root|feed_\d+)$)} [[$pin getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# List the nets below a clock net
+proc tree_nets_below {net} {
+  set nets [list $net]
+  foreach stage [tree_stage_loads $net] {
+    lappend nets {*}[tree_nets_below [lindex $stage 2]]
+  }
+  return $nets
+}
+
+# Read the arrival at a net's driver output at both corners, in ps
+proc tree_net_arrival {net} {
+  set driver [$net getFirstOutput]
+  set pin [tree_sta_pin $driver]
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $arrival clk slow] || ![dict exists $arrival clk fast]} {
+    return {}
+  }
+  return [list [sta::time_sta_ui [dict get $arrival clk slow]] [sta::time_sta_ui [dict get $arrival clk fast]]]
+}
+
+# List the register clock pins that a macro talks to
+# They are the registers that start the paths into its inputs and end the paths from its outputs.
+proc tree_macro_registers {macro} {
+  set inputs {}
+  set outputs {}
+  foreach pin [$macro getITerms] {
+    if {[$pin getNet] eq "NULL" || [[$pin getNet] getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set sta_pin [tree_sta_pin $pin]
+    if {[$pin getIoType] eq "INPUT"} {
+      lappend inputs $sta_pin
+    } elseif {[$pin getIoType] eq "OUTPUT"} {
+      lappend outputs $sta_pin
+    }
+  }
+  set registers {}
+  foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+    set inst [$pin instance]
+    if {![[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
+      dict set registers "[get_full_name $inst]/CLK" 1
+    }
+  }
+  foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+    set inst [$pin instance]
+    if {![[[sta::sta_to_db_inst $inst] getMaster] isBlock] && [get_property $pin direction] eq "input"} {
+      dict set registers "[get_full_name $inst]/CLK" 1
+    }
+  }
+  return [dict keys $registers]
+}
+
+# Hang each macro's clock buffer on the tree net that puts it early against its registers
+# The macros ask 50 ps of hold on every input, so each clock pin aims at 30 ps before the mean of the registers
+# that it talks to, at SS and at FF. The candidates are the nets below the macro's own clock root, and the pick
+# is corrected from each measurement, as for the slice branches. The buffer stands halfway between the tap's
+# driver and the pin, so that neither the tap net nor the buffer drives the whole way.
+proc tree_hang_macros {block macro_pins master} {
+  set aim -30.0
+  set micron [$block getDbUnitsPerMicron]
+  lassign [tree_arrivals] arrivals mean_slow mean_fast
+  dict for {macro_name item} $macro_pins {
+    lassign $item pins root
+    set macro [$block findInst $macro_name]
+    set registers {}
+    foreach name [tree_macro_registers $macro] {
+      if {[dict exists $arrivals $name]} {
+        lappend registers $name
+      }
+    }
+    if {[llength $registers] == 0} {
+      error "cts: no clocked register talks to $macro_name"
+    }
+    set slow_sum 0.0
+    set fast_sum 0.0
+    foreach name $registers {
+      lassign [dict get $arrivals $name] slow fast
+      set slow_sum [expr {$slow_sum + $slow}]
+      set fast_sum [expr {$fast_sum + $fast}]
+    }
+    set register_slow [expr {$slow_sum / [llength $registers]}]
+    set register_fast [expr {$fast_sum / [llength $registers]}]
+
+    # Build the buffer at the pin
+    set pin_box [[lindex $pins 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set name "clkbuf_sram_[string map {. _} $macro_name]"
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    foreach pin $pins {
+      $pin connect $output
+    }
+    tree_place_at $buffer $pin_x $pin_y
+    set input [$buffer findITerm A]
+    set sta_pin [tree_sta_pin [lindex $pins 0]]
+
+    # List the candidates with their arrivals
+    set candidates {}
+    foreach net [tree_nets_below $root] {
+      if {[$net getFirstOutput] eq "NULL" || $net eq $output || [tree_feeds_branch $net]} {
+        continue
+      }
+      set arrival [tree_net_arrival $net]
+      if {$arrival eq ""} {
+        continue
+      }
+      lassign $arrival slow fast
+      lassign [[[$net getFirstOutput] getInst] getLocation] x y
+      set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $micron}]
+      lappend candidates [list $net $slow $fast $distance]
+    }
+
+    # Pick, measure and correct
+    set fixed_slow 25.0
+    set fixed_fast 15.0
+    set tried {}
+    set best ""
+    for {set round 1} {$round <= 6} {incr round} {
+      set pick ""
+      foreach candidate $candidates {
+        lassign $candidate net slow fast distance
+        if {[lsearch -exact $tried $net] >= 0 || $distance > 60.0} {
+          continue
+        }
+        set slow_offset [expr {$slow + $fixed_slow + 0.1 * $distance - $register_slow}]
+        set fast_offset [expr {$fast + $fixed_fast + 0.06 * $distance - $register_fast}]
+        set error [expr {max(abs($slow_offset - $aim), abs($fast_offset - $aim))}]
+        if {$pick eq "" || $error < $pick_error} {
+          set pick $candidate
+          set pick_error $error
+        }
+      }
+      if {$pick eq ""} {
+        break
+      }
+      lassign $pick net slow fast distance
+      lappend tried $net
+      if {[$input getNet] ne "NULL"} {
+        $input disconnect
+      }
+      $input connect $net
+      lassign [tree_inst_centre [[$net getFirstOutput] getInst]] tap_x tap_y
+      tree_place_at $buffer [expr {($tap_x + $pin_x) / 2}] [expr {($tap_y + $pin_y) / 2}]
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+      set arrival [::clock_arrival::at_vertex [lindex [$sta_pin vertices] 0] rise 1]
+      set pin_slow [sta::time_sta_ui [dict get $arrival clk slow]]
+      set pin_fast [sta::time_sta_ui [dict get $arrival clk fast]]
+      set slow_offset [expr {$pin_slow - $register_slow}]
+      set fast_offset [expr {$pin_fast - $register_fast}]
+      set error [expr {max(abs($slow_offset - $aim), abs($fast_offset - $aim))}]
+      stage_message [format "cts: %s round %d, tap %s %.0f um away, pin %+.1f ps at SS and %+.1f ps at FF from its %d registers" \
+        $macro_name $round [$net getName] $distance $slow_offset $fast_offset [llength $registers]]
+      if {$best eq "" || $error < $best_error} {
+        set best $net
+        set best_error $error
+        set best_offsets [list $slow_offset $fast_offset]
+      }
+      if {$error < 10.0} {
+        break
+      }
+      set fixed_slow [expr {$pin_slow - $slow - 0.1 * $distance}]
+      set fixed_fast [expr {$pin_fast - $fast - 0.06 * $distance}]
+    }
+    $input disconnect
+    $input connect $best
+    lassign [tree_inst_centre [[$best getFirstOutput] getInst]] tap_x tap_y
+    tree_place_at $buffer [expr {($tap_x + $pin_x) / 2}] [expr {($tap_y + $pin_y) / 2}]
+    stage_message [format "cts: %s hung on %s, %+.1f ps at SS and %+.1f ps at FF from its registers" \
+      $macro_name [$best getName] {*}$best_offsets]
+  }
+  estimate_parasitics -placement
+}
+
+# Report the worst slow-corner transitions at clock-net input pins
+proc tree_report_slews {block label} {
+  set slews {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach pin [$net getITerms] {
+      if {[$pin getIoType] ne "INPUT"} {
+        continue
+      }
+      set sta_pin [tree_sta_pin $pin]
+      set slew [expr {max([get_property $sta_pin slew_max_rise], [get_property $sta_pin slew_max_fall])}]
+      lappend slews [list $slew [get_full_name $sta_pin] [$net getName]]
+    }
+  }
+  foreach item [lrange [lsort -real -decreasing -index 0 $slews] 0 4] {
+    stage_message [format "cts: %s, clock transition %.1f ps at SS at %s on %s" $label {*}$item]
+  }
+}
+
+# Collect the leaf inputs below a net
+# A leaf input is the input of a buffer that drives a sink, or a sink that hangs on the net itself. A leaf that
+# also drives buffers gives those up to the new tree, so that every register stands one leaf below it. Every
+# other buffer on the way is gathered for removal with its dummy loads.
+proc tree_collect {net leaves_name upper_name {with_sinks 1}} {
+  upvar 1 $leaves_name leaves
+  upvar 1 $upper_name upper
+  if {$with_sinks} {
+    foreach pin [$net getITerms] {
+      if {[tree_is_sink $pin]} {
+        lappend leaves $pin
+      }
+    }
+  }
+  foreach pin [$net getITerms] {
+    if {[$pin getIoType] ne "INPUT" || [tree_is_sink $pin]} {
+      continue
+    }
+    set inst [$pin getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} {
+      lappend upper $inst
+      continue
+    }
+    set drives_sink 0
+    foreach load [$output getITerms] {
+      if {[tree_is_sink $load]} {
+        set drives_sink 1
+      }
+    }
+    if {$drives_sink} {
+      lappend leaves $pin
+      tree_collect $output leaves upper 0
+    } else {
+      lappend upper $inst
+      tree_collect $output leaves upper
+    }
+  }
+}
+
+# Split pins by place into groups of at most six
+# Each cut runs across the longer side of the pins' box and leaves a whole number of full groups on one side.
+proc tree_split {points} {
+  set size 6
+  set count [llength $points]
+  if {$count <= $size} {
+    return [list $points]
+  }
+  set xs [lmap item $points {lindex $item 1}]
+  set ys [lmap item $points {lindex $item 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $index $points]
+  set groups [expr {($count + $size - 1) / $size}]
+  set cut [expr {$size * (($groups + 1) / 2)}]
+  return [concat [tree_split [lrange $sorted 0 [expr {$cut - 1}]]] [tree_split [lrange $sorted $cut end]]]
+}
+
+# Build a tree over some pins, six loads a buffer
+# Each level groups the inputs of the level below by place and stands a buffer at each group's centre.
+proc tree_build_quad {block pins master prefix counter_name} {
+  upvar 1 $counter_name counter
+  while {1} {
+    set points {}
+    foreach pin $pins {
+      set box [$pin getBBox]
+      lappend points [list $pin [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set inputs {}
+    foreach group [tree_split $points] {
+      set name "clkbuf_${prefix}_$counter"
+      set buffer [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block "clknet_${prefix}_$counter"]
+      incr counter
+      $net setSigType CLOCK
+      [$buffer findITerm Y] connect $net
+      foreach item $group {
+        set pin [lindex $item 0]
+        $pin disconnect
+        $pin connect $net
+      }
+      lassign [tree_load_centre $net] x y
+      tree_place_at $buffer $x $y
+      lappend inputs [$buffer findITerm A]
+    }
+    if {[llength $inputs] == 1} {
+      return [lindex $inputs 0]
+    }
+    set pins $inputs
+  }
+}
+
+# Rebuild the levels above the leaves below each register root
+# The tree builder joins the leaves to its own grid, whose branches wander across a unit: in release 1.3 a
+# check unit's path went back and forth over 60 um at each level. The leaves below each clock gate and below
+# the ungated register root are joined again by a tree that groups them by place, so each buffer drives up to
+# six loads near its centre.
+proc tree_rebuild_upper {block master} {
+  set roots {}
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      lappend roots [list [[$inst findITerm GCLK] getNet] [string map {_clock_gate.u_icg "" u_ ""} [$inst getName]]]
+    } elseif {[string match clkbuf_regs_* [$inst getName]]} {
+      lappend roots [list [[$inst findITerm Y] getNet] regs]
+    }
+  }
+  foreach item $roots {
+    lassign $item root prefix
+    set leaves {}
+    set upper {}
+    tree_collect $root leaves upper
+    set old_nets {}
+    foreach inst $upper {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend old_nets $output
+      }
+      odb::dbInst_destroy $inst
+    }
+    set counter 0
+    set top [tree_build_quad $block $leaves $master "tree_$prefix" counter]
+    $top connect $root
+    foreach net $old_nets {
+      if {[llength [$net getITerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+    stage_message "cts: [llength $leaves] leaves below [$root getName] joined by $counter buffers, [llength $upper] old ones removed"
+  }
+}
