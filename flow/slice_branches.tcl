@@ -85,10 +85,8 @@ proc slice_centre {pins} {
 }
 
 proc slice_buffer {block master name pins} {
-  set buffer [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
+  set buffer [tree_add_buffer $block $master $name ${name}_net]
+  set net [[$buffer findITerm Y] getNet]
   foreach pin $pins {
     $pin connect $net
   }
@@ -165,27 +163,22 @@ proc slice_connect {block slice root tap delays} {
     }
   }
   set net $tap
+  set stages {}
   for {set index 1} {$index <= $count} {incr index} {
-    set feed [odb::dbInst_create $block $slice_root_master "clkbuf_${slice}_feed_$index"]
-    set feed_net [odb::dbNet_create $block "clkbuf_${slice}_feed_${index}_net"]
-    $feed_net setSigType CLOCK
-    [$feed findITerm A] connect $net
-    [$feed findITerm Y] connect $feed_net
     set fraction [expr {double($index) / ($count + 1)}]
-    $feed setLocation [expr {round($near_x + ($root_x - $near_x) * $fraction)}] \
-      [expr {round($near_y + ($root_y - $near_y) * $fraction)}]
-    $feed setPlacementStatus PLACED
-    set net $feed_net
+    lappend stages [list feed_$index $slice_root_master [expr {round($near_x + ($root_x - $near_x) * $fraction)}] \
+      [expr {round($near_y + ($root_y - $near_y) * $fraction)}]]
   }
   for {set index 1} {$index <= $delays} {incr index} {
-    set delay [odb::dbInst_create $block $slice_delay_master "clkbuf_${slice}_delay_$index"]
-    set delay_net [odb::dbNet_create $block "clkbuf_${slice}_delay_${index}_net"]
-    $delay_net setSigType CLOCK
-    [$delay findITerm A] connect $net
-    [$delay findITerm Y] connect $delay_net
-    $delay setLocation $root_x $root_y
-    $delay setPlacementStatus PLACED
-    set net $delay_net
+    lappend stages [list delay_$index $slice_delay_master $root_x $root_y]
+  }
+  foreach stage $stages {
+    lassign $stage suffix master x y
+    set buffer [tree_add_buffer $block $master "clkbuf_${slice}_$suffix" "clkbuf_${slice}_${suffix}_net"]
+    [$buffer findITerm A] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [[$buffer findITerm Y] getNet]
   }
   $input connect $net
   return $count

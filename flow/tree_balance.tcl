@@ -5,6 +5,15 @@ proc tree_sta_pin {pin} {
   return [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
 }
 
+# Create a clock buffer with a net of its own at its output
+proc tree_add_buffer {block master name net_name} {
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  return $buffer
+}
+
 # List the clock stages that a net drives
 # Each item is the load pin, its instance and the net that the instance drives: tree buffers and clock gates
 # with a connected output. Dummy loads, whose output is open, are left out.
@@ -278,15 +287,13 @@ proc tree_repeat_long_nets {block root_net master reach} {
       continue
     }
     set repeater_name "clkbuf_repeat_${added}_[string map {. _ / _} [$net getName]]"
-    set repeater [odb::dbInst_create $block $master $repeater_name]
-    set output [odb::dbNet_create $block clknet_repeat_${added}]
-    $output setSigType CLOCK
+    set repeater [tree_add_buffer $block $master $repeater_name "clknet_repeat_${added}"]
+    set output [[$repeater findITerm Y] getNet]
     foreach pin $far {
       $pin disconnect
       $pin connect $output
     }
     [$repeater findITerm A] connect $net
-    [$repeater findITerm Y] connect $output
     lassign [tree_load_centre $output] x y
     set x [expr {($x + $driver_x) / 2}]
     set y [expr {($y + $driver_y) / 2}]
@@ -347,14 +354,10 @@ proc tree_delay_stage {block pin master count tag} {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set net [$pin getNet]
   for {set step 0} {$step < $count} {incr step} {
-    set name "clkbuf_balance_${tag}_$step"
-    set buffer [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block clknet_balance_${tag}_$step]
-    $output setSigType CLOCK
+    set buffer [tree_add_buffer $block $master "clkbuf_balance_${tag}_$step" "clknet_balance_${tag}_$step"]
     [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
     tree_place_at $buffer $x $y
-    set net $output
+    set net [[$buffer findITerm Y] getNet]
   }
   $pin disconnect
   $pin connect $net
@@ -541,10 +544,8 @@ proc tree_hang_macros {block macro_pins master} {
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     set name "clkbuf_sram_[string map {. _} $macro_name]"
-    set buffer [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block ${name}_net]
-    $output setSigType CLOCK
-    [$buffer findITerm Y] connect $output
+    set buffer [tree_add_buffer $block $master $name ${name}_net]
+    set output [[$buffer findITerm Y] getNet]
     foreach pin $pins {
       $pin connect $output
     }
@@ -724,12 +725,9 @@ proc tree_build_quad {block pins master prefix counter_name} {
     }
     set inputs {}
     foreach group [tree_split $points] {
-      set name "clkbuf_${prefix}_$counter"
-      set buffer [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block "clknet_${prefix}_$counter"]
+      set buffer [tree_add_buffer $block $master "clkbuf_${prefix}_$counter" "clknet_${prefix}_$counter"]
+      set net [[$buffer findITerm Y] getNet]
       incr counter
-      $net setSigType CLOCK
-      [$buffer findITerm Y] connect $net
       foreach item $group {
         set pin [lindex $item 0]
         $pin disconnect
