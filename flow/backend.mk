@@ -7,13 +7,22 @@ BACKEND_SCRIPTS := flow/corners.tcl flow/timing_setup.tcl flow/parasitics.tcl $(
 cts: $(BUILD)/4_cts.odb $(BUILD)/reports/4_cts_clock_slow.txt $(BUILD)/reports/4_cts_clock_fast.txt
 global-route: $(BUILD)/5_1_grt.odb
 
-# Clock tree with setup and hold repair, on the stitched database
-STAGE_INPUTS_cts := flow/cts.tcl flow/scan_enable_tree.tcl flow/slice_branches.tcl flow/clock_slew.tcl flow/tree_balance.tcl \
+# Clock tree and the chains stitched through it, on the trial stitching's database
+STAGE_INPUTS_cts := flow/cts.tcl flow/scan_enable_tree.tcl flow/slice_branches.tcl flow/tree_balance.tcl \
   flow/scan_restitch.tcl flow/scan_ports.tcl $(BACKEND_SCRIPTS)
-$(BUILD)/4_cts.odb: $(BUILD)/3_2_scan.odb $(call STAGE_STAMP,cts) | $(BUILD)/logs $(BUILD)/reports
-	@echo "flow: clock tree and repair, log in $(BUILD)/logs/4_cts.log"
-	$(OPENROAD_RUN) $(FLOW_DIR)/cts.tcl > $(BUILD)/logs/4_cts.log 2>&1
+$(BUILD)/4_cts_tree.odb: $(BUILD)/3_2_scan.odb $(call STAGE_STAMP,cts) | $(BUILD)/logs $(BUILD)/reports
+	@echo "flow: clock tree, log in $(BUILD)/logs/4_cts_tree.log"
+	$(OPENROAD_RUN) $(FLOW_DIR)/cts.tcl > $(BUILD)/logs/4_cts_tree.log 2>&1
+	@grep '^flow:' $(BUILD)/logs/4_cts_tree.log | grep -v -E 'round [0-9]+, tap|loads beyond'
+$(BUILD)/reports/4_cts_scan_chains.txt: $(BUILD)/4_cts_tree.odb
+
+# Setup and hold repair on the tree
+STAGE_INPUTS_cts_repair := flow/cts_repair.tcl flow/clock_slew.tcl $(BACKEND_SCRIPTS)
+$(BUILD)/4_cts.odb: $(BUILD)/4_cts_tree.odb $(call STAGE_STAMP,cts_repair) | $(BUILD)/logs $(BUILD)/reports
+	@echo "flow: clock tree repair, log in $(BUILD)/logs/4_cts.log"
+	$(OPENROAD_RUN) $(FLOW_DIR)/cts_repair.tcl > $(BUILD)/logs/4_cts.log 2>&1
 	@grep '^flow:' $(BUILD)/logs/4_cts.log
+$(BUILD)/4_cts.v: $(BUILD)/4_cts.odb
 
 # Timing, skew and insertion delay of the tree, one corner a session
 $(BUILD)/reports/4_cts_clock_%.txt: $(BUILD)/4_cts.odb flow/clock_report.tcl $(BACKEND_SCRIPTS)

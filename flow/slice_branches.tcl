@@ -135,7 +135,8 @@ proc slice_tap_distance {net root} {
 # Join a branch root to a tap
 # A tap farther than the reach feeds the root through repeaters spread along the way, which are built before
 # the branch is measured, so that the root input stays within the transition aim and the measured offset
-# includes them. Delay buffers at the root then set the aim. The result is the number of repeaters.
+# includes them. Delay buffers at the root then set the aim. The result is the number of repeaters and the
+# distance from the tap.
 proc slice_connect {block slice root tap delays} {
   global slice_reach slice_root_master slice_delay_master
   set input [$root findITerm A]
@@ -151,6 +152,7 @@ proc slice_connect {block slice root tap delays} {
   }
   set distance [slice_tap_distance $tap $root]
   set count [expr {max(0, int(ceil($distance / $slice_reach)) - 1)}]
+  set result [list $count $distance]
   lassign [$root getLocation] root_x root_y
   set nearest ""
   foreach pin [$tap getITerms] {
@@ -181,7 +183,7 @@ proc slice_connect {block slice root tap delays} {
     set net [[$buffer findITerm Y] getNet]
   }
   $input connect $net
-  return $count
+  return $result
 }
 
 # Pick the untried tap that the branch model puts nearest the target
@@ -241,8 +243,7 @@ proc slice_hang {block slices} {
         lassign [slice_pick_tap $taps $arrivals $root $fixed $tried $target $step] tap delays
         lappend tried $tap
       }
-      set distance [slice_tap_distance $tap $root]
-      set repeated [slice_connect $block $slice $root $tap $delays]
+      lassign [slice_connect $block $slice $root $tap $delays] repeated distance
       estimate_parasitics -placement
       set offset [slice_mean_offset_ps $pins]
       set tap_arrival [dict get $arrivals [$tap getName]]

@@ -7,9 +7,6 @@ TREE_CORNERS := SS TT FF
 TREE_SCRIPTS := flow/clock_tree_report.tcl flow/parasitics.tcl $(FUNC_SDC)
 TREE_MERGE = $(PYTHON) scripts/clock_tree_report.py
 
-# The tree stage writes the chain report with its database
-$(TREE_CHAINS): $(BUILD)/4_cts.odb ;
-
 .PHONY: tree-report-cts tree-report-grt tree-report-final tree-report-bad-input
 tree-report-cts: $(TREE_REPORTS)/4_cts_tree_report.txt
 tree-report-grt: $(TREE_REPORTS)/5_1_grt_tree_report.txt
