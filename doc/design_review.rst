@@ -6,7 +6,8 @@ The plan was reviewed before design work by working concrete cases through it: a
 the floorplan, timing budgets across boundaries and corners, the clock, reset and power plans, and the
 hazards of the design itself. Rows DR-1 to DR-10 are faults in the plan as first written, rows R2-1 to
 R2-4 faults in the plan after those fixes, rows RP-1 to RP-5 faults in the plan for the registered stream
-ports of release 1.1, and rows SC-1 to SC-5 faults in the plan for the sign-off closure of release 1.2.
+ports of release 1.1, rows SC-1 to SC-5 faults in the plan for the sign-off closure of release 1.2, and
+rows CT-1 to CT-5 faults in the plan for the clock tree and hold recovery of release 1.4.
 Each fix is part of *ldpc_decoder specification* and *ldpc_decoder interface*. The bench runs are named as in the test plan of the specification.
 
 .. list-table::
@@ -237,3 +238,60 @@ Each fix is part of *ldpc_decoder specification* and *ldpc_decoder interface*. T
        (through one inverter that synthesis shares) and nothing else.
      - sign-off electrical in the release 1.3 run: 13 of 13 items pass, port_buffers among them (in release 1.2 the item failed on one slew pin). The four-state reset simulation of the
        synthesized netlist and its run without a reset; the bench's test-mode resets.
+   * - CT-1
+     - Chains ordered only by falling arrival join neighbouring leaves of different branches, whose arrival
+       ranges overlap at SS. The 5% derate on the unshared clock path costs about 15 ps at FF against about
+       17 ps of hold on a local link, so with a 15 ps repair margin nearly every change of leaf takes one or
+       two buffers, and the rest stay exposed to the routing drift of a link between branches.
+     - high
+     - The release 1.3 scan-link hold buffers are classed by the relation of their flops first. The chains
+       are stitched depth first through the built tree, before hold repair, and cross branches only a few
+       times, each from a later clock at FF or through a listed lockup latch. At most one buffer per change
+       of leaf. The 15 ps repair margin is reconsidered from the drift measured between global routing and
+       extraction.
+     - The tree report's link classes and scan-link hold buffers against the changes of leaf, at the tree
+       stage, global routing and the final database; release 1.3: 3,544 buffers on 5,598 changes of leaf,
+       1,829 of them on the 1,731 links between branches (``runs/clock_tree_1_4.rst``). Hold at FF in both
+       modes at sign-off from a clean run: open until the release 1.4 run.
+   * - CT-2
+     - Balancing the tree and capping insertion at 400 ps moves the check-state and bank registers 60 to 100
+       ps earlier against their macros. Every SRAM input asks 50 ps of hold, so the SRAM-input hold buffers
+       could grow from 371 towards several thousand, and a feed chosen by counting levels changes level once
+       the upper buffers move.
+     - high
+     - Each SRAM clock pin aims at 20 to 40 ps before the mean of its own registers at SS and FF, and its feed
+       is picked by measured arrival after balancing. SRAM-input hold buffers are a figure of their own.
+     - The tree report's SRAM offsets at SS and FF and SRAM-input hold buffers; sign-off slack on the SRAM
+       paths (estimates). Open until the release 1.4 run.
+   * - CT-3
+     - With the synchronizer pair balanced to the mean and stitched at a chain end, the flop before it is the
+       chain's earliest, so the link into the first stage runs into a later clock: the hold miss of release
+       1.1. Placed mid-chain, the second stage can feed a far flop, and crossings fails.
+     - medium
+     - The pair keeps its release 1.2 place, first stage immediately before the second and the second last in
+       its chain. The link into the first stage comes from the latest flop at FF, or through a lockup latch.
+       The pair aims at about 10 ps before the register mean.
+     - The restitching's report of the link's clock margin at FF; the scan check of the pair's place and its
+       bad copy; sign-off crossings, hold at FF on both stages' scan inputs and sign-off clocks, port
+       registers, from a clean run: open until the release 1.4 run.
+   * - CT-4
+     - CI stops at global placement, where no tree exists, and both shift simulations read the chain files
+       written before the tree stage, so a second stage stitched ahead of the first is caught only by
+       crossings after a run of nearly two hours.
+     - medium
+     - The tree stage writes its own chain report and netlist, which the shift simulations and the scan check
+       read. The scan check checks the pair's place, with a bad copy that must fail. CI checks the trial
+       stitching as a stand-in and says so.
+     - ``make scan-check`` and ``scan-check-bad-input`` on the tree stage's database (three pair faults among
+       the nine named); ``scan-sim-cut`` and ``scan-sim-final`` on the tree stage's chains; CI's
+       ``scan-ci-bad-input`` on the trial stitching.
+   * - CT-5
+     - The slice root inputs read 127.6 and 108.2 ps at TT in release 1.3, against 80 ps for every clock-net
+       pin, because the slice step weighs wire at only 0.1 ps per um and favours far early taps. A repeater
+       added after the aim would delay all 241 port registers by a stage after their offset was set.
+     - medium
+     - Slice taps within three reaches of 60 um, repeaters every reach built before the aim is measured,
+       delay buffers at the root to set the aim, one side branch a tap net; port-register offsets read again
+       at global routing.
+     - The tree report's clock-net transitions at the tree stage, global routing and the final database;
+       sign-off clocks, port registers, at SS, TT and FF from a clean run: open until the release 1.4 run.

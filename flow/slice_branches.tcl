@@ -133,9 +133,9 @@ proc slice_tap_distance {net root} {
 }
 
 # Join a branch root to a tap
-# A tap farther than the reach feeds the root through repeaters spread along the way, which are built before
-# the branch is measured, so that the root input stays within the transition aim and the measured offset
-# includes them. Delay buffers at the root then set the aim. The result is the number of repeaters and the
+# The first repeater stands at the tap net's nearest pin, so that the branch adds only a short stub to the tap
+# net, and one more stands every reach along the way. They are built before the branch is measured, so that
+# the root input stays within the transition aim and the measured offset includes them. Delay buffers at the root then set the aim. The result is the number of repeaters and the
 # distance from the tap.
 proc slice_connect {block slice root tap delays} {
   global slice_reach slice_root_master slice_delay_master
@@ -151,7 +151,7 @@ proc slice_connect {block slice root tap delays} {
     }
   }
   set distance [slice_tap_distance $tap $root]
-  set count [expr {max(0, int(ceil($distance / $slice_reach)) - 1)}]
+  set count [expr {int(ceil($distance / $slice_reach))}]
   set result [list $count $distance]
   lassign [$root getLocation] root_x root_y
   set nearest ""
@@ -167,7 +167,7 @@ proc slice_connect {block slice root tap delays} {
   set net $tap
   set stages {}
   for {set index 1} {$index <= $count} {incr index} {
-    set fraction [expr {double($index) / ($count + 1)}]
+    set fraction [expr {double($index - 1) / $count}]
     lappend stages [list feed_$index $slice_root_master [expr {round($near_x + ($root_x - $near_x) * $fraction)}] \
       [expr {round($near_y + ($root_y - $near_y) * $fraction)}]]
   }
@@ -203,7 +203,7 @@ proc slice_pick_tap {taps arrivals root fixed_ps tried target_ps step_ps} {
     if {$distance > 3 * $slice_reach} {
       continue
     }
-    set repeaters [expr {max(0, int(ceil($distance / $slice_reach)) - 1)}]
+    set repeaters [expr {int(ceil($distance / $slice_reach))}]
     set predicted [expr {[dict get $arrivals [$net getName]] + $fixed_ps + 0.1 * $distance + 15.0 * $repeaters}]
     set delays [expr {max(0, round(($target_ps - $predicted) / $step_ps))}]
     set error [expr {abs($predicted + $delays * $step_ps - $target_ps) + 0.05 * $distance}]

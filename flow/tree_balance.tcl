@@ -14,6 +14,16 @@ proc tree_add_buffer {block master name net_name} {
   return $buffer
 }
 
+# Check for a dummy load
+# The tree builder balances its nets with buffers and inverters whose outputs are left open.
+proc tree_is_dummy {inst} {
+  if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set output [$inst findITerm Y]
+  return [expr {$output ne "NULL" && [$output getNet] eq "NULL"}]
+}
+
 # List the clock stages that a net drives
 # Each item is the load pin, its instance and the net that the instance drives: tree buffers and clock gates
 # with a connected output. Dummy loads, whose output is open, are left out.
@@ -43,10 +53,8 @@ proc tree_stage_loads {net} {
 proc tree_dummy_loads {net} {
   set dummies {}
   foreach pin [$net getITerms] {
-    set inst [$pin getInst]
-    if {[$pin getIoType] eq "INPUT" && [string match BUF* [[$inst getMaster] getName]]
-        && [[$inst findITerm Y] getNet] eq "NULL"} {
-      lappend dummies $inst
+    if {[$pin getIoType] eq "INPUT" && [tree_is_dummy [$pin getInst]]} {
+      lappend dummies [$pin getInst]
     }
   }
   return $dummies
@@ -105,7 +113,7 @@ proc tree_in_chain {inst} {
       return 0
     }
     set load [$pin getInst]
-    if {[string match BUF* [[$load getMaster] getName]] && [[$load findITerm Y] getNet] eq "NULL"} {
+    if {[tree_is_dummy $load]} {
       continue
     }
     incr loads
@@ -139,7 +147,7 @@ proc tree_load_centre {net} {
       continue
     }
     set inst [$pin getInst]
-    if {[string match BUF* [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] eq "NULL"} {
+    if {[tree_is_dummy $inst]} {
       continue
     }
     lassign [tree_load_point $pin] x y
@@ -457,10 +465,13 @@ proc tree_feeds_branch {net} {
 }
 
 # List the nets below a clock net
+# The walk passes buffers only, so a macro never hangs behind a clock gate that its root does not pass.
 proc tree_nets_below {net} {
   set nets [list $net]
   foreach stage [tree_stage_loads $net] {
-    lappend nets {*}[tree_nets_below [lindex $stage 2]]
+    if {[string match BUF* [[[lindex $stage 1] getMaster] getName]]} {
+      lappend nets {*}[tree_nets_below [lindex $stage 2]]
+    }
   }
   return $nets
 }
@@ -511,8 +522,8 @@ proc tree_macro_registers {macro} {
 # Hang each macro's clock buffer on the tree net that puts it early against its registers
 # The macros ask 50 ps of hold on every input, so each clock pin aims at 30 ps before the mean of the registers
 # that it talks to, at SS and at FF. The candidates are the nets below the macro's own clock root, and the pick
-# is corrected from each measurement, as for the slice branches. The buffer stands halfway between the tap's
-# driver and the pin, so that neither the tap net nor the buffer drives the whole way.
+# is corrected from each measurement, as for the slice branches. The buffer stands at the tap's driver and
+# drives the wire to the pin, so that the tap net, which clocks registers too, carries no long branch.
 proc tree_hang_macros {block macro_pins master} {
   set aim -30.0
   set micron [$block getDbUnitsPerMicron]
@@ -599,7 +610,7 @@ proc tree_hang_macros {block macro_pins master} {
       }
       $input connect $net
       lassign [tree_inst_centre [[$net getFirstOutput] getInst]] tap_x tap_y
-      tree_place_at $buffer [expr {($tap_x + $pin_x) / 2}] [expr {($tap_y + $pin_y) / 2}]
+      tree_place_at $buffer $tap_x $tap_y
       estimate_parasitics -placement
       sta::worst_slack_cmd max
       set arrival [::clock_arrival::at_vertex [lindex [$sta_pin vertices] 0] rise 1]
@@ -624,7 +635,7 @@ proc tree_hang_macros {block macro_pins master} {
     $input disconnect
     $input connect $best
     lassign [tree_inst_centre [[$best getFirstOutput] getInst]] tap_x tap_y
-    tree_place_at $buffer [expr {($tap_x + $pin_x) / 2}] [expr {($tap_y + $pin_y) / 2}]
+    tree_place_at $buffer $tap_x $tap_y
     stage_message [format "cts: %s hung on %s, %+.1f ps at SS and %+.1f ps at FF from its registers" \
       $macro_name [$best getName] {*}$best_offsets]
   }
@@ -671,14 +682,14 @@ proc tree_collect {net leaves_name upper_name {with_sinks 1}} {
       continue
     }
     set inst [$pin getInst]
+    if {[tree_is_dummy $inst]} {
+      lappend upper $inst
+      continue
+    }
     if {![string match BUF* [[$inst getMaster] getName]]} {
       continue
     }
     set output [[$inst findITerm Y] getNet]
-    if {$output eq "NULL"} {
-      lappend upper $inst
-      continue
-    }
     set drives_sink 0
     foreach load [$output getITerms] {
       if {[tree_is_sink $load]} {

@@ -1,0 +1,199 @@
+Clock tree and hold recovery, release 1.4 work
+==============================================
+
+Release 1.3 left the clock tree as the weakest part of the layout. This record gives the release 1.3 tree as
+the new tree report reads it, the trials of the new tree at the tree stage, and the working runs of the flow
+with it. None of these runs is the release run; release 1.4 is not yet built from a clean clone.
+
+The figures come from ``flow/clock_tree_report.tcl`` (``make tree-report-cts``, ``tree-report-grt``,
+``tree-report-final``), which reads one stage database with one corner's Liberty loaded per session: placement
+estimates for ``4_cts``, the global routes for ``5_1_grt`` and the extraction ``6_final.spef`` for ``6_final``.
+Arrivals are late rising arrivals at the clock pins with the functional constraints and their 5% derates, so
+they read higher than the tree stage's own aim figures, which take the midpoint of the early and late arrival.
+
+Release 1.3 measured
+--------------------
+
+The release 1.3 build was made again from tag v1.3 (``make build/flow/6_final.odb THREADS=8`` in a clone), and
+the report read its three databases. On the final database it gives the release record's figures exactly.
+
+.. list-table:: Release 1.3 tree by stage (ps, um, counts)
+   :header-rows: 1
+
+   * - figure
+     - 4_cts
+     - 5_1_grt
+     - 6_final
+     - target
+   * - transition at clock-net input pins, TT
+     - 168.8
+     - 282.5
+     - 244.0
+     - at most 80
+   * - transition at register clock pins, TT
+     - 29.9
+     - 52.3
+     - 51.3
+     - at most 60
+   * - buffer to the centre of its loads
+     - 89.3
+     - 89.3
+     - 89.3
+     - at most 30
+   * - skew over all registers, SS
+     - 126.8
+     - 134.1
+     - 147.2
+     - at most 80
+   * - skew within unit A's branch, SS
+     - 58.0
+     - 129.8
+     - 112.7
+     - at most 50
+   * - skew within the ungated branch, SS
+     - 83.8
+     - 92.0
+     - 99.6
+     - at most 50
+   * - latest insertion delay, SS
+     - 467.5
+     - 488.6
+     - 463.3
+     - at most 400
+   * - hold buffers in all
+     - 3,759
+     - 4,881
+     - 4,881
+     - at most 2,000
+   * - hold buffers on scan links
+     - 2,997
+     - 3,544
+     - 3,544
+     - at most one per change of leaf
+   * - hold buffers on SRAM inputs
+     - 371
+     - 371
+     - 371
+     - at most 371
+
+Of the SRAM clock pins at the final stage, the four bank macros and the check-state memory stand 41.6 to 80.2
+ps before their own registers at SS (28.6 to 69.4 ps at FF), and the four edge FIFOs 18.7 to 27.4 ps before
+them at SS (12.2 to 19.3 ps at FF). No macro lies within 20 to 40 ps at both corners.
+
+Scan-link hold buffers of release 1.3
+-------------------------------------
+
+The report walks each chain from its first flop through the SI pins and classes each link by the two flops'
+clock leaves: the same leaf net, sibling leaves (leaf drivers on one parent net), the same branch (one clock
+gate's output or the ungated tree) or another branch. The issue's 3,108 are the hold buffers whose paths end on
+scan inputs alone; the walk finds 3,544 hold buffers between two chain flops in the final database.
+
+.. list-table:: Release 1.3 links and their hold buffers, final database
+   :header-rows: 1
+
+   * - class
+     - links
+     - links with a hold buffer
+     - hold buffers
+   * - same leaf
+     - 4,723
+     - 7
+     - 7
+   * - sibling leaves
+     - 2,888
+     - 1,137
+     - 1,143
+   * - same branch
+     - 979
+     - 537
+     - 565
+   * - other branch
+     - 1,731
+     - 1,226
+     - 1,829
+
+A link inside one leaf almost never needs a buffer, a link between leaves needs about half a buffer on average,
+and only the links between branches need more than one each (1.06). So at most one buffer per change of leaf
+is a reachable target once the chains stay inside branches, and the band stitching's 5,598 changes of leaf,
+1,731 of them between branches, are what cost the buffers.
+
+Unit A against unit B
+---------------------
+
+The ten clock buffers farthest from their loads in release 1.3 are all upper-level buffers of the tree
+builder's grid, six of them on unit A's gated branch (``clkbuf_5_25`` to ``clkbuf_5_31__f_check_a_clock``, 61.5
+to 78.7 um from the centre of the leaf buffers that they drive) and three on the ungated branch (up to 89.3 um).
+Unit B's farthest is 49.4 um. The ten worst clock transitions at TT (192.0 to 244.0 ps) are all leaf-buffer
+inputs on those nets, eight of them on ``clknet_5_28__leaf_check_a_clock``. The builder places the level above
+the leaves on its own H-tree grid and assigns the leaf clusters to the grid's taps; unit A's registers cover a
+region whose clusters fall far from the grid points, unit B's do not. The slow transitions make those leaves
+about 100 ps late, which is unit A's spread of 112.7 ps at SS. A trace of the tree stage showed the same
+branch wandering between levels: one check unit's path ran (152, 60), (121, 59), (108, 83), (88, 117), (66, 124)
+and back to its leaf at (92, 88) um.
+
+The fix rebuilds the levels above the leaves below each clock gate and below the ungated register root by
+place (``tree_rebuild_upper`` in ``flow/tree_balance.tcl``): the leaves are grouped by cuts across the longer
+side of their box, six loads a buffer, each buffer at the centre of its loads, level by level up to the root.
+
+Power by group, release 1.3
+---------------------------
+
+From sign-off's ``power`` item on the release 1.3 build (``signoff run ... --only power``, the workload's
+activity at TT), in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - total
+     - clock network
+     - registers
+     - combinational cells
+     - macros (estimate)
+     - leakage
+   * - 116.28
+     - 12.13
+     - 14.18
+     - 10.34
+     - 79.63
+     - 1.23
+
+Trials at the tree stage
+------------------------
+
+Each trial ran the tree stage on the release 1.3 scan database (``3_2_scan.odb``) with four threads, and was read
+from the stage's log and a trace of the latest and earliest registers. Figures are the stage's own midpoint
+arrivals on the placement estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - registers before balancing, SS
+     - after balancing
+     - finding
+   * - 1
+     - every buffer moved to the centre of its loads, repeaters beyond 45 um, balancing to the latest
+       register
+     - 385 to 498
+     - 533 to 586
+     - each round's target rose with the buffers it added; the port buffer's wire reached 137 ps at SS
+   * - 2
+     - fixed target, whole buffers below it
+     - 367 to 479
+     - 441 to 484, skew 42
+     - chains of single-load buffers collapsed onto their loads
+   * - 3
+     - chains spread between their ends, the builder's delay chains removed, reach 70 um
+     - 351 to 441
+     - 407 to 444, skew 37
+     - unit B's path wandered between levels (above)
+   * - 4
+     - levels above the leaves rebuilt by place, six loads a buffer
+     - 251 to 420
+     - 360 to 424, skew 64
+     - leaves left unbalanced where a leaf buffer also drives other leaves; 1,199 hold buffers after repair
+
+A fanout of four gave one level more and a later tree (294 to 468 before balancing), so six was kept. The
+first rebuild had given each small group a buffer of its own (341 buffers for 373 leaves); cutting by whole
+groups fixed that.

@@ -42,6 +42,35 @@ SRAM timing, power and IR figure rests on the macros' typical-only views and is 
 | hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | all built; the views check passes, largest model difference -0.66 ps at SS | `make views`, `make views-check` | met |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass; at the release bars SIGNOFF PASS: 29 pass, the record among them. Notes printed: `rtl` and `equiv` compare only with scan_en = 0 and test_mode = 0 and leave the eight `scan_out` outputs out; `rtl`: "not a full proof: 1 of 33784 compare points rest on 20000 random cycles (state_read_address_a_4)"; `drc` ran on 69 of the die's 345 windows | `make signoff`, `signoff run --release` | met: signed off |
 
+## Release 1.4 work (not released)
+
+Release 1.4 rebuilds the clock tree and the scan stitching on the frozen RTL, constraints and outline
+(`runs/clock_tree_1_4.rst`). It is not built from a clean clone yet, so the targets table above and the
+sign-off state are still those of release 1.3 (tag v1.3). The main branch carries the new flow:
+
+- The tree stage removes the tree builder's delay chains, rebuilds the levels above the leaves below each clock
+  gate and below the ungated register root by place (six loads a buffer), centres every buffer on its loads,
+  splits long clock nets with repeaters and balances the early stages above the leaves by measured arrival
+  (`flow/tree_balance.tcl`). The SRAM feeds and the slice branches are then picked by measured arrival, the
+  slices first, one side branch a tap net, with delay buffers at the slice root to set the aim; the
+  synchronizer pair aims at 10 ps before the register mean.
+- The chains are stitched again after the tree and before hold repair, depth first through the tree
+  (`flow/scan_restitch.tcl`), with the port gates at the south scan pins. The tree stage writes its own chain
+  report and netlist, which the shift simulations and the scan check read (`make scan-check`, with a bad copy
+  that swaps the synchronizer pair). CI, which has no tree, checks the trial stitching of the globally placed
+  design as a stand-in.
+- The repairs of the tree stage run in a session of their own (`flow/cts_repair.tcl`), because repair_design
+  stopped with a segmentation fault in one session with the tree's connection changes.
+- `flow/clock_tree_report.tcl` (`make tree-report-cts`, `tree-report-grt`, `tree-report-final`) prints each
+  figure of the release 1.4 target table against its target, one corner a session, and classes the scan links.
+
+Measured so far, in working runs that are not release runs (`runs/clock_tree_1_4.rst`): the scan-link hold
+buffers fell from 3,544 to 242 and all hold buffers from 4,881 to 3,453, but the tree balanced on placement
+estimates came out later and more skewed after routing (skew 162.5 ps at SS and latest insertion 530.4 ps on
+the extracted final database of the first working run, against 147.2 and 463.3 ps in release 1.3), and the
+transition at the slices' shared tap reached 272 ps at TT. The later flow changes address the shared tap and
+the stub that a side branch adds to its tap net; the skew and insertion-delay targets are open.
+
 ## Release 1.3
 
 Release 1.3 signs the design off from one clean run (`runs/release_1_3.rst`). The only change since the release
@@ -137,7 +166,8 @@ modes with every exception listed in the specification, and a flow from synthesi
 Signed off: the release 1.3 run of commit 22f11e7 passes every sign-off check, in the run (SIGNOFF PASS, 28
 pass) and at the release bars (SIGNOFF PASS, 29 pass); the own checks pass.
 
-Open: nothing in `signoff/pending`. Seen and left alone, with figures in `runs/release_1_3.rst`: the tree
+Open: release 1.4 (above), whose flow is on the main branch and not yet signed off; nothing in
+`signoff/pending`, which lists the misses of a release run. Seen and left alone in release 1.3, with figures in `runs/release_1_3.rst`: the tree
 builder's H-tree stands buffers of the level above the leaves up to 89 um from the leaf buffers they drive
 (eight over 60 um, on unit A's branch and the free branch), which gives leaf-buffer inputs up to 244 ps of transition at TT, sets the
 latest register arrivals and the worst setup path on the global route's estimate (-34.6 ps before the ECO's
@@ -169,7 +199,9 @@ flow through global placement, with a four-state Icarus simulation of the synthe
 control output may be unknown after reset. Once the design is placed, `signoff run --early` and the flow's
 checks run together: unconstrained endpoints in both modes, constraints that match nothing, macro placement,
 supply connections, the floorplan targets, and the scan check (every flop a scan flop on scan_en, eight
-complete chains from a trial stitching, lengths within one flop), each with a bad input that must fail.
+complete chains from a trial stitching, lengths within one flop, the synchronizer pair at the end of its chain),
+each with a bad input that must fail. The trial stitching stands in for the chains that the tree stage
+stitches, which CI does not build.
 CI ran it on the landing of commit 25bd120 and passed in 563 s at CI's ten threads. `.ci/run` in a fresh clone
 of commit 7f3a99d, with an empty HOME, passed in 8 minutes 52 seconds on this machine with no other run going.
 `make ci THREADS=4 SIGNOFF_CORES=3` in a fresh clone of commit 6984240, with an empty HOME, passed in 8 min 24 s
@@ -181,8 +213,11 @@ beside a detailed route. CI passed on the landing of commit 22f11e7 in 597 s. `.
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make bench`, `make coverage`, `make mutants` | `signoff run --only` those checks |
 | `make synth`, `floorplan`, `pdn`, `global-place`, `place` | the flow, one database a stage under `build/flow` |
-| `make scan`, `make scan-sim`, `make scan-sim-final` | scan stitching, and the shift simulation with its broken-chain run |
-| `make cts`, `make global-route` | the clock tree with setup and hold repair, and global routing |
+| `make scan` | the trial stitching by placement, which carries the design through the tree stage |
+| `make cts`, `make global-route` | the clock tree with the chains stitched through it (`4_cts_tree.odb`), setup and hold repair (`4_cts.odb`), and global routing |
+| `make scan-check`, `make scan-check-bad-input` | the scan check on the tree stage's chains, and its faulty copy |
+| `make scan-sim`, `make scan-sim-final` | the shift simulation of the tree stage's and the final netlist, with a broken-chain run |
+| `make tree-report-cts`, `tree-report-grt`, `tree-report-final`, `tree-report-bad-input` | the clock tree report against the release 1.4 targets, and its broken inputs |
 | `make build/flow/5_2_route.odb`, `5_3_eco.odb`, `6_final.odb` | detailed routing, the ECO stage, fill and the final database |
 | `make views` | GDS, abstract LEF, timing models at SS and FF, constraints of both modes, netlist and SPEF |
 | `make views-check`, `make views-check-bad-input` | the check of the views against the block's own timing, and its three broken copies |
