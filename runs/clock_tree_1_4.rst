@@ -197,3 +197,78 @@ arrivals on the placement estimate.
 A fanout of four gave one level more and a later tree (294 to 468 before balancing), so six was kept. The
 first rebuild had given each small group a buffer of its own (341 buffers for 373 leaves); cutting by whole
 groups fixed that.
+
+Working runs
+------------
+
+Both working runs ran ``make signoff`` on a build whose stages up to the trial stitching came from the release
+1.3 scripts, which these commits do not change. Neither is a release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - run 1
+     - run 2
+   * - scripts
+     - 22f11e7
+     - uncommitted state before 867fdf0 (slices after the SRAMs, shared taps)
+     - 867fdf0, the repairs in their own session (11f11dd)
+   * - hold buffers after the tree stage
+     - 3,759
+     - 1,221
+     - 1,382
+   * - cells added at global routing
+     - 1,218
+     - 2,373
+     - 566
+   * - setup at SS after the global route's repair
+     - -34.6 ps
+     - -59.4 ps
+     - -21.1 ps
+   * - setup at SS after routing, before the ECO stage
+     - -40.3 ps
+     - -44.7 ps
+     - +3.1 ps
+   * - hold at FF after routing, before the ECO stage
+     - not recorded here
+     - +5.3 ps
+     - +2.7 ps
+   * - hold buffers in all, final (tree report)
+     - 4,881
+     - 3,453
+     - not read
+   * - hold buffers on scan links, final
+     - 3,544
+     - 242
+     - not read
+   * - skew over all registers at SS, final (tree report)
+     - 147.2 ps
+     - 162.5 ps
+     - not read; 139.5 ps at global routing
+   * - latest insertion delay at SS, final
+     - 463.3 ps
+     - 530.4 ps
+     - not read; 570.1 ps at global routing
+   * - sign-off
+     - SIGNOFF PASS
+     - failed: structure, equiv, rtl, gatesim, slack, clocks (port skew)
+     - SIGNOFF FAIL: structure, equiv, rtl, gatesim, slack, power, ir, record
+
+Both runs' sign-off failures come from two faults of the new tree stage, fixed in ede423e and not yet run:
+
+- The SRAM feed search walked through clock gates, so run 1 clocked ``u_bank_2`` and run 2 clocked
+  ``u_check_state`` and ``u_bank_3`` from gated nets. equiv and rtl found the macro clock inputs changed
+  ("2 of 1397 macro inputs differ"), and the gate-level bench failed on the output data. Power, IR and the
+  record fail with the workload.
+- The rebuild of the levels above the leaves destroyed the drivers of the tree builder's inverter dummy loads
+  and left 69 of them undriven (structure).
+
+Also open from these runs: a setup miss of -19.8 ps (run 1) and -10.0 ps (run 2) at SS in mode func from
+``rst_n`` to ``_58071_/B``, not yet read; in run 1 the output slice stood 46.3 ps after the register mean at SS
+(port skew, limit 44.45 ps), where its aim had been reached only to 9.9 ps by tap choice, which the delay
+buffers of run 2 replaced. The tree balanced on placement estimates reads much later and more skewed at global
+routing (run 2: skew 100 ps on the tree stage's estimate, 139.5 ps at global routing), so the balancing needs
+the global route's parasitics or a tree with less wire per stage; the skew, insertion-delay and SRAM-offset
+targets are open. A third run with ede423e was started and stopped unfinished at the end of the session.

@@ -272,3 +272,23 @@ propagated, and the full pass gives its slack after the ECO on extracted parasit
      - 0 after detailed routing; sign-off drc passes
      - 17,899 (56.41%) without fill
      - release_1_3.rst; SIGNOFF PASS, 28 pass; --release SIGNOFF PASS, 29 pass; clock tree figures by branch
+   * - working run 1 (release 1.4 work)
+     - as release 1.3; tree stage rebuilt, chains restitched through the tree (uncommitted state before 867fdf0)
+     - GDS and sign-off
+     - -44.7 routed, +0.7 after the ECO; sign-off -19.8 (rst_n)
+     - -580 routed
+     - +5.3 ps at FF routed
+     - 0
+     - 0 after detailed routing
+     - not read
+     - clock_tree_1_4.rst; sign-off fails (gated SRAM clock, undriven dummy loads, port skew)
+   * - working run 2 (release 1.4 work)
+     - as release 1.3; scripts of 867fdf0, repairs in their own session
+     - GDS and sign-off
+     - +3.1 routed, +3.3 after the ECO; sign-off -10.0 (rst_n)
+     - 0 routed
+     - +2.7 ps at FF routed
+     - not read
+     - not read
+     - not read
+     - clock_tree_1_4.rst; SIGNOFF FAIL (gated SRAM clocks, undriven dummy loads, rst_n path)

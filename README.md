@@ -64,12 +64,14 @@ sign-off state are still those of release 1.3 (tag v1.3). The main branch carrie
 - `flow/clock_tree_report.tcl` (`make tree-report-cts`, `tree-report-grt`, `tree-report-final`) prints each
   figure of the release 1.4 target table against its target, one corner a session, and classes the scan links.
 
-Measured so far, in working runs that are not release runs (`runs/clock_tree_1_4.rst`): the scan-link hold
-buffers fell from 3,544 to 242 and all hold buffers from 4,881 to 3,453, but the tree balanced on placement
-estimates came out later and more skewed after routing (skew 162.5 ps at SS and latest insertion 530.4 ps on
-the extracted final database of the first working run, against 147.2 and 463.3 ps in release 1.3), and the
-transition at the slices' shared tap reached 272 ps at TT. The later flow changes address the shared tap and
-the stub that a side branch adds to its tap net; the skew and insertion-delay targets are open.
+Measured so far, in two working runs that are not release runs (`runs/clock_tree_1_4.rst`): the scan-link hold
+buffers fell from 3,544 to 242 and all hold buffers from 4,881 to 3,453 (run 1), and setup at SS after routing,
+before the ECO stage, reached +3.1 ps against -40.3 ps (run 2). Both runs fail sign-off (structure, equiv, rtl,
+gatesim, slack): the SRAM feed search passed clock gates and clocked one or two macros from gated nets, and the
+rebuild left 69 inverter dummy loads undriven. Commit ede423e fixes both and has not been run yet. The tree,
+balanced on placement estimates, reads later and more skewed at global routing and after extraction (run 1:
+skew 162.5 ps and latest insertion 530.4 ps at SS, against 147.2 and 463.3 ps in release 1.3), so the skew,
+insertion-delay and SRAM-offset targets are open, as is a setup miss of 10 to 20 ps from `rst_n` in mode func.
 
 ## Release 1.3
 
