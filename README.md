@@ -207,7 +207,7 @@ stitches, which CI does not build.
 CI ran it on the landing of commit 25bd120 and passed in 563 s at CI's ten threads. `.ci/run` in a fresh clone
 of commit 7f3a99d, with an empty HOME, passed in 8 minutes 52 seconds on this machine with no other run going.
 `make ci THREADS=4 SIGNOFF_CORES=3` in a fresh clone of commit 6984240, with an empty HOME, passed in 8 min 24 s
-beside a detailed route. CI passed on the landing of commit 22f11e7 in 597 s. `.ci/run` in a fresh clone of commit 9e89574, with an empty HOME, passed in 10 min 11 s on a newly set up machine with no other run going.
+beside a detailed route. CI passed on the landing of commit 22f11e7 in 597 s. `.ci/run` in a fresh clone of commit 9e89574, with an empty HOME, passed in 10 min 11 s on a newly set up machine with no other run going. `.ci/run` in a fresh clone of commit ede423e, with an empty HOME, passed in 10 min 56 s beside a working run's sign-off.
 
 | target | what it does |
 |---|---|
