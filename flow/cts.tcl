@@ -399,9 +399,10 @@ source $flow_dir/tree_balance.tcl
 set ::clock_tree_built 1
 set clock_root_net [[$block findBTerm clk] getNet]
 tree_remove_delay_chains $block
-tree_rebuild_upper $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+tree_rebuild_upper $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+tree_use_fast_cells $block
 tree_centre_buffers $block $clock_root_net
-set repeaters [tree_repeat_long_nets $block $clock_root_net [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] 70]
+set repeaters [tree_repeat_long_nets $block $clock_root_net [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] 70]
 stage_message "cts: $repeaters repeaters on long clock nets"
 tree_centre_buffers $block $clock_root_net
 detailed_placement
@@ -417,7 +418,7 @@ slice_hang $block $slices
 detailed_placement
 
 # Hang the SRAMs by measured arrival
-tree_hang_macros $block $macro_pins [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+tree_hang_macros $block $macro_pins [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 detailed_placement
 
 # Stitch the chains through the tree

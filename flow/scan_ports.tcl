@@ -3,7 +3,7 @@
 # Find the free south edge slots
 # Scan ports move under the ends of their chains, clear of the other south pins and of the south macros.
 proc scan_pin_slots {block} {
-  global scan_pins_used scan_pin_macros scan_pin_pitch
+  global scan_pins_used scan_pin_macros scan_pin_pitch scan_pin_origin
   set die [$block getDieArea]
   set scan_pins_used {}
   foreach bterm [$block getBTerms] {
@@ -24,12 +24,14 @@ proc scan_pin_slots {block} {
     }
   }
   set layer [[[ord::get_db] getTech] findLayer M5]
-  set scan_pin_pitch [lindex [[$block findTrackGrid $layer] getGridPatternX 0] 2]
+  lassign [[$block findTrackGrid $layer] getGridPatternX 0] scan_pin_origin count scan_pin_pitch
 }
 
 # Pick a free pin position near x
+# place_pin puts a pin on the nearest M5 track, so the slot is taken on a track: an off-track slot 1 um from
+# its neighbour was moved 0.96 um from it, under the interface's 1 um spacing.
 proc pin_slot {block x} {
-  global scan_pins_used scan_pin_macros scan_pin_pitch
+  global scan_pins_used scan_pin_macros scan_pin_pitch scan_pin_origin
   set die [$block getDieArea]
   set spacing 1000
   foreach span $scan_pin_macros {
@@ -39,6 +41,12 @@ proc pin_slot {block x} {
   }
   set x [expr {max($x, [$die xMin] + 5000)}]
   set x [expr {min($x, [$die xMax] - 5000)}]
+  set x [expr {$scan_pin_origin + int(round(double($x - $scan_pin_origin) / $scan_pin_pitch)) * $scan_pin_pitch}]
+  if {$x < [$die xMin] + 5000} {
+    set x [expr {$x + $scan_pin_pitch}]
+  } elseif {$x > [$die xMax] - 5000} {
+    set x [expr {$x - $scan_pin_pitch}]
+  }
   set free 0
   while {!$free} {
     set free 1

@@ -369,6 +369,9 @@ proc scan_restitch {block build} {
   # Stitch the chains
   # SDFH has only QN, so every stage inverts; a QN net that carries no function gets a link net of its own.
   scan_pin_slots $block
+  set link_reach [expr {50 * [$block getDbUnitsPerMicron]}]
+  set link_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set link_buffers 0
   set chain 0
   foreach chain_flops $chains {
     set first [lindex $chain_flops 0]
@@ -388,6 +391,24 @@ proc scan_restitch {block build} {
       if {$inst eq ""} {
         [[$block findInst "scan_out_gate_$chain"] findITerm A] connect $output
       } else {
+        # A long link takes a buffer beside its driver
+        # One link of 140 um hung on its driver's functional net, and extraction read 322 ps at its SI pin at
+        # SS (limit 320) after repairs that had seen it within limits on the estimate.
+        lassign [scan_centre $previous] from_x from_y
+        lassign [scan_centre $inst] to_x to_y
+        if {abs($to_x - $from_x) + abs($to_y - $from_y) > $link_reach} {
+          set buffer [odb::dbInst_create $block $link_master "scan_linkbuf_[$previous getName]"]
+          set link [odb::dbNet_create $block "scan_linkbuf_[$previous getName]_net"]
+          if {$buffer eq "NULL" || $link eq "NULL"} {
+            error "scan: link buffer after [$previous getName] exists already"
+          }
+          [$buffer findITerm A] connect $output
+          [$buffer findITerm Y] connect $link
+          $buffer setLocation [expr {int($from_x)}] [expr {int($from_y)}]
+          $buffer setPlacementStatus PLACED
+          set output $link
+          incr link_buffers
+        }
         [$inst findITerm SI] connect $output
         set previous $inst
       }
@@ -421,6 +442,8 @@ proc scan_restitch {block build} {
     stage_message [format "scan: chain %d port gates at their pins, enable drivers %.0f and %.0f um away" $chain {*}$distances]
     incr chain
   }
+
+  stage_message "scan: $link_buffers links longer than 50 um buffered beside their drivers"
 
   # Report the chains
   file mkdir $build/reports

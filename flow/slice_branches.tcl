@@ -11,8 +11,8 @@ set slice_targets_ps {u_input_slice -18.0 u_output_slice -18.0 u_reset_sync -10.
 set slice_reach 60
 set slice_delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set slice_leaf_size 20
-set slice_leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-set slice_root_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set slice_leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+set slice_root_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 
 # Take the slice clock pins off the tree
 proc slice_take_clock_pins {block} {

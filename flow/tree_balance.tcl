@@ -373,7 +373,10 @@ proc tree_delay_stage {block pin master count tag} {
 
 # Balance the stages below a net against a target
 # Each stage above the leaves whose latest register is short of the target by most of a buffer's delay gets
-# buffers at its input. The shortfall is counted again below it, so the leaves themselves carry no balancing.
+# buffers at its input. The shortfall is counted again below it. A leaf gets buffers only when it is still short
+# by two buffers or more: that is a leaf beside a much later sibling, such as the packer's leaves beside the
+# far group that its parent reaches through a repeater (73 ps of spread in that branch on one trial), which no
+# buffer above them can mend.
 proc tree_balance_below {block net target offset spans master step_ps tag_name inserted_name} {
   upvar 1 $tag_name tag
   upvar 1 $inserted_name inserted
@@ -385,7 +388,10 @@ proc tree_balance_below {block net target offset spans master step_ps tag_name i
     }
     set upper [expr {[llength [tree_stage_loads $child]] > 0}]
     set shortfall [expr {$target - $latest - $offset}]
-    set count [expr {$upper ? int(floor($shortfall / $step_ps)) : 0}]
+    set count [expr {int(floor($shortfall / $step_ps))}]
+    if {!$upper && $count < 2} {
+      set count 0
+    }
     set added $offset
     if {$count > 0} {
       tree_delay_stage $block $pin $master $count $tag
@@ -397,6 +403,40 @@ proc tree_balance_below {block net target offset spans master step_ps tag_name i
       tree_balance_below $block $child $target $added $spans $master $step_ps tag inserted
     }
   }
+}
+
+# Move the tree's buffers and clock gates to SLVT
+# Release 1.4's first trees put about 440 ps at SS between the clk port and the register mean, and each port's
+# budget counts from that mean: the reset input's 500 ps bound then left 36 ps for its own wire and the first
+# flop's setup, which need 56. The SLVT buffers have the same footprint and less delay; at 40.8 nW against 4.0 nW
+# of leakage at TT for a BUFx12f, the tree's 1,500 buffers add about 0.06 mW, and 3% of the cells to the SLVT
+# share (at most 35%). Delay buffers added later for balancing stay LVT, since their purpose is delay.
+proc tree_use_fast_cells {block} {
+  set db [ord::get_db]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(BUF\w+|ICG\w+)_ASAP7_75t_L$} $name -> base]} {
+      continue
+    }
+    set on_clock 0
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {[$pin isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set on_clock 1
+      }
+    }
+    if {!$on_clock} {
+      continue
+    }
+    set fast [$db findMaster ${base}_ASAP7_75t_SL]
+    if {$fast eq "NULL"} {
+      error "cts: no SLVT twin of $name for [$inst getName]"
+    }
+    $inst swapMaster $fast
+    incr swapped
+  }
+  stage_message "cts: $swapped clock buffers and gates moved to SLVT"
 }
 
 # Remove the tree builder's delay chains
@@ -551,6 +591,9 @@ proc tree_hang_macros {block macro_pins master} {
     set register_fast [expr {$fast_sum / [llength $registers]}]
 
     # Build the buffer at the pin
+    # The macro's clock pins load 25 fF each. With the buffer at its tap's driver, up to 59 um of wire ran ahead of
+    # that load, and the pins saw 106 to 114 ps of transition at TT on the tree stage's estimate (at most 80). At
+    # the pin, the tap net carries the wire to a buffer input instead.
     set pin_box [[lindex $pins 0] getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -609,8 +652,6 @@ proc tree_hang_macros {block macro_pins master} {
         $input disconnect
       }
       $input connect $net
-      lassign [tree_inst_centre [[$net getFirstOutput] getInst]] tap_x tap_y
-      tree_place_at $buffer $tap_x $tap_y
       estimate_parasitics -placement
       sta::worst_slack_cmd max
       set arrival [::clock_arrival::at_vertex [lindex [$sta_pin vertices] 0] rise 1]
@@ -634,8 +675,6 @@ proc tree_hang_macros {block macro_pins master} {
     }
     $input disconnect
     $input connect $best
-    lassign [tree_inst_centre [[$best getFirstOutput] getInst]] tap_x tap_y
-    tree_place_at $buffer $tap_x $tap_y
     stage_message [format "cts: %s hung on %s, %+.1f ps at SS and %+.1f ps at FF from its registers" \
       $macro_name [$best getName] {*}$best_offsets]
   }
@@ -706,8 +745,42 @@ proc tree_collect {net leaves_name upper_name {with_sinks 1}} {
   }
 }
 
+# Count the macros that a group of points straddles
+# A group straddles a macro when it has points on both sides of the macro along an axis, each beside the macro's
+# span on the other axis. Its net must then cross the macro, where M1 to M4 are blocked, and at global routing
+# such nets went round the macro: one upper net of the ungated branch routed 146 um for a 78 um box and made
+# its registers 43 ps later than the placement estimate.
+proc tree_straddles {points} {
+  set count 0
+  foreach box $::tree_macro_boxes {
+    lassign $box x0 y0 x1 y1
+    foreach {axis low high other other_low other_high} [list 1 $x0 $x1 2 $y0 $y1 2 $y0 $y1 1 $x0 $x1] {
+      set before 0
+      set after 0
+      foreach item $points {
+        set across [lindex $item $other]
+        if {$across < $other_low || $across > $other_high} {
+          continue
+        }
+        set along [lindex $item $axis]
+        if {$along <= $low} {
+          set before 1
+        } elseif {$along >= $high} {
+          set after 1
+        }
+      }
+      if {$before && $after} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
 # Split pins by place into groups of at most six
 # Each cut runs across the longer side of the pins' box and leaves a whole number of full groups on one side.
+# Among those cuts, the one whose two sides straddle the fewest macros is taken, and the one nearest the middle
+# among equals, so that a net crosses a macro only where its loads lie on both sides of it.
 proc tree_split {points} {
   set size 6
   set count [llength $points]
@@ -720,8 +793,20 @@ proc tree_split {points} {
     >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
   set sorted [lsort -integer -index $index $points]
   set groups [expr {($count + $size - 1) / $size}]
-  set cut [expr {$size * (($groups + 1) / 2)}]
-  return [concat [tree_split [lrange $sorted 0 [expr {$cut - 1}]]] [tree_split [lrange $sorted $cut end]]]
+  set middle [expr {($groups + 1) / 2}]
+  set best ""
+  for {set k 1} {$k < $groups} {incr k} {
+    set cut [expr {$size * $k}]
+    set straddles [expr {[tree_straddles [lrange $sorted 0 [expr {$cut - 1}]]]
+      + [tree_straddles [lrange $sorted $cut end]]}]
+    set cost [list $straddles [expr {abs($k - $middle)}]]
+    if {$best eq "" || [lindex $cost 0] < [lindex $best 0]
+        || ([lindex $cost 0] == [lindex $best 0] && [lindex $cost 1] < [lindex $best 1])} {
+      set best $cost
+      set best_cut $cut
+    }
+  }
+  return [concat [tree_split [lrange $sorted 0 [expr {$best_cut - 1}]]] [tree_split [lrange $sorted $best_cut end]]]
 }
 
 # Build a tree over some pins, six loads a buffer
@@ -761,6 +846,13 @@ proc tree_build_quad {block pins master prefix counter_name} {
 # the ungated register root are joined again by a tree that groups them by place, so each buffer drives up to
 # six loads near its centre.
 proc tree_rebuild_upper {block master} {
+  set ::tree_macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend ::tree_macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
   set roots {}
   foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]

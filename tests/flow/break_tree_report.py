@@ -1,6 +1,7 @@
 # Broken copies of the clock tree report's corner files
 import argparse
 import pathlib
+import re
 import shutil
 import sys
 
@@ -28,8 +29,9 @@ if arguments.fault == "chain_length":
     number, length, first, last = lines[1].split()
     lines[1] = f"{number} {int(length) + 1} {first} {last}"
     (arguments.out / "chains.txt").write_text("\n".join(lines) + "\n")
-    (arguments.out / "expected").write_text(f"chain {number} ends at {last} after {length} flops, not at {last} "
-                                            f"after {int(length) + 1}\n")
+    # The expected line is a grep -E pattern: flop names carry brackets and backslashes, so it is escaped.
+    line = f"chain {number} ends at {last} after {length} flops, not at {last} after {int(length) + 1}"
+    (arguments.out / "expected").write_text(re.sub(r"([][\\.*+?(){}|^$])", r"\\\1", line) + "\n")
     print(f"break tree report: {arguments.out / 'chains.txt'} with chain {number} one flop longer")
     sys.exit(0)
 
