@@ -170,3 +170,26 @@ $(BUILD)/reports/%_leakage.json: $(BUILD)/%.odb flow/leakage_report.tcl
 	@echo "flow: leakage of $* at TT, log in $(BUILD)/logs/$*_leakage.log"
 	DESIGN_DB=$< LEAKAGE_REPORT=$@ $(OPENROAD_RUN) $(FLOW_DIR)/leakage_report.tcl > $(BUILD)/logs/$*_leakage.log 2>&1
 	@grep '^flow:' $(BUILD)/logs/$*_leakage.log
+
+# Power at TT on the workload by group (clock network, registers, combinational cells, macros)
+# It reads the per-instance table of sign-off's power item, so it runs after sign-off (make signoff). The bad
+# copy drops one register from the groups, and the report must fail on it.
+SIGNOFF_POWER ?= build/signoff/full/power/instances.tsv
+.PHONY: power-groups power-groups-bad-input
+power-groups: $(BUILD)/reports/6_final_power_groups.tsv scripts/power_groups.py
+	@$(PYTHON) scripts/power_groups.py --instances $(SIGNOFF_POWER) --groups $< \
+	  --limits signoff/ldpc_decoder.limits.toml --json $(BUILD)/reports/6_final_power_groups.json \
+	  > $(BUILD)/reports/6_final_power_groups.txt 2>&1 || { cat $(BUILD)/reports/6_final_power_groups.txt; exit 1; }
+	@cat $(BUILD)/reports/6_final_power_groups.txt
+$(BUILD)/reports/6_final_power_groups.tsv: $(BUILD)/6_final.odb flow/power_groups.tcl
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	DESIGN_DB=$< POWER_GROUPS=$@ $(OPENROAD_RUN) $(FLOW_DIR)/power_groups.tcl > $(BUILD)/logs/6_final_power_groups.log 2>&1
+	@grep '^power groups:' $(BUILD)/logs/6_final_power_groups.log
+power-groups-bad-input: $(BUILD)/reports/6_final_power_groups.tsv scripts/power_groups.py
+	@awk -F'\t' '!dropped && $$2 == "register" {dropped = 1; next} {print}' $< > $(BUILD)/reports/power_groups_bad.tsv
+	@status=0; $(PYTHON) scripts/power_groups.py --instances $(SIGNOFF_POWER) --groups $(BUILD)/reports/power_groups_bad.tsv \
+	  --limits signoff/ldpc_decoder.limits.toml --json $(BUILD)/reports/power_groups_bad.json \
+	  > $(BUILD)/reports/power_groups_bad.log 2>&1 || status=$$?; cat $(BUILD)/reports/power_groups_bad.log; \
+	if [ $$status -eq 0 ] || ! grep -q 'has no group in' $(BUILD)/reports/power_groups_bad.log; then \
+	  echo "power groups: FAIL, the copy without a register was not rejected"; exit 1; fi
+	@echo "power groups: the copy without a register was rejected"
