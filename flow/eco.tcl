@@ -104,12 +104,18 @@ proc slower_master {inst} {
   }
   return ""
 }
+# A launching macro has no CLK pin (an SRAM's is clk, rclk or wclk), and a net driven from a port has no driving
+# instance: neither has private clock buffers. The first trial with SRAM clocks 20 to 40 ps early stopped here
+# on a hold path from an SRAM.
 proc private_clock_buffers {register} {
   set buffers {}
   set pin [$register findITerm CLK]
+  if {$pin eq "NULL"} {
+    return $buffers
+  }
   while {1} {
     set net [$pin getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [$net getFirstOutput] eq "NULL"} {
       break
     }
     set driver [[$net getFirstOutput] getInst]
