@@ -272,3 +272,110 @@ buffers of run 2 replaced. The tree balanced on placement estimates reads much l
 routing (run 2: skew 100 ps on the tree stage's estimate, 139.5 ps at global routing), so the balancing needs
 the global route's parasitics or a tree with less wire per stage; the skew, insertion-delay and SRAM-offset
 targets are open. A third run with ede423e was started and stopped unfinished at the end of the session.
+
+Working run 3 and the trials that set the release flow
+------------------------------------------------------
+
+Working run 3 ran ``make signoff THREADS=8 SIGNOFF_CORES=4`` on ede423e from an empty build. Its sign-off passed
+structure, equiv, rtl, gatesim, power and IR, which the first two runs had failed, and failed three items:
+
+- slack: setup from ``rst_n`` to ``_58071_/B`` in mode func at SS, -6.6 ps. The input's 500 ps bound counts from
+  the register mean (the port budget's reference), which stood at 399.6 ps at SS after routing, and the path
+  needs about 56 ps for its input buffer, inverter and the first flop's setup.
+- electrical: 322.3 ps of transition at SS at ``u_bank_2.ram_write_data_46_reg/SI`` (limit 320 ps). The
+  restitched chain ran from ``issue_column_b_2_reg`` at the west edge to a bank register 140 um away, and the
+  link hung on the driver's functional net.
+- record: cell area 9,278.3 um2 against the recorded 9,640.5, wire length 518,440 um against 508,100.
+
+Two of the project's checks failed as well: the views check found two scan pins 0.96 um apart (place_pin had
+moved an off-track slot to the nearest M5 track), and the tree report's chain-length bad copy was rejected with
+the right message but the expected pattern did not match it, since the flop names carry brackets.
+
+Each fault was fixed at its cause in 150228b, together with three changes to the tree that the trials below
+measured. The trials ran the tree stage and global routing on run 3's placement with six threads, in build
+folders of their own, and were read with the tree report.
+
+- Trial 5: tree buffers and clock gates on SLVT, and the levels above the leaves cut so that a group straddles
+  as few macros as possible. The register mean on the tree stage's estimate fell from 409.8 to 356.4 ps. At
+  global routing the repair's incremental route rerouted ``clknet_tree_check_a_75`` (five loads over a 155 um
+  box) round a bank: its guides grew from 64 to 100 boxes, 50 of them on M4, and its wire delay to one load
+  reached 72.7 ps. Routed without the ECO stage, the trial missed setup by 76.6 ps at SS. A trial of the
+  first global route with clock nets on M5 to M7 instead of M4 to M7 gave a later latest register (444.7
+  against 426.8 ps, midpoint arrivals), so the layers stay.
+- Trial 6: trial 5, plus leaf balancing (a leaf still two delay buffers short of the target gets them; the
+  packer's leaves beside its far group had spread 73 ps), the SRAM buffer at the macro pin (its 25 fF pins had
+  seen 114 ps at TT behind 59 um of wire), long scan links buffered beside their drivers, and scan pins on
+  tracks.
+- Trial 7: trial 6 without the macro-aware cuts.
+
+.. list-table:: Run 3 and the trials, tree report (ps, counts)
+   :header-rows: 1
+
+   * - figure
+     - run 3, 4_cts
+     - run 3, 5_1_grt
+     - run 3, 6_final
+     - trial 5, 5_1_grt
+     - trial 6, 4_cts
+     - trial 6, 5_1_grt
+     - trial 7, 5_1_grt
+   * - transition at clock-net input pins, TT
+     - 114.0
+     - 140.4
+     - 115.7
+     - 224.4
+     - 66.2
+     - 119.9
+     - 85.7
+   * - skew over all registers, SS
+     - 70.0
+     - 99.2
+     - 116.9
+     - 176.2
+     - 71.0
+     - 77.9
+     - 91.1
+   * - latest insertion delay, SS
+     - 466.8
+     - 516.7
+     - 497.7
+     - 524.5
+     - 435.4
+     - 450.9
+     - 456.0
+   * - hold buffers in all
+     - 1,243
+     - 1,961
+     - 1,961
+     - 2,013
+     - 891
+     - 1,830
+     - 1,557
+   * - hold buffers on SRAM inputs
+     - 502
+     - 586
+     - 586
+     - 466
+     - not read
+     - 332
+     - 296
+   * - setup at SS after the global route's repair
+     - (no route)
+     - -21.7
+     - (after the ECO stage: +1.4)
+     - -85.0
+     - (no route)
+     - -22.8
+     - -30.2
+
+Trial 6 met the skew target at global routing and trial 7 did not; trial 7 had fewer hold buffers and lower
+transitions. The macro-aware cuts stay: trial 6 is the only one that met the skew target at global routing,
+and both trials meet the hold-buffer targets. Run 3's figures also give the drift of hold from global routing to
+extraction: the last hold round at global routing left +15.1 ps at FF, and the routed database read +8.2 ps
+before the ECO stage (run 1: +14.7 and +5.3 ps). The 15 ps repair margin covers a drift of 7 to 9 ps with
+6 ps to spare, and the ECO stage then had no hold to mend, so it stays at 15 ps.
+
+Power by group on run 3 (``make power-groups``, from sign-off's per-instance table at TT on the workload, with
+each macro's stated power added as sign-off adds it): 114.50 mW, of which clock network 10.49, registers 14.14,
+combinational cells 10.24 and macros 79.63 (estimate). The release 1.3 figures above were read from the same
+table by the same grouping in an earlier session; the committed script has not been run on release 1.3.
