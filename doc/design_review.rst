@@ -251,8 +251,10 @@ Each fix is part of *ldpc_decoder specification* and *ldpc_decoder interface*. T
        extraction.
      - The tree report's link classes and scan-link hold buffers against the changes of leaf, at the tree
        stage, global routing and the final database; release 1.3: 3,544 buffers on 5,598 changes of leaf,
-       1,829 of them on the 1,731 links between branches (``runs/clock_tree_1_4.rst``). Hold at FF in both
-       modes at sign-off from a clean run: open until the release 1.4 run.
+       1,829 of them on the 1,731 links between branches (``runs/clock_tree_1_4.rst``). Release 1.4 run
+       (``runs/release_1_4.rst``): 183 scan-link hold buffers on 1,267 changes of leaf, 6 links between
+       branches; the margin stays at 15 ps against a measured drift of 7 to 10 ps; sign-off hold at FF met in
+       both modes (+4.3 ps in shift, +6.4 ps in func).
    * - CT-2
      - Balancing the tree and capping insertion at 400 ps moves the check-state and bank registers 60 to 100
        ps earlier against their macros. Every SRAM input asks 50 ps of hold, so the SRAM-input hold buffers
@@ -262,7 +264,9 @@ Each fix is part of *ldpc_decoder specification* and *ldpc_decoder interface*. T
      - Each SRAM clock pin aims at 20 to 40 ps before the mean of its own registers at SS and FF, and its feed
        is picked by measured arrival after balancing. SRAM-input hold buffers are a figure of their own.
      - The tree report's SRAM offsets at SS and FF and SRAM-input hold buffers; sign-off slack on the SRAM
-       paths (estimates). Open until the release 1.4 run.
+       paths (estimates). Release 1.4 run: 332 SRAM-input hold buffers (371 in release 1.3); 4 of 9 macros
+       within 20 to 40 ps early at both corners, the others 18.7 to 77.3 ps early (open, with its limits in
+       ``runs/release_1_4.rst``); sign-off slack met.
    * - CT-3
      - With the synchronizer pair balanced to the mean and stitched at a chain end, the flop before it is the
        chain's earliest, so the link into the first stage runs into a later clock: the hold miss of release
@@ -273,7 +277,9 @@ Each fix is part of *ldpc_decoder specification* and *ldpc_decoder interface*. T
        The pair aims at about 10 ps before the register mean.
      - The restitching's report of the link's clock margin at FF; the scan check of the pair's place and its
        bad copy; sign-off crossings, hold at FF on both stages' scan inputs and sign-off clocks, port
-       registers, from a clean run: open until the release 1.4 run.
+       registers, from a clean run. Release 1.4 run: scan check and bad copy pass; crossings, hold and port
+       registers pass in sign-off. The link into the first stage comes from a clock 24.2 ps later at FF on the
+       tree stage's estimate, under the 25 ps aimed at, with no lockup latch; sign-off hold on it is met.
    * - CT-4
      - CI stops at global placement, where no tree exists, and both shift simulations read the chain files
        written before the tree stage, so a second stage stitched ahead of the first is caught only by
@@ -294,4 +300,6 @@ Each fix is part of *ldpc_decoder specification* and *ldpc_decoder interface*. T
        delay buffers at the root to set the aim, one side branch a tap net; port-register offsets read again
        at global routing.
      - The tree report's clock-net transitions at the tree stage, global routing and the final database;
-       sign-off clocks, port registers, at SS, TT and FF from a clean run: open until the release 1.4 run.
+       sign-off clocks, port registers, at SS, TT and FF from a clean run. Release 1.4 run: port registers
+       27.0, 22.1 and 21.0 ps from the mean at SS, TT and FF (limit 44.45 ps); the slice branches' inputs are
+       within 80 ps, and the only clock-net inputs over 80 ps are two on unit A's top net (115.3 ps).

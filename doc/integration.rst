@@ -244,10 +244,12 @@ end without TLAST.
 Test
 ====
 
-Scan is full, in eight chains. Chain k runs from ``scan_in[k]`` to ``scan_out[k]`` and holds the scan flops of
-the k-th vertical band of the block, counted from the west. It runs north along the west half of its band and
-back south along the east half, so both of its ports sit on the south edge under its ends. The chain lengths
-are in the figures table. The kit's scan flops have only an inverted output, so each stage inverts, and a
+Scan is full, in eight chains. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Since release 1.4 the
+chains follow one depth-first walk of the clock tree, cut into eight, so that neighbouring flops of a chain
+share a leaf or a nearby branch; the chain report of the tree stage (``4_cts_scan_chains.txt``) lists each
+chain's first and last flop, and the netlist gives the order. Both ports of a chain sit on the south edge,
+each at the free slot nearest its end of the chain (see the pin table). The chain lengths are in the figures
+table. The kit's scan flops have only an inverted output, so each stage inverts, and a
 chain of odd length inverts the data shifted through it. The port buffers do not invert.
 
 Hold ``scan_en`` and ``test_mode`` low in functional operation. For test, drive ``test_mode`` high
@@ -330,12 +332,14 @@ the captured input beats in the order accepted and compare the output beats.
 Figures of the current build
 ============================
 
-The figures below come from the release 1.3 run, which ran ``make signoff`` in a clean clone of commit 22f11e7
-(see *Release 1.3 run* in the run records). That run wrote the views (``make views``) and passed the views
+The figures below come from the release 1.4 run, which ran ``make signoff`` in a clean clone of commit b923fb8
+(see *Release 1.4 run* in the run records). That run wrote the views (``make views``) and passed the views
 check, and the source column names the target or report of that run that gives each figure. The pin tables
 come from the same abstract. Power, leakage of the macros and IR drop rest on the typical-only SRAM views and
 are estimates. The release build is signed off: SIGNOFF PASS in the run and at the release bars (see
-*tacna-ldpc*, section Release 1.3).
+*tacna-ldpc*, section Release 1.4). Release 1.4 changed the clock tree and the scan stitching only: the
+insertion delay at the clk pin fell and the tree's skew narrowed, so a parent balanced to release 1.3's figures
+must be balanced again to these.
 
 .. list-table::
    :header-rows: 1
@@ -346,59 +350,59 @@ are estimates. The release build is signed off: SIGNOFF PASS in the run and at t
      - FF
      - Source
    * - Capacitance of the clk pin
-     - 2.5 fF
-     - 3.0 fF
+     - 2.6 fF
+     - 3.1 fF
      - timing models
    * - Insertion delay from the clk pin, earliest to latest register
-     - 275.2 to 425.5 ps
-     - 175.8 to 293.7 ps
+     - 281.6 to 389.8 ps (release 1.3: 275.2 to 425.5 ps)
+     - 184.7 to 254.8 ps (release 1.3: 175.8 to 293.7 ps)
      - timing models, ``make views-check``
    * - Mean register arrival, the reference of the port budgets
-     - 322.3 ps
-     - 205.2 ps
+     - 329.6 ps
+     - 217.2 ps
      - ``make views-check``
    * - Input setup margin left out of the models
-     - 31.8 ps
-     - 19.7 ps
+     - 34.0 ps
+     - 22.1 ps
      - ``make views-check``
    * - Input hold margin left out of the models
-     - 25.1 ps
-     - 14.7 ps
+     - 26.0 ps
+     - 15.5 ps
      - ``make views-check``
    * - Output derate left out of the models, given by a 5% derate in the parent
-     - 27.7 ps
-     - 16.3 ps
+     - 28.4 ps
+     - 16.4 ps
      - ``make views-check``
    * - Earliest output change after the edge at the clk pin, without derates
-     - 418.2 ps
-     - 257.5 ps
+     - 442.9 ps
+     - 269.0 ps
      - ``make views-check``
    * - Largest lead of an output's latest delay over its earliest change
-     - 102.2 ps
-     - 47.2 ps
+     - 118.2 ps
+     - 54.4 ps
      - ``make views-check``
    * - Largest difference between a model arc and the block's analysis
-     - -0.66 ps, ``m_axis_tdata[48]``
+     - -0.66 ps, ``m_axis_tdata[25]``
      - -0.65 ps, ``m_axis_tdata[25]``
      - ``make views-check``
    * - Scan chain lengths
      - 1,291 flops in chains 0 to 6, 1,292 in chain 7
      -
-     - ``make scan``, chain report
+     - the tree stage's chain report (``4_cts_scan_chains.txt``)
    * - Power of one instance on the sign-off workload at TT and 889 ps (estimate)
-     - 116.3 mW
+     - 116.2 mW: clock network 12.1, registers 14.2, combinational cells 10.2, macros 79.6
      -
-     - sign-off ``power`` of the release 1.3 run
+     - sign-off ``power`` of the release 1.4 run, ``make power-groups``
    * - Leakage of one instance at TT (macros estimated)
-     - 1,246 uW: cells 85.6 uW, macros 1,160 uW (1,264 uW before leakage recovery)
+     - 1,314 uW: cells 154.1 uW, macros 1,160 uW (1,337 uW before leakage recovery)
      -
      - ``make leakage-report``
    * - Static IR drop inside the block (estimate), limit 2%
-     - VDD 1.15% (8.0 mV), VSS 1.22% (8.5 mV) (met)
+     - VDD 1.15% (8.0 mV), VSS 1.24% (8.7 mV) (met)
      -
-     - sign-off ``ir`` of the release 1.3 run
+     - sign-off ``ir`` of the release 1.4 run
    * - Static IR drop with the bump arrays shifted on the package grid
      - VDD 1.57% (11.0 mV), VSS 1.07% (7.5 mV), with both arrays moved by 25 um in x and y (met)
      -
      - ``flow/power_sources.tcl`` with ``BUMP_SHIFT=25`` on the release 1.1 build, then sign-off ``ir`` alone;
-       not repeated on the release 1.2 and 1.3 builds, whose grid and macros are the same
+       not repeated on the release 1.2, 1.3 and 1.4 builds, whose grid and macros are the same

@@ -85,7 +85,7 @@ Scan-link hold buffers of release 1.3
 
 The report walks each chain from its first flop through the SI pins and classes each link by the two flops'
 clock leaves: the same leaf net, sibling leaves (leaf drivers on one parent net), the same branch (one clock
-gate's output or the ungated tree) or another branch. The issue's 3,108 are the hold buffers whose paths end on
+gate's output or the ungated tree) or another branch. The plan's 3,108 are the hold buffers whose paths end on
 scan inputs alone; the walk finds 3,544 hold buffers between two chain flops in the final database.
 
 .. list-table:: Release 1.3 links and their hold buffers, final database

@@ -292,3 +292,33 @@ propagated, and the full pass gives its slack after the ECO on extracted parasit
      - not read
      - not read
      - clock_tree_1_4.rst; SIGNOFF FAIL (gated SRAM clocks, undriven dummy loads, rst_n path)
+   * - working run 3 (release 1.4 work)
+     - as release 1.3; scripts of ede423e, empty build
+     - GDS and sign-off
+     - -6.5 routed, +1.4 after the ECO; sign-off -6.6 (rst_n)
+     - -12.2 routed
+     - +8.2 ps at FF routed
+     - 0
+     - 0 after detailed routing
+     - 17,537 (55.27%) without fill
+     - clock_tree_1_4.rst; SIGNOFF FAIL (slack from rst_n, one SI slew 322.3 ps, record)
+   * - trials 5 to 7 (release 1.4 work)
+     - as release 1.3; SLVT tree, macro-aware cuts, leaf balancing, SRAM buffer at the pin, on run 3's placement
+     - global routing (trial 5: detailed routing)
+     - -85.0, -22.8 and -30.2 after the global route's repair
+     - not read
+     - met after the global route's repair
+     - not read
+     - not run (trial 5: 0)
+     - not read
+     - clock_tree_1_4.rst; trial 6 chosen (skew 77.9 ps at SS at global routing)
+   * - release 1.4
+     - as release 1.3, scripts of b923fb8 (rebuilt tree, SLVT, restitched chains), clean clone, empty build
+     - GDS and sign-off
+     - -15.5 routed, +3.1 after the ECO (sign-off: met at every corner)
+     - -18.8 routed, 0 after the ECO
+     - +2.2 ps at FF routed, +4.3 ps in sign-off
+     - 0
+     - 0 after detailed routing; sign-off drc passes
+     - 17,516 (55.21%) without fill
+     - release_1_4.rst; SIGNOFF PASS, 28 pass; --release SIGNOFF PASS, 29 pass

@@ -8,70 +8,88 @@ returns the corrected payload and a status word on a 64-bit output stream. The b
 
 ![routed layout](runs/final_small.png)
 
-The picture shows the routed design of the release 1.3 run (`runs/release_1_3.rst`, larger in
+The picture shows the routed design of the release 1.4 run (`runs/release_1_4.rst`, larger in
 `runs/final.png`): the four posterior banks and the check-state memory along the north edge, the four edge FIFOs
 of the two check units on the south edge, the input stream on the west edge and the output stream on the east
 edge, each entering through the register slice at its edge.
 
 ## Targets and results
 
-Figures come from the release 1.3 run: `make signoff` in a clean clone of commit 22f11e7 with an empty build
-folder, and `signoff run --release` on that build (`runs/release_1_3.rst`, record in `runs/signoff.csv`). Every
-SRAM timing, power and IR figure rests on the macros' typical-only views and is an estimate.
+Figures come from the release 1.4 run: `make signoff` in a clean clone of commit b923fb8 with an empty build
+folder, and `signoff run --release` on that build (`runs/release_1_4.rst`, record in `runs/signoff.csv`). Every
+SRAM timing, power and IR figure rests on the macros' typical-only views and is an estimate. The clock tree's
+own targets of release 1.4 are in the second table.
 
 | target | required | measured | source | state |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C with 5% OCV | 889 ps | setup met in both modes at SS, TT and FF, worst +8.3 ps at SS | sign-off `slack` | met |
-| hold at SS and FF, 8 ps uncertainty | no violation | worst +6.3 ps at FF in both modes | sign-off `slack` | met |
+| core clock at SS, 0.63 V, 100 C with 5% OCV | 889 ps | setup met in both modes at SS, TT and FF, worst +3.1 ps at SS | sign-off `slack` | met |
+| hold at SS and FF, 8 ps uncertainty | no violation | worst +4.3 ps at FF in mode shift, +6.4 ps in mode func | sign-off `slack` | met |
 | codeword at eight iterations, load and unload included | at most 7,500 cycles | 7,327 cycles (`bench_codeword_cycles`) | bench, workload | met |
 | cycles per iteration without drains | 768 | 768 (two layers of 384 edge cycles) | by schedule | met |
-| utilization | 56% | 56.41% (cells, taps, tree, hold and repair buffers and macros, 17,899 um2, over a 31,728 um2 core) | `make targets` | met |
+| utilization | 56% | 55.21% (cells, taps, tree, hold and repair buffers and macros, 17,516 um2, over a 31,728 um2 core) | `make targets` | met |
 | outline | 1.5:1, die 33,300 to 33,340 um2 | die 223.56 x 149.04 um (1.5000, 33,319 um2), core 219.24 x 144.72 um | `make targets`, sign-off `goals` | met, fixed at RTL freeze |
 | pins by edge | inputs west, outputs east, clock, reset and scan south | 100 west, 67 east, 20 south, none elsewhere | `make targets` | met |
 | signal routing M2 to M7, power on M8 and M9 | | routed with no violation; DRC and LVS pass | sign-off `routing`, `drc`, `lvs` | met |
 | full scan, eight chains | | 10,329 scan flops in eight chains of 1,291 and 1,292; the shift simulation of the final netlist passes every chain | `make scan-sim-final` | met |
-| port-register skew | 5% of the period, 44.45 ps, at every corner | 31.8 ps at SS, 18.8 ps at TT, 11.8 ps at FF, 0 of 241 port registers over | sign-off `clocks` | met |
-| clock skew, insertion delay and slew | clock slew at most 60 ps at TT | skew 135.8 ps in sign-off (147.2 ps at SS in the own report; by branch in `runs/release_1_3.rst`); clock slew 51.3 ps at TT, 0 pins over | `flow/clock_report.tcl`, `runs/clock_tree_figures.tcl`, sign-off `clocks` | met |
+| port-register skew | 5% of the period, 44.45 ps, at every corner | 27.0 ps at SS, 22.1 ps at TT, 21.0 ps at FF, 0 of 241 port registers over | sign-off `clocks` | met |
+| clock skew, insertion delay and slew | clock slew at most 60 ps at TT | skew 81.4 ps in sign-off (86.3 ps at SS in the tree report); mean register arrival 343.4 ps at SS; clock slew 40.8 ps at TT, 0 pins over | `make tree-report-final`, sign-off `clocks` | met |
 | reset synchronizer | first stage feeds one flop | feeds the second stage only | sign-off `crossings` | met |
-| static IR drop | 2% per rail | 1.15% on VDD, 1.22% on VSS | sign-off `ir` | met |
-| slew and capacitance | 320 ps (Liberty) | no pin over at any corner in either mode (release 1.2 had one at 322.6 ps) | sign-off `electrical` | met |
+| static IR drop | 2% per rail | 1.15% on VDD, 1.24% on VSS | sign-off `ir` | met |
+| slew and capacitance | 320 ps (Liberty) | no pin over at any corner in either mode, worst 305.4 ps | sign-off `electrical` | met |
 | port buffers | a buffer at every port | every port, the eight `scan_out` buffers included | sign-off `electrical` | met |
-| Vt mix at sign-off | SLVT at most 35%, RVT at least 30% | LVT 64.8%, RVT 34.5%, SLVT 0.7% after leakage recovery (RVT 9.6% before) | `make targets` | met |
-| leakage at TT by Vt class | reported before and after recovery | cells 104.4 uW before (LVT 98.0, RVT 0.6, SLVT 5.8), 85.6 uW after (LVT 73.1, RVT 3.2, SLVT 9.3); macros 1,160 uW (estimate) | `make leakage-report` | reported |
-| power on the sign-off workload | | 116.3 mW at TT (estimate) | sign-off `power` | reported |
+| Vt mix at sign-off | SLVT at most 35%, RVT at least 30% | LVT 62.0%, RVT 35.3%, SLVT 2.7% after leakage recovery (RVT 5.3% before); the clock tree is SLVT | `make targets` | met |
+| leakage at TT by Vt class | reported before and after recovery | cells 176.7 uW before (LVT 88.4, RVT 0.5, SLVT 87.8), 154.1 uW after (LVT 62.6, RVT 3.1, SLVT 88.4); macros 1,160 uW (estimate) | `make leakage-report` | reported |
+| power on the sign-off workload | | 116.2 mW at TT (estimate): clock network 12.11, registers 14.17, combinational cells 10.24, macros 79.63 | sign-off `power`, `make power-groups` | reported |
 | hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | all built; the views check passes, largest model difference -0.66 ps at SS | `make views`, `make views-check` | met |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass; at the release bars SIGNOFF PASS: 29 pass, the record among them. Notes printed: `rtl` and `equiv` compare only with scan_en = 0 and test_mode = 0 and leave the eight `scan_out` outputs out; `rtl`: "not a full proof: 1 of 33784 compare points rest on 20000 random cycles (state_read_address_a_4)"; `drc` ran on 69 of the die's 345 windows | `make signoff`, `signoff run --release` | met: signed off |
 
-## Release 1.4 work (not released)
+Clock tree targets of release 1.4, from the tree report on the final database of the release run
+(`make tree-report-final`; release 1.3 figures from the same report on a rebuild of tag v1.3). Targets that
+the three attempts of `runs/clock_tree_1_4.rst` missed stand with their best figure and what limits it in
+`runs/release_1_4.rst`.
 
-Release 1.4 rebuilds the clock tree and the scan stitching on the frozen RTL, constraints and outline
-(`runs/clock_tree_1_4.rst`). It is not built from a clean clone yet, so the targets table above and the
-sign-off state are still those of release 1.3 (tag v1.3). The main branch carries the new flow:
+| figure | release 1.3 | release 1.4 | target | state |
+|---|---|---|---|---|
+| transition at any clock-net input pin, TT | 244.0 ps | 115.3 ps (two inputs on unit A's top net; all others at most 75.2 ps) | at most 80 ps | missed |
+| buffer driving leaf buffers or clock pins to the centre of its loads | 89.3 um | 63.7 um (the repeater of the packer's far group); all others at most 28.9 um | at most 30 um | missed |
+| skew over all registers, SS | 147.2 ps (sign-off 135.8) | 86.3 ps (sign-off 81.4) | at most 80 ps | missed |
+| skew within each branch, SS | up to 112.7 ps | free branch 63.3, unit A 53.9, seven others at most 47.5 ps | at most 50 ps | missed in two branches |
+| latest insertion delay, SS | 463.3 ps | 424.6 ps | at most 400 ps | missed |
+| SRAM clock pin against its own registers, SS and FF | 12 to 80 ps early | 4 of 9 macros within 20 to 40 ps early at both corners; unit A's FIFOs 18.7 ps early at FF, banks 0, 1 and 3 up to 77.3 ps early at SS | 20 to 40 ps early | met for 4 of 9 |
+| setup at SS after routing, before the ECO stage | -40.3 ps | -15.5 ps | at least -15 ps | missed by 0.5 ps |
+| hold buffers in all | 4,881 | 1,830 | at most 2,000 | met |
+| hold buffers on scan links; on SRAM inputs | 3,108; 371 | 183 (1,267 changes of leaf); 332 | one per change of leaf; at most 371 | met |
+| power at TT on the workload (estimate) | 116.28 mW, clock network 12.13 | 116.15 mW, clock network 12.11 | no higher | met |
 
-- The tree stage removes the tree builder's delay chains, rebuilds the levels above the leaves below each clock
-  gate and below the ungated register root by place (six loads a buffer), centres every buffer on its loads,
-  splits long clock nets with repeaters and balances the early stages above the leaves by measured arrival
-  (`flow/tree_balance.tcl`). The SRAM feeds and the slice branches are then picked by measured arrival, the
-  slices first, one side branch a tap net, with delay buffers at the slice root to set the aim; the
-  synchronizer pair aims at 10 ps before the register mean.
-- The chains are stitched again after the tree and before hold repair, depth first through the tree
-  (`flow/scan_restitch.tcl`), with the port gates at the south scan pins. The tree stage writes its own chain
-  report and netlist, which the shift simulations and the scan check read (`make scan-check`, with a bad copy
-  that swaps the synchronizer pair). CI, which has no tree, checks the trial stitching of the globally placed
-  design as a stand-in.
-- The repairs of the tree stage run in a session of their own (`flow/cts_repair.tcl`), because repair_design
-  stopped with a segmentation fault in one session with the tree's connection changes.
-- `flow/clock_tree_report.tcl` (`make tree-report-cts`, `tree-report-grt`, `tree-report-final`) prints each
-  figure of the release 1.4 target table against its target, one corner a session, and classes the scan links.
+## Release 1.4
 
-Measured so far, in two working runs that are not release runs (`runs/clock_tree_1_4.rst`): the scan-link hold
-buffers fell from 3,544 to 242 and all hold buffers from 4,881 to 3,453 (run 1), and setup at SS after routing,
-before the ECO stage, reached +3.1 ps against -40.3 ps (run 2). Both runs fail sign-off (structure, equiv, rtl,
-gatesim, slack): the SRAM feed search passed clock gates and clocked one or two macros from gated nets, and the
-rebuild left 69 inverter dummy loads undriven. Commit ede423e fixes both and has not been run yet. The tree,
-balanced on placement estimates, reads later and more skewed at global routing and after extraction (run 1:
-skew 162.5 ps and latest insertion 530.4 ps at SS, against 147.2 and 463.3 ps in release 1.3), so the skew,
-insertion-delay and SRAM-offset targets are open, as is a setup miss of 10 to 20 ps from `rst_n` in mode func.
+Release 1.4 rebuilds the clock tree and the scan stitching on the frozen RTL, testbench, constraints, outline
+and locked limits (`runs/release_1_4.rst`, trials and working runs in `runs/clock_tree_1_4.rst`). The release
+commit is b923fb8, from which the release run was made in a clean clone beside the working checkout with an
+empty build folder and an empty `signoff/pending`; the annotated tag v1.4 marks the commit that records it.
+The verdicts, as they came out: SIGNOFF PASS, with 28 checks passing; then, at the release bars, SIGNOFF PASS,
+with 29 checks passing, the record among them. **The design is signed off.** Against release 1.3 the tree
+stage
+
+- removes the tree builder's delay chains and rebuilds the levels above the leaves below each clock gate and
+  below the ungated register root by place, six loads a buffer, cut so that a group straddles as few macros as
+  possible, with every buffer at the centre of its loads and repeaters on long nets (`flow/tree_balance.tcl`);
+- moves the tree's buffers and clock gates to SLVT; with the balancing below, the register mean at SS fell
+  from 399.6 ps (working run 3, LVT tree) to 343.4 ps, and the reset input's 500 ps bound, counted from that
+  mean, is met (run 3 missed it by 6.6 ps);
+- balances by measured arrival the stages above the leaves, and any leaf two delay buffers short;
+- hangs each SRAM clock pin and each slice branch on a tree net picked by measured arrival, the SRAM buffer at
+  the macro pin;
+- stitches the chains again after the tree, depth first through it, with a buffer on each link longer than
+  50 um and the scan pins on tracks (`flow/scan_restitch.tcl`, `flow/scan_ports.tcl`); the shift simulations
+  and the scan check read the tree stage's chains, and CI's trial stitching stands in for them;
+- runs its repairs in a session of its own (`flow/cts_repair.tcl`).
+
+Hold buffers fell from 4,881 to 1,830 and those on scan links from 3,544 to 183; setup at SS after routing,
+before the ECO stage, rose from -40.3 to -15.5 ps; skew fell from 135.8 to 81.4 ps in sign-off. The SLVT
+tree raised the cells' leakage at TT from 85.6 to 154.1 uW, and power on the workload is 0.13 mW lower. The
+DRC item ran with four other seeds on the release build and passed each time; the five draws covered about
+170 of the die's 345 windows (`runs/release_1_4.rst`).
 
 ## Release 1.3
 
@@ -165,17 +183,20 @@ at ENTRIES 6 with the stream slices and the three-level reset synchronizer, the 
 against the model, with exact reset latencies at both ports), coverage and mutants in CI, the constraints of both
 modes with every exception listed in the specification, and a flow from synthesis to GDS and the hand-off views.
 
-Signed off: the release 1.3 run of commit 22f11e7 passes every sign-off check, in the run (SIGNOFF PASS, 28
-pass) and at the release bars (SIGNOFF PASS, 29 pass); the own checks pass.
+Signed off: the release 1.4 run of commit b923fb8 passes every sign-off check, in the run (SIGNOFF PASS, 28
+pass) and at the release bars (SIGNOFF PASS, 29 pass); the own checks pass. Release 1.3 (tag v1.3) stays buildable from its
+tag.
 
-Open: release 1.4 (above), whose flow is on the main branch and not yet signed off; nothing in
-`signoff/pending`, which lists the misses of a release run. Seen and left alone in release 1.3, with figures in `runs/release_1_3.rst`: the tree
-builder's H-tree stands buffers of the level above the leaves up to 89 um from the leaf buffers they drive
-(eight over 60 um, on unit A's branch and the free branch), which gives leaf-buffer inputs up to 244 ps of transition at TT, sets the
-latest register arrivals and the worst setup path on the global route's estimate (-34.6 ps before the ECO's
-swaps); clock skew is 135.8 ps (96.1 in release 1.1); 64% of the 4,881 hold buffers sit on scan links; the `rtl`
-item rests one compare point on random cycles. The design is flat, so flat timing across a hierarchy does not
-apply.
+Open: nothing in `signoff/pending`, which lists the misses of a release run. Missed targets of the release 1.4
+plan, with their best figures and limits in `runs/release_1_4.rst`: clock-net transition (115.3 ps on unit A's
+top net, target 80), one repeater 63.7 um from its load (target 30), skew 86.3 ps at SS (target 80) with the
+free branch at 63.3 and unit A at 53.9 ps (target 50), latest insertion 424.6 ps (target 400), five of nine
+SRAM macros outside 20 to 40 ps early at one corner, and setup before the ECO stage 0.5 ps short of -15 ps. Seen
+and left alone: the link into the synchronizer's first stage comes from a clock 24.2 ps later at FF on the
+tree stage's estimate, under the plan's 25 ps, with no lockup latch (sign-off hold is met); the SLVT tree
+nearly doubles the cells' leakage at TT (85.6 to 154.1 uW, still 0.1% of the block's power); the `rtl` item
+rests one compare point on random cycles, and four mutants survive the locked bench (`runs/mutants.rst`).
+The design is flat, so flat timing across a hierarchy does not apply.
 
 ## RTL freeze
 
@@ -207,7 +228,7 @@ stitches, which CI does not build.
 CI ran it on the landing of commit 25bd120 and passed in 563 s at CI's ten threads. `.ci/run` in a fresh clone
 of commit 7f3a99d, with an empty HOME, passed in 8 minutes 52 seconds on this machine with no other run going.
 `make ci THREADS=4 SIGNOFF_CORES=3` in a fresh clone of commit 6984240, with an empty HOME, passed in 8 min 24 s
-beside a detailed route. CI passed on the landing of commit 22f11e7 in 597 s. `.ci/run` in a fresh clone of commit 9e89574, with an empty HOME, passed in 10 min 11 s on a newly set up machine with no other run going. `.ci/run` in a fresh clone of commit ede423e, with an empty HOME, passed in 10 min 56 s beside a working run's sign-off.
+beside a detailed route. CI passed on the landing of commit 22f11e7 in 597 s. `.ci/run` in a fresh clone of commit 9e89574, with an empty HOME, passed in 10 min 11 s on a newly set up machine with no other run going. `.ci/run` in a fresh clone of commit ede423e, with an empty HOME, passed in 10 min 56 s beside a working run's sign-off. `.ci/run` in a fresh clone of commit b923fb8, the release commit, with an empty HOME, passed in 8 min 28 s beside two DRC runs.
 
 | target | what it does |
 |---|---|
@@ -226,6 +247,7 @@ beside a detailed route. CI passed on the landing of commit 22f11e7 in 597 s. `.
 | `make pin-table` | regenerates the pin table of the integration notes from the abstract |
 | `make signoff` | the flow to GDS, then the sign-off command beside the own checks |
 | `make targets`, `make leakage-report`, `make clock-report-final` | the own measurements of the targets |
+| `make power-groups`, `make power-groups-bad-input` | power at TT on the workload by group, from sign-off's per-instance table after `make signoff`, and its broken copy |
 | `make power-sources` | the IR analysis's feed points from the bump plan (`BUMP_SHIFT` moves both arrays) |
 | `scripts/ir_tiles.py` | the worst IR drop of each tile from a sign-off voltage file |
 | `make early` | `signoff run --early` on the globally placed database |
