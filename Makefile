@@ -36,8 +36,8 @@ ci-signoff:
 	@date +'ci: %T bench, coverage and mutants done'
 
 ci-flow:
-	@date +'ci: %T flow through global placement starts'
-	@$(MAKE) --no-print-directory global-place reset-sim-bad-input
+	@date +'ci: %T flow through global placement and the spare cells starts'
+	@$(MAKE) --no-print-directory spares reset-sim-bad-input
 	@date +'ci: %T checks of the placed design start'
 	@$(MAKE) --no-print-directory THREADS=$(CHECK_THREADS) flow-checks
 	@date +'ci: %T checks of the placed design done'
@@ -66,9 +66,9 @@ coverage:
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants -j $(SIGNOFF_CORES) --out build/signoff/mutants
 
-# Judge constraints and taps on the globally placed database
-early: $(BUILD)/3_1_global_place.odb
-	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/3_1_global_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early
+# Judge constraints and taps on the globally placed database with its spare cells
+early: $(BUILD)/3_1_spares.odb
+	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/3_1_spares.odb -j $(SIGNOFF_CORES) --out build/signoff/early
 
 # Four-state simulation of the synthesized netlist: no control output unknown after reset
 reset-sim: $(BUILD)/1_synth.v
@@ -88,7 +88,7 @@ reset-sim-bad-input: $(BUILD)/1_synth.v reset-sim
 # step runs to its end (make -k), and the recipe fails if any of them failed.
 OWN_CHECKS := scan-sim-final scan-check scan-check-bad-input reset-sim reset-sim-bad-input targets clock-report-final \
   tree-report-cts tree-report-grt tree-report-final tree-report-bad-input \
-  leakage-report views-check \
+  spare-report-final spare-report-bad-input leakage-report views-check \
   views-check-bad-input
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-run signoff-record clock-report-final

@@ -716,6 +716,109 @@ pin 1.3 um, so a quarter of it is spare at the minimum spacing.
 Signals are routed on M2 to M7, and M1 holds only the cells' pins and rails.
 
 
+Spare cells
+===========
+
+The base layers carry spare cells, so that a later change of function of a few tens of gates can be made in
+metal alone, leaving every cell, fill cell and implant where it stands. A spare is placed, powered and tied,
+and drives nothing. Spares stand in clusters, each of the fourteen cells below (``flow/spare_table.tsv``, read
+by the flow that places them and by the spare report that checks them). A cluster's cells are named
+``spare_N_KIND``, N being the cluster's number.
+
+.. list-table:: Spare cluster
+   :header-rows: 1
+   :widths: 14 12 34 40
+
+   * - Kind
+     - Role
+     - Cell
+     - Use
+   * - inv_0, inv_1
+     - gate
+     - INVx1_ASAP7_75t_L
+     - inversion; with ao22, a 2:1 multiplexer
+   * - nand2, nor2
+     - gate
+     - NAND2xp5_ASAP7_75t_L, NOR2xp33_ASAP7_75t_L
+     - any function, in a few levels
+   * - aoi21, oai21
+     - gate
+     - AOI21xp5_ASAP7_75t_L, OAI21xp5_ASAP7_75t_L
+     - and-or and or-and terms
+   * - ao22
+     - gate
+     - AO22x1_ASAP7_75t_L
+     - a 2:1 multiplexer with one inverter, or a hold term of a register with an enable
+   * - xor2, xnor2
+     - gate
+     - XOR2xp5_ASAP7_75t_L, XNOR2xp5_ASAP7_75t_L
+     - parity, comparison, GF(2) sums
+   * - buf
+     - gate
+     - BUFx4_ASAP7_75t_L
+     - a buffer of moderate drive for a longer wire
+   * - delay_0, delay_1
+     - delay
+     - HB4xp67_ASAP7_75t_R
+     - hold repair, the hold repair's own cell and flavour
+   * - flop
+     - flop
+     - SDFHx1_ASAP7_75t_L
+     - a register: the design's own scan flop, in a chain, on the ungated clock
+   * - tie
+     - tie
+     - TIELOx1_ASAP7_75t_R
+     - holds every gate and delay input and the flop's D low
+
+Gates and the flop are LVT, the flavour of the design's logic and registers, which a path through them at
+889 ps needs; the delay cells are RVT like the hold buffers. A metal-only change cannot change a cell's
+threshold voltage, so spares keep these cells: leakage recovery and every swap round of the ECO stage leave
+them alone, and the spare report fails on any spare whose cell differs from the table.
+
+Every input of a gate or delay cell, and the flop's D, is tied to the cluster's tie cell; outputs are left
+open. Gates, delay cells, ties and the tie nets are dont_touch. The flops are not, because the tree builder
+must buffer them: each is a scan flop in one of the eight chains, its scan enable on ``scan_en``'s tree, and
+its clock on a leaf of the ungated branch (the branch of the registers that no clock gate stops, called
+``free`` in the tree report) near it. Scan therefore tests the spare flops, and their clock runs whenever
+``clk`` does. The full-scan figure counts them apart from the design's own flops.
+
+Spares are inserted after global placement and before detailed placement, the tree and the stitching, and are
+legalized with the rest. Each of the three macro channels (banks 0 and 1, bank 1 and the check state, banks 2
+and 3) gets a column of clusters on its centre line, at most 15 um apart, and one at its south mouth 6 um
+below the shorter macro. A 22 um grid covers the other rows, a grid node off the rows moving to the nearest row
+point within 11 um, and every row point more than 14 um from all clusters gets a cluster of its own. The number
+of spares follows from this coverage, not from the utilization; utilization counts them.
+
+.. list-table:: Spare figures, checked by the spare report (``make spare-report-final``)
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Figure
+     - Requirement
+   * - Spares within 20 um of the centre of every placed standard cell that is not a spare, tap or filler
+     - at least 8 gates, 1 delay cell and 1 flop
+   * - Spares in each region: west (west of bank 0), south west and south east (south of the banks' south
+       edge less 10 um, split at the core's middle), centre (the rest between bank 0 and bank 3), east (east of
+       bank 3), and each macro channel from 12 um below its shorter macro's south edge
+     - at least 40 gates, 4 delay cells and 4 flops
+   * - Spares whose cell differs from the table
+     - none
+   * - Spare area and leakage
+     - stated on lines of their own beside utilization (``make targets``) and leakage (``make leakage-report``)
+
+A metal-only change uses spares as follows. It picks the cluster nearest the logic that it changes; every cell
+has one within 20 um. In the database it clears dont_touch on the spares that it uses and on their tie net,
+moves their inputs from the tie net to the new nets and connects their outputs, and leaves all placement
+unchanged. A spare flop takes D from the new logic and drives its loads from QN (the kit's scan flop has only
+an inverted output, which the new logic absorbs); its clock, scan enable and chain stay as they are, so the
+chain still shifts through it. A register with an enable is built from the flop and an ao22 with an inverter.
+Only the changed nets are routed again: an incremental global route with the changed nets' wires destroyed,
+then a detailed route. A metal-only change can add no cell and swap none, so hold is repaired only from spares:
+on a path that misses hold, the change puts the delay cells (two in each cluster) and, for more delay, the
+spare buffer in series, taken from clusters along the path. A spare flop hangs on the ungated branch, usually
+on another leaf than its driver's, so a link into or out of it may need one delay cell.
+
+
 Power grid
 ==========
 

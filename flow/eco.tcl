@@ -40,7 +40,12 @@ foreach net [$block getNets] {
 # an access point (DRT-1231). The cells of the failing paths therefore become SLVT by a swap of masters in the
 # database, which keeps their footprints and wires, until setup is met. A round that takes hold at FF below
 # its start is undone, and the swaps stop there.
+# Spare cells keep the spare table's flavour in every swap round, since a metal-only change cannot swap them
+# back: the spare flops are free of dont_touch for the tree builder, so they are known by name.
 proc faster_master {inst} {
+  if {[string match spare_* [$inst getName]] || [$inst isDoNotTouch]} {
+    return ""
+  }
   set name [[$inst getMaster] getName]
   if {![regsub {_ASAP7_75t_(L|R)$} $name {_ASAP7_75t_SL} faster]} {
     return ""
@@ -98,6 +103,9 @@ corner_slacks eco "after the flavour swaps"
 # alone become RVT too, which delays only that register. A round that takes setup at SS below its start, or
 # below zero, or that does not raise hold at FF, is undone.
 proc slower_master {inst} {
+  if {[string match spare_* [$inst getName]] || [$inst isDoNotTouch]} {
+    return ""
+  }
   set name [[$inst getMaster] getName]
   if {[regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} slower] || [regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} slower]} {
     return [[ord::get_db] findMaster $slower]

@@ -110,7 +110,9 @@ proc recover_leakage {setup_margin_ps slew_limit_ps target_rvt_fraction} {
   # Collect the candidates and the pins that carry their slack
   # A combinational cell's paths all pass its outputs, while a register also ends paths at its inputs.
   # A cell on a clock net belongs to the tree (its buffers and dummy loads, the clock gates, the SRAM clock
-  # buffers) and keeps its flavour. Registers only load the clock and are candidates.
+  # buffers) and keeps its flavour. Registers only load the clock and are candidates. Spare cells keep the
+  # flavour of the spare table, since a metal-only change cannot swap it back: the gates are dont_touch, and
+  # the spare flops, which the tree builder must be free to buffer, are known by name.
   set candidates {}
   set clock_cells 0
   set slow_cells 0
@@ -118,7 +120,7 @@ proc recover_leakage {setup_margin_ps slew_limit_ps target_rvt_fraction} {
     set inst [sta::sta_to_db_inst $cell]
     set master [$inst getMaster]
     set name [$master getName]
-    if {![string match *_ASAP7_75t_L $name] || [$inst isDoNotTouch]} {
+    if {![string match *_ASAP7_75t_L $name] || [$inst isDoNotTouch] || [string match spare_* [$inst getName]]} {
       continue
     }
     if {[$db findMaster [regsub {_L$} $name _R]] eq "NULL"} {

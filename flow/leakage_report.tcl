@@ -66,6 +66,12 @@ foreach class $classes {
   dict set counts $class 0
   dict set watts $class 0.0
 }
+# Lines of their own, within the classes: the spare cells, and the clock tree's buffers and gates (cells that
+# drive a clock net), which leakage recovery leaves alone
+foreach line {spares clock_tree} {
+  dict set line_counts $line 0
+  dict set line_watts $line 0.0
+}
 set unlinked {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -86,6 +92,21 @@ foreach inst [$block getInsts] {
   }
   dict incr counts $class
   dict set watts $class [expr {[dict get $watts $class] + [dict get $cell_leakage $name]}]
+  set line ""
+  if {[string match spare_* [$inst getName]]} {
+    set line spares
+  } elseif {![$master isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set line clock_tree
+        break
+      }
+    }
+  }
+  if {$line ne ""} {
+    dict incr line_counts $line
+    dict set line_watts $line [expr {[dict get $line_watts $line] + [dict get $cell_leakage $name]}]
+  }
 }
 if {[dict size $unlinked] > 0} {
   error "leakage report: no typical Liberty cell or leakage for [join [dict keys $unlinked] {, }]"
@@ -109,11 +130,18 @@ foreach class $classes {
   }
 }
 puts [format "flow: leakage report: total  %6d cells          %9.3f uW" [expr {$cell_count + [dict get $counts macros]}] $total]
+set line_entries {}
+foreach line {spares clock_tree} {
+  set microwatts [expr {[dict get $line_watts $line] * 1e6}]
+  lappend line_entries [format {"%s": {"cells": %d, "leakage_uw": %.3f}} $line [dict get $line_counts $line] $microwatts]
+  puts [format "flow: leakage report: of which %-10s %6d cells %9.3f uW" $line [dict get $line_counts $line] $microwatts]
+}
 set report [open $::env(LEAKAGE_REPORT) w]
 puts $report "\{"
 puts $report "  \"design\": \"$::env(DESIGN_DB)\","
 puts $report "  \"corner\": \"TT 0.7 V 25 C\","
 puts $report "  \"classes\": \{\n    [join $entries ",\n    "]\n  \},"
+puts $report "  \"within_classes\": \{[join $line_entries {, }]\},"
 puts $report [format "  \"total_leakage_uw\": %.3f" $total]
 puts $report "\}"
 close $report

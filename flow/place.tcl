@@ -1,6 +1,6 @@
 # Detailed placement and repair
 source $::env(FLOW_DIR)/platform.tcl
-read_db $build/3_1_global_place.odb
+read_db $build/3_1_spares.odb
 source $flow_dir/timing_setup.tcl
 source $flow_dir/parasitics.tcl
 estimate_parasitics -placement

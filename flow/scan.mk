@@ -73,11 +73,11 @@ scan-check-bad-input: $(BUILD)/4_cts.odb flow/ci_checks.tcl tests/flow/scan_faul
 	@echo "flow: scan checks on a faulty copy of the tree stage's chains, which must fail"
 	$(call scan_fault_check,$<,$(BUILD)/4_cts_scan_faults.odb,scan_check)
 
-# Stitch a copy of the globally placed design for the chain check in CI
+# Stitch a copy of the globally placed design with its spare cells for the chain check in CI
 # CI has no clock tree, so its scan check runs on this trial stitching as a stand-in for the tree stage's
 # chains. The stitching script runs unchanged in a folder of its own, on a link named like its usual input.
 SCAN_TRIAL = $(BUILD)/scan_trial
-$(SCAN_TRIAL)/3_2_scan.odb: $(BUILD)/3_1_global_place.odb flow/scan_stitch.tcl flow/scan_ports.tcl flow/platform.tcl \
+$(SCAN_TRIAL)/3_2_scan.odb: $(BUILD)/3_1_spares.odb flow/scan_stitch.tcl flow/scan_ports.tcl flow/platform.tcl \
     | $(BUILD)/logs
 	@mkdir -p $(SCAN_TRIAL)/reports
 	@ln -sf $(abspath $<) $(SCAN_TRIAL)/3_place.odb

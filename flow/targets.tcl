@@ -55,9 +55,10 @@ if {[dict size $clock_nets] == 0} {
 }
 
 # Sort instances by kind
+# Spare cells (spare_CLUSTER_KIND: gates, delay cells, flops and their ties) count apart, and within utilization.
 # A cell other than a flop or clock gate with a pin on a clock net counts as clock tree. Hold and repair
 # buffers are known only by the names that the resizer gives them, so a buffer it names otherwise counts as logic.
-set kinds {logic flops clock_gates clock_tree hold_buffers repair_buffers taps fill tie macros}
+set kinds {logic flops clock_gates clock_tree hold_buffers repair_buffers spares taps fill tie macros}
 foreach kind $kinds {
   dict set counts $kind 0
   dict set areas $kind 0.0
@@ -80,6 +81,8 @@ foreach inst [$block getInsts] {
     set kind fill
   } elseif {$type eq "CORE_WELLTAP" || [string match ENDCAP* $type]} {
     set kind taps
+  } elseif {[string match spare_* [$inst getName]]} {
+    set kind spares
   } elseif {$type in {CORE_TIEHIGH CORE_TIELOW}} {
     set kind tie
   } elseif {[string match ICG* $master_name]} {

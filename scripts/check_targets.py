@@ -96,6 +96,12 @@ def check(report, judge):
                      f"{UTILIZATION:.0%} within {UTILIZATION_TOLERANCE * 100:.0f} point")
     judge.run("utilization", f"{UTILIZATION:.0%} within {UTILIZATION_TOLERANCE * 100:.0f} point", utilization)
 
+    # Spare cells, within the utilization above, not judged here (the spare report judges them)
+    spare_count = report["cell_counts"]["spares"]
+    spare_area = report["cell_areas_um2"]["spares"]
+    print(f"check_targets: info    spare cells {spare_count}, {spare_area:.1f} um2, "
+          f"{spare_area / report['utilization']['core_area_um2']:.2%} of the core within the utilization")
+
     # Outline at the planned utilization, not judged
     def planned():
         outline = report["planned_outline"]
