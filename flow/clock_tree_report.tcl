@@ -411,6 +411,47 @@ foreach item [lrange [lsort -real -decreasing -index 0 $distances] 0 9] {
   puts $records [join [concat distance [llength $distances] $item] \t]
 }
 
+# Measure the span of each clock net above the leaves
+# The span is the longer side of the box round the net's driver and load pins. Nets that drive sinks (leaf nets)
+# are left out, and so are the nets of the clk port and of the slice and SRAM side branches' own sinks.
+set spans {}
+dict for {name net} $clock_nets {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set leaf 0
+  set boxes [list [$driver getBBox]]
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    if {[is_sink $term]} {
+      set leaf 1
+      break
+    }
+    lappend boxes [$term getBBox]
+  }
+  if {$leaf || [llength $boxes] < 2} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach box $boxes {
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $micron}]
+  lappend spans [list $span $name]
+}
+if {[llength $spans] == 0} {
+  error "tree report: no clock net above the leaves"
+}
+foreach item [lrange [lsort -real -decreasing -index 0 $spans] 0 9] {
+  puts $records [join [concat span [llength $spans] $item] \t]
+}
+
 # Follow each hold buffer to the pins that end its paths
 # Hold repair names its cells holdN. Each is followed through combinational cells, eight levels at most.
 set hold_count 0

@@ -176,7 +176,7 @@ proc tree_inst_centre {inst} {
 
 # Move every tree buffer to the centre of its loads
 # The lowest buffers move first, so that each level above centres on the places below it. The buffer at the
-# clk pin stays, because it takes the port's wire, and so do the repeaters, which stand halfway along theirs.
+# clk pin stays, because it takes the port's wire, and so do the repeaters, which stand along their chains.
 # The buffers of a chain are then spread evenly between the chain's driver and its end.
 proc tree_centre_buffers {block root_net} {
   set heights {}
@@ -253,10 +253,14 @@ proc tree_centre_buffers {block root_net} {
 }
 
 # Split a clock net whose far loads stand too long a wire away
-# The loads beyond the reach are driven by a repeater halfway to their centre, fed from the net. A clock gate
-# drives half as far as a tree buffer.
+# The loads beyond the reach are driven by a chain of repeaters fed from the net, whose last stands at their
+# centre and whose others stand evenly along the way, at most 28 um apart. A clock gate drives half as far as
+# a tree buffer. In release 1.4 one repeater stood halfway, and the packer's far group hung on it 63.7 um from
+# its load (at most 30).
 proc tree_repeat_long_nets {block root_net master reach} {
   set micron [$block getDbUnitsPerMicron]
+  set step 28.0
+  set repeaters 0
   set heights {}
   tree_heights $root_net heights
   set added 0
@@ -301,16 +305,25 @@ proc tree_repeat_long_nets {block root_net master reach} {
       $pin disconnect
       $pin connect $output
     }
-    [$repeater findITerm A] connect $net
     lassign [tree_load_centre $output] x y
-    set x [expr {($x + $driver_x) / 2}]
-    set y [expr {($y + $driver_y) / 2}]
+    set distance [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / $micron}]
+    set count [expr {max(1, int(ceil($distance / $step)))}]
+    set input $net
+    for {set index 1} {$index < $count} {incr index} {
+      set link [tree_add_buffer $block $master "clkbuf_repeat_${added}_chain_${index}" "clknet_repeat_${added}_chain_${index}"]
+      [$link findITerm A] connect $input
+      tree_place_at $link [expr {$driver_x + ($x - $driver_x) * $index / $count}] \
+        [expr {$driver_y + ($y - $driver_y) * $index / $count}]
+      set input [[$link findITerm Y] getNet]
+    }
+    [$repeater findITerm A] connect $input
     tree_place_at $repeater $x $y
     incr added
-    stage_message [format "cts: %s drives %d loads beyond %.0f um through %s" [$net getName] [llength $far] $reach \
-      $repeater_name]
+    incr repeaters $count
+    stage_message [format "cts: %s drives %d loads %.0f um away through %d repeaters, the last %s at their centre" \
+      [$net getName] [llength $far] $distance $count $repeater_name]
   }
-  return $added
+  return $repeaters
 }
 
 # Read the late clock arrival of every register at both corners
@@ -559,13 +572,41 @@ proc tree_macro_registers {macro} {
   return [dict keys $registers]
 }
 
+# Feed a macro's clock buffer from a tap, behind a number of delay buffers at the macro's buffer
+# The tap net carries the wire to the first delay buffer, and each delay buffer drives only the next one's
+# input beside it. At the tap's driver, a BUFx4 driving that wire took 38 ps at SS and 20 ps at FF, too coarse a
+# step for a window of 20 ps. The delay buffers of an earlier try go first.
+proc tree_feed_macro {block input tap delays master name} {
+  set old_net [$input getNet]
+  if {$old_net ne "NULL"} {
+    $input disconnect
+  }
+  while {$old_net ne "NULL" && [string match ${name}_delay_* [$old_net getName]]} {
+    set buffer [[$old_net getFirstOutput] getInst]
+    set above [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $old_net
+    set old_net $above
+  }
+  lassign [tree_inst_centre [$input getInst]] x y
+  set net $tap
+  for {set index 0} {$index < $delays} {incr index} {
+    set buffer [tree_add_buffer $block $master ${name}_delay_$index ${name}_delay_${index}_net]
+    [$buffer findITerm A] connect $net
+    tree_place_at $buffer $x $y
+    set net [[$buffer findITerm Y] getNet]
+  }
+  $input connect $net
+}
+
 # Hang each macro's clock buffer on the tree net that puts it early against its registers
 # The macros ask 50 ps of hold on every input, so each clock pin aims at 30 ps before the mean of the registers
-# that it talks to, at SS and at FF. The candidates are the nets below the macro's own clock root, and the pick
-# is corrected from each measurement, as for the slice branches. The buffer stands at the tap's driver and
+# that it talks to, at SS and at FF. The candidates are the nets below the macro's own clock root, each alone
+# or behind delay buffers, and the pick is corrected from each measurement, as for the slice branches. The buffer stands at the tap's driver and
 # drives the wire to the pin, so that the tap net, which clocks registers too, carries no long branch.
 proc tree_hang_macros {block macro_pins master} {
   set aim -30.0
+  set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   set micron [$block getDbUnitsPerMicron]
   lassign [tree_arrivals] arrivals mean_slow mean_fast
   dict for {macro_name item} $macro_pins {
@@ -608,9 +649,12 @@ proc tree_hang_macros {block macro_pins master} {
     set sta_pin [tree_sta_pin [lindex $pins 0]]
 
     # List the candidates with their arrivals
+    # Each net below the root is a tap, alone or behind one to three delay buffers at its driver, so that a
+    # macro whose nearby taps are all too early (bank 3 and unit A's FIFOs in release 1.4) can still be aimed.
     set candidates {}
     foreach net [tree_nets_below $root] {
-      if {[$net getFirstOutput] eq "NULL" || $net eq $output || [tree_feeds_branch $net]} {
+      if {[$net getFirstOutput] eq "NULL" || $net eq $output || [tree_feeds_branch $net]
+          || [string match clkbuf_sram_* [$net getName]]} {
         continue
       }
       set arrival [tree_net_arrival $net]
@@ -620,24 +664,29 @@ proc tree_hang_macros {block macro_pins master} {
       lassign $arrival slow fast
       lassign [[[$net getFirstOutput] getInst] getLocation] x y
       set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $micron}]
-      lappend candidates [list $net $slow $fast $distance]
+      for {set delays 0} {$delays <= 3} {incr delays} {
+        lappend candidates [list $net $slow $fast $distance $delays]
+      }
     }
 
     # Pick, measure and correct
+    # A delay buffer is taken at 15 ps at SS and 9 ps at FF until measured.
     set fixed_slow 25.0
     set fixed_fast 15.0
+    set delay_slow 15.0
+    set delay_fast 9.0
     set tried {}
     set best ""
     for {set round 1} {$round <= 6} {incr round} {
       set pick ""
       foreach candidate $candidates {
-        lassign $candidate net slow fast distance
-        if {[lsearch -exact $tried $net] >= 0 || $distance > 60.0} {
+        lassign $candidate net slow fast distance delays
+        if {[lsearch -exact $tried [list $net $delays]] >= 0 || $distance > 60.0} {
           continue
         }
-        set slow_offset [expr {$slow + $fixed_slow + 0.1 * $distance - $register_slow}]
-        set fast_offset [expr {$fast + $fixed_fast + 0.06 * $distance - $register_fast}]
-        set error [expr {max(abs($slow_offset - $aim), abs($fast_offset - $aim))}]
+        set slow_offset [expr {$slow + $fixed_slow + $delays * $delay_slow + 0.1 * $distance - $register_slow}]
+        set fast_offset [expr {$fast + $fixed_fast + $delays * $delay_fast + 0.06 * $distance - $register_fast}]
+        set error [expr {max(abs($slow_offset - $aim), abs($fast_offset - $aim)) + 2.0 * $delays}]
         if {$pick eq "" || $error < $pick_error} {
           set pick $candidate
           set pick_error $error
@@ -646,12 +695,9 @@ proc tree_hang_macros {block macro_pins master} {
       if {$pick eq ""} {
         break
       }
-      lassign $pick net slow fast distance
-      lappend tried $net
-      if {[$input getNet] ne "NULL"} {
-        $input disconnect
-      }
-      $input connect $net
+      lassign $pick net slow fast distance delays
+      lappend tried [list $net $delays]
+      tree_feed_macro $block $input $net $delays $delay_master $name
       estimate_parasitics -placement
       sta::worst_slack_cmd max
       set arrival [::clock_arrival::at_vertex [lindex [$sta_pin vertices] 0] rise 1]
@@ -660,23 +706,27 @@ proc tree_hang_macros {block macro_pins master} {
       set slow_offset [expr {$pin_slow - $register_slow}]
       set fast_offset [expr {$pin_fast - $register_fast}]
       set error [expr {max(abs($slow_offset - $aim), abs($fast_offset - $aim))}]
-      stage_message [format "cts: %s round %d, tap %s %.0f um away, pin %+.1f ps at SS and %+.1f ps at FF from its %d registers" \
-        $macro_name $round [$net getName] $distance $slow_offset $fast_offset [llength $registers]]
+      stage_message [format "cts: %s round %d, tap %s %.0f um away behind %d delay buffers, pin %+.1f ps at SS and %+.1f ps at FF from its %d registers" \
+        $macro_name $round [$net getName] $distance $delays $slow_offset $fast_offset [llength $registers]]
       if {$best eq "" || $error < $best_error} {
-        set best $net
+        set best [list $net $delays]
         set best_error $error
         set best_offsets [list $slow_offset $fast_offset]
       }
-      if {$error < 10.0} {
+      if {$error < 8.0} {
         break
       }
-      set fixed_slow [expr {$pin_slow - $slow - 0.1 * $distance}]
-      set fixed_fast [expr {$pin_fast - $fast - 0.06 * $distance}]
+      if {$delays == 0} {
+        set fixed_slow [expr {$pin_slow - $slow - 0.1 * $distance}]
+        set fixed_fast [expr {$pin_fast - $fast - 0.06 * $distance}]
+      } else {
+        set delay_slow [expr {max(5.0, ($pin_slow - $slow - 0.1 * $distance - $fixed_slow) / $delays)}]
+        set delay_fast [expr {max(3.0, ($pin_fast - $fast - 0.06 * $distance - $fixed_fast) / $delays)}]
+      }
     }
-    $input disconnect
-    $input connect $best
-    stage_message [format "cts: %s hung on %s, %+.1f ps at SS and %+.1f ps at FF from its registers" \
-      $macro_name [$best getName] {*}$best_offsets]
+    tree_feed_macro $block $input {*}$best $delay_master $name
+    stage_message [format "cts: %s hung on %s behind %d delay buffers, %+.1f ps at SS and %+.1f ps at FF from its registers" \
+      $macro_name [[lindex $best 0] getName] [lindex $best 1] {*}$best_offsets]
   }
   estimate_parasitics -placement
 }
@@ -777,40 +827,66 @@ proc tree_straddles {points} {
   return $count
 }
 
-# Split pins by place into groups of at most six
-# Each cut runs across the longer side of the pins' box and leaves a whole number of full groups on one side.
-# Among those cuts, the one whose two sides straddle the fewest macros is taken, and the one nearest the middle
-# among equals, so that a net crosses a macro only where its loads lie on both sides of it.
-proc tree_split {points} {
+# Split pins by place into groups of at most six, each at most 60 um across
+# Each cut runs across the longer side of the pins' box. Where the pins are more than six, the cut leaves a
+# whole number of full groups on one side, and among those cuts the one whose two sides straddle the fewest
+# macros is taken, and the one nearest the middle among equals. Where six pins or fewer span more than 60 um on
+# either side of their box, any cut between them may serve, and the one with the fewest straddles and then the
+# narrowest wider side is taken. In release 1.4 the levels above the leaves were cut by count alone, and unit
+# A's top net spanned a 155 um box across bank 2. With use_span 0 the pins are cut by count alone.
+proc tree_split {points {use_span 1}} {
   set size 6
   set count [llength $points]
-  if {$count <= $size} {
+  if {$count <= 1} {
     return [list $points]
   }
   set xs [lmap item $points {lindex $item 1}]
   set ys [lmap item $points {lindex $item 2}]
-  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count <= $size && (!$use_span || max($width, $height) <= $::tree_span_limit)} {
+    return [list $points]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $index $points]
-  set groups [expr {($count + $size - 1) / $size}]
-  set middle [expr {($groups + 1) / 2}]
   set best ""
-  for {set k 1} {$k < $groups} {incr k} {
-    set cut [expr {$size * $k}]
+  if {$count > $size} {
+    set groups [expr {($count + $size - 1) / $size}]
+    set middle [expr {($groups + 1) / 2}]
+    set cuts {}
+    for {set k 1} {$k < $groups} {incr k} {
+      lappend cuts [expr {$size * $k}] [expr {abs($k - $middle)}]
+    }
+  } else {
+    set cuts {}
+    for {set cut 1} {$cut < $count} {incr cut} {
+      set wider 0
+      foreach side [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]] {
+        foreach axis {1 2} {
+          set values [lmap item $side {lindex $item $axis}]
+          set wider [expr {max($wider, [tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values])}]
+        }
+      }
+      lappend cuts $cut $wider
+    }
+  }
+  foreach {cut tie_break} $cuts {
     set straddles [expr {[tree_straddles [lrange $sorted 0 [expr {$cut - 1}]]]
       + [tree_straddles [lrange $sorted $cut end]]}]
-    set cost [list $straddles [expr {abs($k - $middle)}]]
+    set cost [list $straddles $tie_break]
     if {$best eq "" || [lindex $cost 0] < [lindex $best 0]
         || ([lindex $cost 0] == [lindex $best 0] && [lindex $cost 1] < [lindex $best 1])} {
       set best $cost
       set best_cut $cut
     }
   }
-  return [concat [tree_split [lrange $sorted 0 [expr {$best_cut - 1}]]] [tree_split [lrange $sorted $best_cut end]]]
+  return [concat [tree_split [lrange $sorted 0 [expr {$best_cut - 1}]] $use_span] \
+    [tree_split [lrange $sorted $best_cut end] $use_span]]
 }
 
 # Build a tree over some pins, six loads a buffer
 # Each level groups the inputs of the level below by place and stands a buffer at each group's centre.
+# A level that cuts its pins into as many groups as pins has no group left to join.
 proc tree_build_quad {block pins master prefix counter_name} {
   upvar 1 $counter_name counter
   while {1} {
@@ -819,8 +895,13 @@ proc tree_build_quad {block pins master prefix counter_name} {
       set box [$pin getBBox]
       lappend points [list $pin [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
+    # A level whose pins all lie more than 60 um apart is cut by count alone, so that the tree closes.
+    set groups [tree_split $points]
+    if {[llength $groups] == [llength $points]} {
+      set groups [tree_split $points 0]
+    }
     set inputs {}
-    foreach group [tree_split $points] {
+    foreach group $groups {
       set buffer [tree_add_buffer $block $master "clkbuf_${prefix}_$counter" "clknet_${prefix}_$counter"]
       set net [[$buffer findITerm Y] getNet]
       incr counter
@@ -844,8 +925,9 @@ proc tree_build_quad {block pins master prefix counter_name} {
 # The tree builder joins the leaves to its own grid, whose branches wander across a unit: in release 1.3 a
 # check unit's path went back and forth over 60 um at each level. The leaves below each clock gate and below
 # the ungated register root are joined again by a tree that groups them by place, so each buffer drives up to
-# six loads near its centre.
+# six loads near its centre, within about 60 um.
 proc tree_rebuild_upper {block master} {
+  set ::tree_span_limit [expr {60 * [$block getDbUnitsPerMicron]}]
   set ::tree_macro_boxes {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {

@@ -112,8 +112,10 @@ sign-off's per-instance table. SRAM timing and power rest on the typical-only vi
      - 116.15 mW: clock network 12.11, registers 14.17, combinational 10.24, macros 79.63
      - no higher: met
 
-Three attempts address each missed figure: the release 1.3 builder's tree, the rebuilt tree of working runs 1
-to 3 and the trials 5 to 7 of ``clock_tree_1_4.rst`` that set this flow. What limits each:
+Two attempts address each missed figure: the rebuilt tree of working runs 1 to 3 and the trials 5 to 7 of
+``clock_tree_1_4.rst`` that set this flow. The release 1.3 builder's tree, whose figures stand in the table for
+comparison, was not aimed at these targets and is no attempt at them (this sentence corrects an earlier
+wording that counted it as one of three). What limits each:
 
 - Transition and skew: the top net of unit A's gated branch, ``clknet_tree_check_a_75``, drives five loads over
   a 155 um box across bank 2, and its routed wire gives 115.3 and 104.4 ps at two buffer inputs (every other

@@ -17,11 +17,12 @@ RECORDS = {
     "sram": "ssffiii",
     "transition": "sifss",
     "distance": "ifssis",
+    "span": "ifs",
     "hold_ends": "si",
     "chain": "iiss",
     "link_class": "siiii",
 }
-TT_ONLY = ("distance", "hold_ends", "chain", "link_class")
+TT_ONLY = ("distance", "span", "hold_ends", "chain", "link_class")
 
 
 class ReportError(Exception):
@@ -118,6 +119,11 @@ def build_rows(corners):
     add("distance of a leaf or upper clock buffer to its loads' centre", worst[1], "um", "at most 30 um",
         high=30, where=f"{worst[2]} ({worst[3]}, {worst[4]} loads), of {worst[0]} buffers")
 
+    # Span of the clock nets above the leaves, which the tree stage cuts at about 60 um
+    worst = max(tt["span"], key=lambda values: values[1])
+    add("span of a clock net above the leaves (longer side of its box)", worst[1], "um", "",
+        where=f"{worst[2]}, of {worst[0]} nets; the tree stage cuts at about 60 um")
+
     # Skew and insertion delay
     for corner, target in (("SS", 80), ("TT", None)):
         count, early, _, late, first, last = corners[corner]["groups"]["all_registers"]
@@ -173,6 +179,10 @@ def format_report(stage, corners, rows):
     lines += ["", "Ten clock buffers farthest from their loads' centre (um)"]
     for values in sorted(tt["distance"], key=lambda v: -v[1]):
         lines.append(f"  {values[1]:7.1f}  {values[2]} ({values[3]}, {values[4]} loads, net {values[5]})")
+
+    lines += ["", "Ten clock nets above the leaves with the widest span (um)"]
+    for values in sorted(tt["span"], key=lambda v: -v[1]):
+        lines.append(f"  {values[1]:7.1f}  {values[2]}")
 
     lines += ["", "Branches: registers, insertion delay earliest / mean / latest and skew (ps)"]
     for corner in ("SS", "TT"):

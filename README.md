@@ -45,7 +45,7 @@ own targets of release 1.4 are in the second table.
 
 Clock tree targets of release 1.4, from the tree report on the final database of the release run
 (`make tree-report-final`; release 1.3 figures from the same report on a rebuild of tag v1.3). Targets that
-the three attempts of `runs/clock_tree_1_4.rst` missed stand with their best figure and what limits it in
+the two attempts of `runs/clock_tree_1_4.rst` (the rebuilt tree and its trials; the release 1.3 tree was not aimed at these targets) missed stand with their best figure and what limits it in
 `runs/release_1_4.rst`.
 
 | figure | release 1.3 | release 1.4 | target | state |
