@@ -25,6 +25,7 @@ proc pin_entry {iterm} {
   }
   set drivers {}
   set loads 0
+  set routed [expr {[$net getWire] ne "NULL" ? "true" : "false"}]
   foreach other [$net getITerms] {
     if {[$other isOutputSignal]} {
       lappend drivers [quoted "[[$other getInst] getName] [[[$other getInst] getMaster] getName]"]
@@ -37,8 +38,8 @@ proc pin_entry {iterm} {
       lappend drivers [quoted "port [$bterm getName]"]
     }
   }
-  return [format {%s: {"net": %s, "type": %s, "drivers": [%s], "loads": %d}} $name [quoted [$net getName]] \
-    [quoted [$net getSigType]] [join $drivers {, }] $loads]
+  return [format {%s: {"net": %s, "type": %s, "drivers": [%s], "loads": %d, "routed": %s}} $name \
+    [quoted [$net getName]] [quoted [$net getSigType]] [join $drivers {, }] $loads $routed]
 }
 
 set macros {}
@@ -64,11 +65,22 @@ foreach inst [$block getInsts] {
         lappend pins [pin_entry $iterm]
       }
     }
+    # Supply pins with their nets, and whether a net of the cell's name exists, which Verilog cannot read
+    set supplies {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        set net [$iterm getNet]
+        lappend supplies [format {%s: %s} [quoted [[$iterm getMTerm] getName]] \
+          [expr {$net eq "NULL" ? "null" : [quoted [$net getName]]}]]
+      }
+    }
+    set same_name [expr {[$block findNet $name] ne "NULL" ? "true" : "false"}]
     lassign [centre $inst] x y
-    lappend spares [format {{"name": %s, "master": %s, "x": %s, "y": %s, "area_um2": %.4f, "dont_touch": %s, "status": %s, "pins": {%s}}} \
+    lappend spares [format {{"name": %s, "master": %s, "x": %s, "y": %s, "area_um2": %.4f, "dont_touch": %s, "status": %s, "net_of_same_name": %s, "supplies": {%s}, "pins": {%s}}} \
       [quoted $name] [quoted [$master getName]] $x $y \
       [expr {double([$master getWidth]) * [$master getHeight] / ($micron * $micron)}] \
-      [expr {[$inst isDoNotTouch] ? "true" : "false"}] [quoted [$inst getPlacementStatus]] [join $pins {, }]]
+      [expr {[$inst isDoNotTouch] ? "true" : "false"}] [quoted [$inst getPlacementStatus]] $same_name \
+      [join $supplies {, }] [join $pins {, }]]
     continue
   }
   puts $cells "$name\t[join [centre $inst] "\t"]"

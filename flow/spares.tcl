@@ -184,13 +184,19 @@ set scan_enable_net [[[[lindex $scan_port_loads 0] getInst] findITerm Y] getNet]
 # signal input is tied to the cluster's tie cell, except the flop's clock, scan enable and scan input, whose
 # scan input has a tie of its own until the chains are stitched, as at the scan swap. Outputs stay open.
 # Gates, delay cells and ties are dont_touch; the flop stays free, because the tree builder must buffer it.
+# Nets are named apart from the cells (spare_N_tie_net for spare_N_tie): a netlist that gives a cell and a net
+# one name does not read in Verilog, and the first release run of release 1.5 failed there in every item that
+# reads the final netlist (and in its parasitics, whose tie nets it could not match).
 set row_height [[$db findMaster INVx1_ASAP7_75t_L] getHeight]
 set counts {gate 0 delay 0 flop 0 tie 0}
+set untouchable {}
+set tie_nets {}
 set area 0.0
 set cluster 0
 foreach node $nodes {
   lassign $node node_x node_y
-  set tie_net [odb::dbNet_create $block "spare_${cluster}_tie"]
+  set tie_net [odb::dbNet_create $block "spare_${cluster}_tie_net"]
+  lappend tie_nets $tie_net
   set offsets {0 0}
   set members {}
   foreach cell $spare_cells {
@@ -207,7 +213,7 @@ foreach node $nodes {
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($micron * $micron)}]
     if {$role eq "tie"} {
       [$inst findITerm L] connect $tie_net
-      $inst setDoNotTouch 1
+      lappend untouchable $inst
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -220,7 +226,7 @@ foreach node $nodes {
         SE { $iterm connect $scan_enable_net }
         SI {
           set scan_tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_R] "scan_tie_spare_$cluster"]
-          set scan_tie_net [odb::dbNet_create $block "scan_tie_spare_$cluster"]
+          set scan_tie_net [odb::dbNet_create $block "scan_tie_spare_${cluster}_net"]
           [$scan_tie findITerm L] connect $scan_tie_net
           $iterm connect $scan_tie_net
           $scan_tie setLocation [expr {int($x)}] [expr {int($node_y + $line * $row_height)}]
@@ -236,13 +242,22 @@ foreach node $nodes {
       }
     }
     if {$role ne "flop"} {
-      $inst setDoNotTouch 1
+      lappend untouchable $inst
     }
   }
-  $tie_net setDoNotTouch 1
   incr cluster
 }
+
+# Connect the supplies, then mark the spares and their tie nets dont_touch
+# global_connect leaves the supply pins of a dont_touch cell open, so it runs first: in the first release run
+# of release 1.5, which marked them before, sign-off's grid check found 2,522 supply pins of spares on no net.
 global_connect
+foreach inst $untouchable {
+  $inst setDoNotTouch 1
+}
+foreach net $tie_nets {
+  $net setDoNotTouch 1
+}
 stage_message [format "spares: %d gates, %d delay cells, %d flops and %d ties, %.1f um2" \
   [dict get $counts gate] [dict get $counts delay] [dict get $counts flop] [dict get $counts tie] $area]
 

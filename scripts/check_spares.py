@@ -9,7 +9,9 @@ spares by region, their area, and the coverage of every other cell, and fails on
 - a region with fewer than 40 gates, 4 delay cells or 4 flops;
 - a placed cell without 8 spare gates, 1 delay cell and 1 spare flop within 20 um of its centre;
 - a gate or delay cell input not tied to its cluster's tie cell, or an output that drives a net;
-- a gate, delay cell or tie without dont_touch;
+- a gate, delay cell or tie without dont_touch; a spare whose supply pins are not on VDD and VSS; a spare
+  that shares its name with a net (a netlist with both does not read in Verilog); on the final database, a
+  spare pin on a loaded net without wires;
 - on the final database, a cell that stands off every row (the placed database, before legalization, has
   some in halos and blockages, which are counted apart);
 - a spare flop whose D is not tied, whose clock is not on a clock net, or (stage final) whose scan input and
@@ -169,6 +171,14 @@ def check(table, dump, cells_path, stage, report):
                 bad_ties.append(f"{spare['name']} has no pin {', '.join(sorted(missing))} in the dump")
         if role in ("gate", "delay", "tie") and not spare["dont_touch"]:
             bad_ties.append(f"{spare['name']} is not dont_touch")
+        if spare["net_of_same_name"]:
+            bad_ties.append(f"{spare['name']} shares its name with a net, which Verilog cannot read")
+        if spare["supplies"].get("VDD") != "VDD" or spare["supplies"].get("VSS") != "VSS":
+            bad_ties.append(f"{spare['name']} has its supply pins on {spare['supplies']}, not on VDD and VSS")
+        if stage == "final":
+            for pin_name, pin in spare["pins"].items():
+                if pin is not None and pin["loads"] > 0 and not pin["routed"]:
+                    bad_ties.append(f"{spare['name']}/{pin_name} is on {pin['net']}, which has no wire")
         for pin_name, pin in spare["pins"].items():
             if role in ("gate", "delay"):
                 if pin_name in ("Y", "YN", "QN") or pin_name.startswith("Y"):
@@ -190,7 +200,8 @@ def check(table, dump, cells_path, stage, report):
                     bad_ties.append(f"{spare['name']}/QN is not in a chain")
     incomplete = [f"cluster {index} lacks {', '.join(sorted(set(table) - set(kinds)))}"
                   for index, kinds in sorted(clusters.items()) if set(kinds) != set(table)]
-    expect(not bad_ties, f"inputs tied in their cluster, outputs open, gates dont_touch, flops in the tree and chains "
+    expect(not bad_ties, f"inputs tied in their cluster, outputs open, gates dont_touch, supplies on VDD and VSS, "
+           f"names apart from nets, flops in the tree and chains, (final) every loaded net routed "
            f"({len(bad_ties)} faults" + (f": {'; '.join(bad_ties[:5])})" if bad_ties else ")"))
     expect(not incomplete, f"{len(clusters)} clusters, each with every cell of the table"
            + (f" ({'; '.join(incomplete[:5])})" if incomplete else ""))
