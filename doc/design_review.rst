@@ -7,7 +7,8 @@ the floorplan, timing budgets across boundaries and corners, the clock, reset an
 hazards of the design itself. Rows DR-1 to DR-10 are faults in the plan as first written, rows R2-1 to
 R2-4 faults in the plan after those fixes, rows RP-1 to RP-5 faults in the plan for the registered stream
 ports of release 1.1, rows SC-1 to SC-5 faults in the plan for the sign-off closure of release 1.2, and
-rows CT-1 to CT-5 faults in the plan for the clock tree and hold recovery of release 1.4.
+rows CT-1 to CT-5 faults in the plan for the clock tree and hold recovery of release 1.4, and rows SP-1 to
+SP-5 faults in the plan for the spare cells and the third tree attempt of release 1.5.
 Each fix is part of *ldpc_decoder specification* and *ldpc_decoder interface*. The bench runs are named as in the test plan of the specification.
 
 .. list-table::
@@ -303,3 +304,59 @@ Each fix is part of *ldpc_decoder specification* and *ldpc_decoder interface*. T
        sign-off clocks, port registers, at SS, TT and FF from a clean run. Release 1.4 run: port registers
        27.0, 22.1 and 21.0 ps from the mean at SS, TT and FF (limit 44.45 ps); the slice branches' inputs are
        within 80 ps, and the only clock-net inputs over 80 ps are two on unit A's top net (115.3 ps).
+   * - SP-1
+     - Spare flops are LVT scan flops without dont_touch, with D tied and only scan links, so about 600 ps of
+       slack: leakage recovery would turn every one RVT in its first batch, and the ECO stage's hold and slew
+       rounds could swap them too. SDFHx1 clock-to-QN at SS rises from 53.1 to 70.9 ps, and a metal-only
+       change cannot swap it back.
+     - high
+     - Leakage recovery skips every cell named ``spare_*`` or marked dont_touch, and so do the ECO stage's
+       faster and slower master choices, which all its swap rounds use. The spare report fails on any spare
+       whose cell differs from the spare table.
+     - ``make spare-report-final`` on the final database, and ``spare-report-bad-input``, whose copy has one
+       spare flop swapped to RVT (and the east region's spares removed) and must fail on both, by name.
+       Release 1.5 run: the report passes on the final
+       database (no spare differs from the table after 19,058 recovery swaps and 76 speed swaps), and the faulty
+       copy is rejected on both faults.
+   * - SP-2
+     - A metal-only change can add no cell and swap none, so hold can be repaired only from spares; release 1.4
+       needed about 1,300 hold buffers on functional paths, and a used spare flop sits on a leaf near it,
+       usually not its driver's.
+     - medium
+     - Each cluster holds two delay cells of the hold repair's own kind (HB4xp67, RVT), counted apart from its
+       ten gates; the specification says that hold in a metal-only change is repaired from the spare delay
+       cells and buffers.
+     - The spare report's count of delay cells by region (at least 4 in each) and within 20 um of every cell
+       (at least 1). Release 1.5 run: 194 delay cells, at least 10 in each region, and at least 2
+       within 20 um of every placed cell.
+   * - SP-3
+     - Aiming the SRAM feeds with the release 1.4 drift mends only banks 0 and 1: bank 3 had no tap inside the
+       window, unit A's FIFOs missed at FF only, and the drift changes once the upper levels are cut again and
+       the clock routes held.
+     - medium
+     - Each feed is picked among taps alone or behind one to three delay buffers at the macro's buffer, by
+       measured arrival, aiming at 30 ps early at SS and FF; the offsets are read again at global routing and
+       on the extraction of the run.
+     - The tree report's SRAM offsets on the tree-stage, global-route and final databases at SS and FF, and
+       sign-off slack on the SRAM paths (estimates). Release 1.5 run: 3 of 9 macros within 20 to 40 ps early at
+       both corners, at global routing and after extraction (unit A's FIFOs, unit B's high FIFO); extraction moved
+       the offsets 0.4 to 4.2 ps later at SS; sign-off setup and hold on the SRAM paths met. Open for six macros,
+       with the causes in the release record.
+   * - SP-4
+     - A grid at the coverage pitch from the core corner puts its columns on the banks, so neither bank channel
+       gets a cluster, and a bank register at (59, 145) is 41 um from the nearest.
+     - low
+     - A column of clusters on each channel's centre line, at most 15 um apart, and one at its south mouth;
+       the grid elsewhere, and a cluster on every row point that the grid leaves more than 14 um from all.
+     - The spare report's coverage figure and its counts for each channel. Release 1.5 run: the three channels hold 70, 50 and 70 gates and 7,
+       5 and 7 flops, and every placed cell has at least 10 gates within 20 um.
+   * - SP-5
+     - The leakage bar of 154.1 uW plus the spares leaves no room, while recovery leaves the tree's cells alone,
+       the third attempt may add SLVT clock buffers (40.8 nW each at TT), and recovery's result moves by about
+       3 uW between two databases of one design.
+     - low
+     - The leakage report gives the spares and the clock tree's cells on lines of their own; the bar adds the
+       clock buffers that the third attempt adds, and the release record states recovery's spread beside it.
+     - ``make leakage-report`` on the release build; the release record's leakage table. Release 1.5 run: cell leakage 157.6 uW after
+       recovery against a bar of 160.1 uW (154.1, plus 1.1 for the spares and 4.9 for the added clock cells), with
+       the spread of about 3 uW stated beside it.

@@ -258,6 +258,19 @@ throughout. It bypasses the reset synchronizer, so that ``rst_n`` reaches the fl
 five clock gates, which are open while it is high. Mode ``shift`` of the constraints times the shift.
 
 
+Spare cells
+===========
+
+Since release 1.5 the layout holds 97 clusters of spare cells for a later change of function in metal alone
+(*ldpc_decoder specification*, section Spare cells): 970 gates, 194 delay cells, 97 scan flops and 97 tie cells,
+named ``spare_N_KIND`` after their cluster N and their kind in the spare table. Their outputs are open and
+their inputs tied, so they add no port, pin or timing arc to the views. The 97 spare flops are in the eight
+scan chains, whose lengths in the figures table include them, and hang on leaves of the ungated clock branch;
+a parent shifts through them like any other flop. Their area (about 141 um2) is inside the block's utilization,
+and their leakage is a line of its own in ``make leakage-report``. A metal-only change inside the block keeps
+its outline, pins and straps, but the netlist, the timing models and the parasitics change with it and are
+delivered again.
+
 Power
 =====
 
@@ -332,14 +345,14 @@ the captured input beats in the order accepted and compare the output beats.
 Figures of the current build
 ============================
 
-The figures below come from the release 1.4 run, which ran ``make signoff`` in a clean clone of commit b923fb8
-(see *Release 1.4 run* in the run records). That run wrote the views (``make views``) and passed the views
+The figures below come from the release 1.5 run, which ran ``make signoff`` in a clean clone of commit 270e522
+(see *Release 1.5 run* in the run records). That run wrote the views (``make views``) and passed the views
 check, and the source column names the target or report of that run that gives each figure. The pin tables
 come from the same abstract. Power, leakage of the macros and IR drop rest on the typical-only SRAM views and
 are estimates. The release build is signed off: SIGNOFF PASS in the run and at the release bars (see
-*tacna-ldpc*, section Release 1.4). Release 1.4 changed the clock tree and the scan stitching only: the
-insertion delay at the clk pin fell and the tree's skew narrowed, so a parent balanced to release 1.3's figures
-must be balanced again to these.
+*tacna-ldpc*, section Release 1.5). Release 1.5 added the spare cells and rebuilt the clock tree again: the
+insertion delay at the clk pin rose and the spread of the registers widened against release 1.4, so a parent
+balanced to release 1.4's figures must be balanced again to these.
 
 .. list-table::
    :header-rows: 1
@@ -354,55 +367,55 @@ must be balanced again to these.
      - 3.1 fF
      - timing models
    * - Insertion delay from the clk pin, earliest to latest register
-     - 281.6 to 389.8 ps (release 1.3: 275.2 to 425.5 ps)
-     - 184.7 to 254.8 ps (release 1.3: 175.8 to 293.7 ps)
+     - 267.1 to 410.4 ps (release 1.4: 281.6 to 389.8 ps)
+     - 179.1 to 288.7 ps (release 1.4: 184.7 to 254.8 ps)
      - timing models, ``make views-check``
    * - Mean register arrival, the reference of the port budgets
-     - 329.6 ps
-     - 217.2 ps
+     - 341.2 ps
+     - 227.3 ps
      - ``make views-check``
    * - Input setup margin left out of the models
-     - 34.0 ps
-     - 22.1 ps
+     - 32.0 ps
+     - 21.0 ps
      - ``make views-check``
    * - Input hold margin left out of the models
-     - 26.0 ps
-     - 15.5 ps
+     - 24.8 ps
+     - 15.3 ps
      - ``make views-check``
    * - Output derate left out of the models, given by a 5% derate in the parent
-     - 28.4 ps
-     - 16.4 ps
+     - 29.1 ps
+     - 17.2 ps
      - ``make views-check``
    * - Earliest output change after the edge at the clk pin, without derates
-     - 442.9 ps
-     - 269.0 ps
+     - 455.6 ps
+     - 276.9 ps
      - ``make views-check``
    * - Largest lead of an output's latest delay over its earliest change
-     - 118.2 ps
-     - 54.4 ps
+     - 120.9 ps
+     - 55.7 ps
      - ``make views-check``
    * - Largest difference between a model arc and the block's analysis
-     - -0.66 ps, ``m_axis_tdata[25]``
-     - -0.65 ps, ``m_axis_tdata[25]``
+     - -0.72 ps, ``m_axis_tdata[23]``
+     - -0.69 ps, ``m_axis_tdata[23]``
      - ``make views-check``
    * - Scan chain lengths
-     - 1,291 flops in chains 0 to 6, 1,292 in chain 7
+     - 1,303 flops in chains 0 to 2 and 4 to 6, 1,304 in chains 3 and 7, the 97 spare flops included
      -
      - the tree stage's chain report (``4_cts_scan_chains.txt``)
    * - Power of one instance on the sign-off workload at TT and 889 ps (estimate)
-     - 116.2 mW: clock network 12.1, registers 14.2, combinational cells 10.2, macros 79.6
+     - 116.8 mW: clock network 12.8, registers 14.3, combinational cells 10.1, macros 79.6
      -
-     - sign-off ``power`` of the release 1.4 run, ``make power-groups``
+     - sign-off ``power`` of the release 1.5 run, ``make power-groups``
    * - Leakage of one instance at TT (macros estimated)
-     - 1,314 uW: cells 154.1 uW, macros 1,160 uW (1,337 uW before leakage recovery)
+     - 1,318 uW: cells 157.6 uW (spares 1.1 uW), macros 1,160 uW (1,342 uW before leakage recovery)
      -
      - ``make leakage-report``
    * - Static IR drop inside the block (estimate), limit 2%
-     - VDD 1.15% (8.0 mV), VSS 1.24% (8.7 mV) (met)
+     - VDD 1.15% (8.0 mV), VSS 1.26% (8.8 mV) (met)
      -
-     - sign-off ``ir`` of the release 1.4 run
+     - sign-off ``ir`` of the release 1.5 run
    * - Static IR drop with the bump arrays shifted on the package grid
      - VDD 1.57% (11.0 mV), VSS 1.07% (7.5 mV), with both arrays moved by 25 um in x and y (met)
      -
      - ``flow/power_sources.tcl`` with ``BUMP_SHIFT=25`` on the release 1.1 build, then sign-off ``ir`` alone;
-       not repeated on the release 1.2, 1.3 and 1.4 builds, whose grid and macros are the same
+       not repeated on the release 1.2 to 1.5 builds, whose grid and macros are the same

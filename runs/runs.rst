@@ -322,3 +322,33 @@ propagated, and the full pass gives its slack after the ECO on extracted parasit
      - 0 after detailed routing; sign-off drc passes
      - 17,516 (55.21%) without fill
      - release_1_4.rst; SIGNOFF PASS, 28 pass; --release SIGNOFF PASS, 29 pass
+   * - trials 1 to 4 (release 1.5 work)
+     - as release 1.4; spare cells; trials of the third tree attempt and of holding the tree at global routing
+     - global routing
+     - -19.5, -11.3, -21.3 and -1.3 after the global route's repair
+     - -321.9, -76.2, -32.9 and -1.3
+     - met after the global route's repair
+     - 0
+     - not run
+     - not read
+     - clock_tree_1_5.rst; trial 3 chosen (latest register 469.5 ps and skew 130.4 ps at global routing)
+   * - first release run of release 1.5
+     - as release 1.4, scripts of 084c2a6 (spares, third tree attempt), clean clone, empty build
+     - GDS and sign-off
+     - -15.5 routed, +10.0 after the ECO (sign-off slack: met)
+     - -41.2 routed, 0 after the ECO
+     - +7.5 ps at FF routed, +8.3 ps in sign-off
+     - 0
+     - 0 after detailed routing; sign-off drc passes
+     - not read
+     - release_1_5.rst; SIGNOFF FAIL, 19 pass (a spare tie cell and its net of one name; spare supplies open)
+   * - release 1.5
+     - as release 1.4, scripts of 270e522 (spares with separate tie net names and connected supplies), clean clone, empty build
+     - GDS and sign-off
+     - -15.5 routed, +10.0 after the ECO (sign-off: met at every corner)
+     - -41.2 routed, 0 after the ECO
+     - +7.5 ps at FF routed, +8.3 ps in sign-off
+     - 0
+     - 0 after detailed routing; sign-off drc passes
+     - 17,647 (55.62%) without fill
+     - release_1_5.rst; SIGNOFF PASS, 28 pass; --release SIGNOFF PASS, 29 pass

@@ -1,15 +1,15 @@
 name,figure,value
 ldpc_decoder,bench_codeword_cycles,7327
-ldpc_decoder,cell_area_um2,9257.73
+ldpc_decoder,cell_area_um2,9388.67
 ldpc_decoder,core_area_um2,31728.4
 ldpc_decoder,die_area_um2,33319.4
 ldpc_decoder,excepted_endpoints,4
 ldpc_decoder,exceptions,5
-ldpc_decoder,hold_slack_ns,0.004309
+ldpc_decoder,hold_slack_ns,0.008294
 ldpc_decoder,max_delays_ns,0.5
 ldpc_decoder,period_ns,0.889
-ldpc_decoder,power_mw,116.151
-ldpc_decoder,setup_slack_ns,0.003086
+ldpc_decoder,power_mw,116.792
+ldpc_decoder,setup_slack_ns,0.009956
 ldpc_decoder,synth_cells,55290
-ldpc_decoder,timed_endpoints,53263
-ldpc_decoder,wire_length_um,513662
+ldpc_decoder,timed_endpoints,53554
+ldpc_decoder,wire_length_um,514832

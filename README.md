@@ -8,58 +8,112 @@ returns the corrected payload and a status word on a 64-bit output stream. The b
 
 ![routed layout](runs/final_small.png)
 
-The picture shows the routed design of the release 1.4 run (`runs/release_1_4.rst`, larger in
+The picture shows the routed design of the release 1.5 run (`runs/release_1_5.rst`, larger in
 `runs/final.png`): the four posterior banks and the check-state memory along the north edge, the four edge FIFOs
 of the two check units on the south edge, the input stream on the west edge and the output stream on the east
 edge, each entering through the register slice at its edge.
 
+## Releases
+
+A clone of this repository carries no tags, so each release is named here by its release commit, from which its
+release run was made in a clean clone with an empty build folder, and by the commit that records it.
+
+| release | release commit | record commit | verdicts of the release run (`make signoff`; `--release`) | signed off |
+|---|---|---|---|---|
+| 1.0 | 3b73562 | 957a15f (README note 25bd120) | SIGNOFF OPEN, 26 pass; SIGNOFF FAIL, 27 pass (port skew) | no |
+| 1.1 | cad9e8e | 9e6d242 | SIGNOFF FAIL, 24 pass; SIGNOFF FAIL, 25 pass | no |
+| 1.2 | 6984240 | 22f11e7 | SIGNOFF FAIL, 27 pass; SIGNOFF FAIL, 28 pass (one slew pin) | no |
+| 1.3 | 22f11e7 | 9e89574 | SIGNOFF PASS, 28 pass; SIGNOFF PASS, 29 pass | yes |
+| 1.4 | b923fb8 | fc51afe | SIGNOFF PASS, 28 pass; SIGNOFF PASS, 29 pass | yes |
+| 1.5 | 270e522 | the commit that adds `runs/release_1_5.rst` | SIGNOFF PASS, 28 pass; SIGNOFF PASS, 29 pass | yes |
+
+A first clean run of release 1.5, of commit 084c2a6, failed sign-off on two faults of the new spare stage and is
+recorded in `runs/release_1_5.rst`; it is not a release run.
+
 ## Targets and results
 
-Figures come from the release 1.4 run: `make signoff` in a clean clone of commit b923fb8 with an empty build
-folder, and `signoff run --release` on that build (`runs/release_1_4.rst`, record in `runs/signoff.csv`). Every
+Figures come from the release 1.5 run: `make signoff` in a clean clone of commit 270e522 with an empty build
+folder, and `signoff run --release` on that build (`runs/release_1_5.rst`, record in `runs/signoff.csv`). Every
 SRAM timing, power and IR figure rests on the macros' typical-only views and is an estimate. The clock tree's
-own targets of release 1.4 are in the second table.
+own targets, set for release 1.4, are in the second table, and the spare cells' in the third.
 
 | target | required | measured | source | state |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C with 5% OCV | 889 ps | setup met in both modes at SS, TT and FF, worst +3.1 ps at SS | sign-off `slack` | met |
-| hold at SS and FF, 8 ps uncertainty | no violation | worst +4.3 ps at FF in mode shift, +6.4 ps in mode func | sign-off `slack` | met |
+| core clock at SS, 0.63 V, 100 C with 5% OCV | 889 ps | setup met in both modes at SS, TT and FF, worst +10.0 ps at SS | sign-off `slack` | met |
+| hold at SS and FF, 8 ps uncertainty | no violation | worst +8.3 ps at FF, in modes func and shift | sign-off `slack` | met |
 | codeword at eight iterations, load and unload included | at most 7,500 cycles | 7,327 cycles (`bench_codeword_cycles`) | bench, workload | met |
 | cycles per iteration without drains | 768 | 768 (two layers of 384 edge cycles) | by schedule | met |
-| utilization | 56% | 55.21% (cells, taps, tree, hold and repair buffers and macros, 17,516 um2, over a 31,728 um2 core) | `make targets` | met |
+| utilization | 56% | 55.62% (cells, taps, tree, hold and repair buffers, spares and macros, 17,647 um2, over a 31,728 um2 core); spares 141.4 um2 of it | `make targets` | met |
 | outline | 1.5:1, die 33,300 to 33,340 um2 | die 223.56 x 149.04 um (1.5000, 33,319 um2), core 219.24 x 144.72 um | `make targets`, sign-off `goals` | met, fixed at RTL freeze |
 | pins by edge | inputs west, outputs east, clock, reset and scan south | 100 west, 67 east, 20 south, none elsewhere | `make targets` | met |
 | signal routing M2 to M7, power on M8 and M9 | | routed with no violation; DRC and LVS pass | sign-off `routing`, `drc`, `lvs` | met |
-| full scan, eight chains | | 10,329 scan flops in eight chains of 1,291 and 1,292; the shift simulation of the final netlist passes every chain | `make scan-sim-final` | met |
-| port-register skew | 5% of the period, 44.45 ps, at every corner | 27.0 ps at SS, 22.1 ps at TT, 21.0 ps at FF, 0 of 241 port registers over | sign-off `clocks` | met |
-| clock skew, insertion delay and slew | clock slew at most 60 ps at TT | skew 81.4 ps in sign-off (86.3 ps at SS in the tree report); mean register arrival 343.4 ps at SS; clock slew 40.8 ps at TT, 0 pins over | `make tree-report-final`, sign-off `clocks` | met |
+| full scan, eight chains | | 10,426 scan flops, of which 97 spare flops, in eight chains of 1,303 and 1,304; the shift simulation of the final netlist passes every chain | `make scan-sim-final` | met |
+| port-register skew | 5% of the period, 44.45 ps, at every corner | 26.5 ps at SS, 23.7 ps at TT, 23.9 ps at FF, 0 of 241 port registers over | sign-off `clocks` | met |
+| clock skew, insertion delay and slew | clock slew at most 60 ps at TT | skew 130.9 ps in sign-off (140.0 ps at SS in the tree report); mean register arrival 355.1 ps at SS; clock slew 49.6 ps at TT (a spare flop), 0 pins over | `make tree-report-final`, sign-off `clocks` | met |
 | reset synchronizer | first stage feeds one flop | feeds the second stage only | sign-off `crossings` | met |
-| static IR drop | 2% per rail | 1.15% on VDD, 1.24% on VSS | sign-off `ir` | met |
-| slew and capacitance | 320 ps (Liberty) | no pin over at any corner in either mode, worst 305.4 ps | sign-off `electrical` | met |
+| static IR drop | 2% per rail | 1.15% on VDD, 1.26% on VSS | sign-off `ir` | met |
+| slew and capacitance | 320 ps (Liberty) | no pin over at any corner in either mode | sign-off `electrical` | met |
 | port buffers | a buffer at every port | every port, the eight `scan_out` buffers included | sign-off `electrical` | met |
-| Vt mix at sign-off | SLVT at most 35%, RVT at least 30% | LVT 62.0%, RVT 35.3%, SLVT 2.7% after leakage recovery (RVT 5.3% before); the clock tree is SLVT | `make targets` | met |
-| leakage at TT by Vt class | reported before and after recovery | cells 176.7 uW before (LVT 88.4, RVT 0.5, SLVT 87.8), 154.1 uW after (LVT 62.6, RVT 3.1, SLVT 88.4); macros 1,160 uW (estimate) | `make leakage-report` | reported |
-| power on the sign-off workload | | 116.2 mW at TT (estimate): clock network 12.11, registers 14.17, combinational cells 10.24, macros 79.63 | sign-off `power`, `make power-groups` | reported |
-| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | all built; the views check passes, largest model difference -0.66 ps at SS | `make views`, `make views-check` | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass; at the release bars SIGNOFF PASS: 29 pass, the record among them. Notes printed: `rtl` and `equiv` compare only with scan_en = 0 and test_mode = 0 and leave the eight `scan_out` outputs out; `rtl`: "not a full proof: 1 of 33784 compare points rest on 20000 random cycles (state_read_address_a_4)"; `drc` ran on 69 of the die's 345 windows | `make signoff`, `signoff run --release` | met: signed off |
+| Vt mix at sign-off | SLVT at most 35%, RVT at least 30% | LVT 62.0%, RVT 35.1%, SLVT 2.8% after leakage recovery (RVT 5.2% before); the clock tree is SLVT | `make targets` | met |
+| leakage at TT by Vt class | reported before and after recovery; after, at most 154.1 uW plus the spares and the clock buffers that the third attempt adds | cells 181.8 uW before (LVT 89.3, RVT 0.4, SLVT 92.1), 157.6 uW after (LVT 60.3, RVT 3.4, SLVT 93.9), of which spares 1.1 uW and clock tree 89.5 uW (release 1.4: 84.6); bar 154.1 + 1.1 + 4.9 = 160.1 uW; recovery's spread between databases about 3 uW; macros 1,160 uW (estimate) | `make leakage-report` | met |
+| power on the sign-off workload | at most 116.15 mW plus the spares' share | 116.79 mW at TT (estimate): clock network 12.80, registers 14.25, combinational cells 10.12, macros 79.62; the spare cells' own share 0.14 mW, so the bar is 116.29 mW | sign-off `power`, `make power-groups` | missed by 0.50 mW (clock network 0.69 mW above release 1.4) |
+| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | all built; the views check passes, largest model difference -0.72 ps at SS | `make views`, `make views-check` | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass; at the release bars SIGNOFF PASS, with 29 checks passing (the record among them, 16 of 16 figures). Notes printed: `rtl` and `equiv` compare only with scan_en = 0 and test_mode = 0 and leave the eight `scan_out` outputs out; `rtl`: "not a full proof: 1 of 33832 compare points rest on 20000 random cycles (state_read_address_a_4)"; `drc` ran on 69 of the die's 345 windows, and nine other draws are in the release record | `make signoff`, `signoff run --release` | met: signed off |
 
-Clock tree targets of release 1.4, from the tree report on the final database of the release run
-(`make tree-report-final`; release 1.3 figures from the same report on a rebuild of tag v1.3). Targets that
-the two attempts of `runs/clock_tree_1_4.rst` (the rebuilt tree and its trials; the release 1.3 tree was not aimed at these targets) missed stand with their best figure and what limits it in
-`runs/release_1_4.rst`.
+Clock tree targets of release 1.4, from the tree report on the final database of each release run
+(`make tree-report-final`). Release 1.4 made two attempts at them (the rebuilt tree and its trials,
+`runs/clock_tree_1_4.rst`; the release 1.3 tree was not aimed at them), and release 1.5 the third
+(`runs/clock_tree_1_5.rst`). Missed targets stand with their best figure and what limits it in
+`runs/release_1_5.rst`.
 
-| figure | release 1.3 | release 1.4 | target | state |
+| figure | release 1.4 | release 1.5 | target | state in 1.5 |
 |---|---|---|---|---|
-| transition at any clock-net input pin, TT | 244.0 ps | 115.3 ps (two inputs on unit A's top net; all others at most 75.2 ps) | at most 80 ps | missed |
-| buffer driving leaf buffers or clock pins to the centre of its loads | 89.3 um | 63.7 um (the repeater of the packer's far group); all others at most 28.9 um | at most 30 um | missed |
-| skew over all registers, SS | 147.2 ps (sign-off 135.8) | 86.3 ps (sign-off 81.4) | at most 80 ps | missed |
-| skew within each branch, SS | up to 112.7 ps | free branch 63.3, unit A 53.9, seven others at most 47.5 ps | at most 50 ps | missed in two branches |
-| latest insertion delay, SS | 463.3 ps | 424.6 ps | at most 400 ps | missed |
-| SRAM clock pin against its own registers, SS and FF | 12 to 80 ps early | 4 of 9 macros within 20 to 40 ps early at both corners; unit A's FIFOs 18.7 ps early at FF, banks 0, 1 and 3 up to 77.3 ps early at SS | 20 to 40 ps early | met for 4 of 9 |
-| setup at SS after routing, before the ECO stage | -40.3 ps | -15.5 ps | at least -15 ps | missed by 0.5 ps |
-| hold buffers in all | 4,881 | 1,830 | at most 2,000 | met |
-| hold buffers on scan links; on SRAM inputs | 3,108; 371 | 183 (1,267 changes of leaf); 332 | one per change of leaf; at most 371 | met |
-| power at TT on the workload (estimate) | 116.28 mW, clock network 12.13 | 116.15 mW, clock network 12.11 | no higher | met |
+| transition at any clock-net input pin, TT | 115.3 ps (unit A's top net) | 134.7 ps (the free branch's top net, 94 um wide); unit A's top net 102.1 ps | at most 80 ps | missed; best 115.3 in 1.4 |
+| buffer driving leaf buffers or clock pins to the centre of its loads | 63.7 um (the packer's far-group repeater) | 27.5 um | at most 30 um | met |
+| skew over all registers, SS | 86.3 ps (sign-off 81.4) | 140.0 ps (sign-off 130.9) | at most 80 ps | missed; best 86.3 in 1.4 |
+| skew within each branch, SS | free 63.3, unit A 53.9, seven others at most 47.5 ps | converter 105.0, unit A 87.2, free 67.4, six others at most 47.2 ps | at most 50 ps | missed in three branches |
+| latest insertion delay, SS | 424.6 ps | 446.2 ps | at most 400 ps | missed; best 424.6 in 1.4 |
+| SRAM clock pin against its own registers, SS and FF | 4 of 9 macros in the window at both corners | 3 of 9 (unit A's two FIFOs and unit B's high FIFO); banks 1 and 2 7.7 and 12.7 ps early at SS, bank 0 40.6 ps, and bank 3, the check state and unit B's low FIFO 45.3 to 57.7 ps early at SS | 20 to 40 ps early | met for 3 of 9 |
+| setup at SS after routing, before the ECO stage | -15.5 ps | -15.5 ps (+10.0 after the ECO stage) | at least -15 ps | missed by 0.5 ps |
+| hold buffers in all | 1,830 | 1,542 | at most 2,000 | met |
+| hold buffers on scan links; on SRAM inputs | 183 (1,267 changes of leaf); 332 | 192 (1,300 changes of leaf); 388 | one per change of leaf; at most 371 | met; missed (388) |
+
+Spare cells (`make spare-report-final` on the final database of the release run; *ldpc_decoder specification*,
+section Spare cells):
+
+| figure | target | measured | state |
+|---|---|---|---|
+| spares within 20 um of every placed cell that is not a spare, tap or filler | 8 gates, 1 delay cell, 1 flop | fewest 10 gates, 2 delay cells, 1 flop, over all 62,277 such cells | met |
+| spares in each region | 40 gates, 4 delay cells, 4 flops | fewest: check-state channel 50, 10, 5; east 90, 18, 9 | met |
+| spares whose cell differs from the spare table | none | none | met |
+| spare area and leakage | stated | 97 clusters: 970 gates, 194 delay cells, 97 flops, 97 ties; 141.4 um2 (0.45% of the core); 1.1 uW at TT | stated |
+
+## Release 1.5
+
+Release 1.5 places spare cells for later metal-only changes and makes the third attempt at the release 1.4 tree
+targets, on the release 1.4 RTL, testbench, constraints, outline and locked limits (`runs/release_1_5.rst`,
+trials in `runs/clock_tree_1_5.rst`). The release commit is 270e522, from which the release run was made in a
+clean clone beside the working checkout with an empty build folder and an empty `signoff/pending`. The verdicts,
+as they came out: SIGNOFF PASS, with 28 checks passing; then, at the release bars, SIGNOFF PASS, with 29 checks passing (the record among them, 16 of 16 figures).
+**The design is signed off.** Against release 1.4 the flow
+
+- places 97 spare clusters after global placement (`flow/spares.tcl`, `flow/spare_table.tsv`): ten gates, two
+  delay cells of the hold repair's kind, one scan flop and a tie each, in a column down each macro channel and
+  its mouth and on a grid elsewhere; gates, delay cells and ties are dont_touch, the flops are in the chains on
+  the ungated clock, and leakage recovery and every ECO swap round leave spares alone;
+- checks them with a spare report (`make spare-report-placed`, `spare-report-final`, and bad copies that must
+  fail), which CI's floorplan check runs on the placed database;
+- cuts the tree's levels above the leaves by span as well as by count, ends long clock nets' repeater chains at
+  their loads, and aims SRAM feeds behind delay buffers at the macro's buffer (`flow/tree_balance.tcl`);
+- holds the tree's cells and unresized registers in place through the global-route repair, so that 3 of 1,710
+  clock nets are routed anew (782 with the tree's cells alone held), and reports each clock net's length before
+  and after the repair (`5_1_grt_clock_lengths.tsv`).
+
+The third attempt met the buffer-distance target (27.5 um) and cut hold buffers to 1,542, but read worse than
+release 1.4 in transition, skew and latest insertion: the cut by span leaves the free branch's top net 94 um
+wide and zigzags the converter branch, and the SRAM feeds met the window for 3 of 9 macros. Sign-off passes with
+setup +10.0 ps and hold +8.3 ps. The spares' supply and name faults of the first clean run (commit 084c2a6) are
+fixed in 270e522 and checked by the spare report.
 
 ## Release 1.4
 
@@ -183,20 +237,21 @@ at ENTRIES 6 with the stream slices and the three-level reset synchronizer, the 
 against the model, with exact reset latencies at both ports), coverage and mutants in CI, the constraints of both
 modes with every exception listed in the specification, and a flow from synthesis to GDS and the hand-off views.
 
-Signed off: the release 1.4 run of commit b923fb8 passes every sign-off check, in the run (SIGNOFF PASS, 28
-pass) and at the release bars (SIGNOFF PASS, 29 pass); the own checks pass. Release 1.3 (tag v1.3) stays buildable from its
-tag.
+Signed off: the release 1.5 run of commit 270e522 passes every sign-off check, in the run (SIGNOFF PASS, 28
+pass) and at the release bars (SIGNOFF PASS, 29 pass); the own checks pass, the spare report among them.
+Releases 1.3 and 1.4 stay buildable from their release commits (table above).
 
-Open: nothing in `signoff/pending`, which lists the misses of a release run. Missed targets of the release 1.4
-plan, with their best figures and limits in `runs/release_1_4.rst`: clock-net transition (115.3 ps on unit A's
-top net, target 80), one repeater 63.7 um from its load (target 30), skew 86.3 ps at SS (target 80) with the
-free branch at 63.3 and unit A at 53.9 ps (target 50), latest insertion 424.6 ps (target 400), five of nine
-SRAM macros outside 20 to 40 ps early at one corner, and setup before the ECO stage 0.5 ps short of -15 ps. Seen
-and left alone: the link into the synchronizer's first stage comes from a clock 24.2 ps later at FF on the
-tree stage's estimate, under the plan's 25 ps, with no lockup latch (sign-off hold is met); the SLVT tree
-nearly doubles the cells' leakage at TT (85.6 to 154.1 uW, still 0.1% of the block's power); the `rtl` item
-rests one compare point on random cycles, and four mutants survive the locked bench (`runs/mutants.rst`).
-The design is flat, so flat timing across a hierarchy does not apply.
+Open: nothing in `signoff/pending`, which lists the misses of a release run. Missed targets, with their best
+figures and limits in `runs/release_1_5.rst`: clock-net transition (134.7 ps on the free branch's top net;
+best 115.3 ps in release 1.4, target 80), skew 140.0 ps at SS (best 86.3, target 80) with the converter, unit A
+and the free branch over 50 ps, latest insertion 446.2 ps (best 424.6, target 400), six of nine SRAM macros
+outside 20 to 40 ps early at one corner, setup before the ECO stage 0.5 ps short of -15 ps, 388 hold buffers on
+SRAM inputs (at most 371), and power on the workload 0.50 mW over release 1.4's figure plus the spares' share.
+The drc item has read the windows listed in the release record, not the whole die. Seen and left alone: the
+SLVT tree's leakage (89.5 uW of the cells' 157.6 uW at TT); the `rtl` item rests one compare point on random
+cycles, and four mutants survive the locked bench (`runs/mutants.rst`); `duplicates` finds the placed and final
+spare-report recipes of `flow/flow.mk` alike in shape, left as they are in the release commit. The design is
+flat, so flat timing across a hierarchy does not apply.
 
 ## RTL freeze
 
@@ -221,21 +276,22 @@ side: the bench, line and branch coverage and the mutant check under `signoff`, 
 flow through global placement, with a four-state Icarus simulation of the synthesized netlist in which no
 control output may be unknown after reset. Once the design is placed, `signoff run --early` and the flow's
 checks run together: unconstrained endpoints in both modes, constraints that match nothing, macro placement,
-supply connections, the floorplan targets, and the scan check (every flop a scan flop on scan_en, eight
+supply connections, the floorplan targets, the spare report by region with a copy that lacks one region's spares, and the scan check (every flop a scan flop on scan_en, eight
 complete chains from a trial stitching, lengths within one flop, the synchronizer pair at the end of its chain),
 each with a bad input that must fail. The trial stitching stands in for the chains that the tree stage
 stitches, which CI does not build.
 CI ran it on the landing of commit 25bd120 and passed in 563 s at CI's ten threads. `.ci/run` in a fresh clone
 of commit 7f3a99d, with an empty HOME, passed in 8 minutes 52 seconds on this machine with no other run going.
 `make ci THREADS=4 SIGNOFF_CORES=3` in a fresh clone of commit 6984240, with an empty HOME, passed in 8 min 24 s
-beside a detailed route. CI passed on the landing of commit 22f11e7 in 597 s. `.ci/run` in a fresh clone of commit 9e89574, with an empty HOME, passed in 10 min 11 s on a newly set up machine with no other run going. `.ci/run` in a fresh clone of commit ede423e, with an empty HOME, passed in 10 min 56 s beside a working run's sign-off. `.ci/run` in a fresh clone of commit b923fb8, the release commit, with an empty HOME, passed in 8 min 28 s beside two DRC runs.
+beside a detailed route. CI passed on the landing of commit 22f11e7 in 597 s. `.ci/run` in a fresh clone of commit 9e89574, with an empty HOME, passed in 10 min 11 s on a newly set up machine with no other run going. `.ci/run` in a fresh clone of commit ede423e, with an empty HOME, passed in 10 min 56 s beside a working run's sign-off. `.ci/run` in a fresh clone of commit b923fb8, the release commit, with an empty HOME, passed in 8 min 28 s beside two DRC runs. `.ci/run` in a fresh clone of commit 270e522, the release 1.5 commit, with an empty HOME, passed in 6 min 51 s beside the release run's tree stage.
 
 | target | what it does |
 |---|---|
 | `make model-test` | tests of the reference model |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make bench`, `make coverage`, `make mutants` | `signoff run --only` those checks |
-| `make synth`, `floorplan`, `pdn`, `global-place`, `place` | the flow, one database a stage under `build/flow` |
+| `make synth`, `floorplan`, `pdn`, `global-place`, `spares`, `place` | the flow, one database a stage under `build/flow` (`spares` places the spare cells after global placement) |
+| `make spare-report-placed`, `spare-report-final` and their `-bad-input` twins | the spare report on the placed and final databases, and its faulty copies |
 | `make scan` | the trial stitching by placement, which carries the design through the tree stage |
 | `make cts`, `make global-route` | the clock tree with the chains stitched through it (`4_cts_tree.odb`), setup and hold repair (`4_cts.odb`), and global routing |
 | `make scan-check`, `make scan-check-bad-input` | the scan check on the tree stage's chains, and its faulty copy |
@@ -250,7 +306,7 @@ beside a detailed route. CI passed on the landing of commit 22f11e7 in 597 s. `.
 | `make power-groups`, `make power-groups-bad-input` | power at TT on the workload by group, from sign-off's per-instance table after `make signoff`, and its broken copy |
 | `make power-sources` | the IR analysis's feed points from the bump plan (`BUMP_SHIFT` moves both arrays) |
 | `scripts/ir_tiles.py` | the worst IR drop of each tile from a sign-off voltage file |
-| `make early` | `signoff run --early` on the globally placed database |
+| `make early` | `signoff run --early` on the globally placed database with its spares |
 | `make reset-sim` | the four-state reset simulation of the synthesized netlist (Icarus) |
 
 `THREADS` sets the thread count of every OpenROAD session (4 by default; the full passes used 8), and
