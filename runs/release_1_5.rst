@@ -262,7 +262,31 @@ build/signoff/drc_seedN`` for seeds 21 to 29. Each run draws 69 of the die's 345
      - 69 of 345
      - PASS, 3 of 3 items passed
      - 131,467 in 15 rules
+   * - seed 24
+     - 69 of 345
+     - PASS, 3 of 3 items passed
+     - 127,818 in 16 rules
+   * - seed 25
+     - 69 of 345
+     - PASS, 3 of 3 items passed
+     - 128,571 in 16 rules
+   * - seed 26
+     - 69 of 345
+     - PASS, 3 of 3 items passed
+     - 129,248 in 16 rules
+   * - seed 27
+     - 69 of 345
+     - PASS, 3 of 3 items passed
+     - 130,665 in 15 rules
+   * - seed 28
+     - 69 of 345
+     - PASS, 3 of 3 items passed
+     - 129,499 in 14 rules
+   * - seed 29
+     - 69 of 345
+     - PASS, 3 of 3 items passed
+     - 130,089 in 15 rules
 
 Read from the extents of the window files that the runs wrote (the common box of each file's layers, rounded to
-0.1 um, as in release 1.4), the 4 draws covered 156 distinct windows of the 345, 45% of the die;
-the other 189 windows have not been checked by the deck on this build. The runs of seed 24, seed 25, seed 26, seed 27, seed 28, seed 29 had not ended when this record was written; they are not counted.
+0.1 um, as in release 1.4), the 10 draws covered 214 distinct windows of the 345, 62% of the die;
+the other 131 windows have not been checked by the deck on this build.

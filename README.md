@@ -25,7 +25,7 @@ release run was made in a clean clone with an empty build folder, and by the com
 | 1.2 | 6984240 | 22f11e7 | SIGNOFF FAIL, 27 pass; SIGNOFF FAIL, 28 pass (one slew pin) | no |
 | 1.3 | 22f11e7 | 9e89574 | SIGNOFF PASS, 28 pass; SIGNOFF PASS, 29 pass | yes |
 | 1.4 | b923fb8 | fc51afe | SIGNOFF PASS, 28 pass; SIGNOFF PASS, 29 pass | yes |
-| 1.5 | 270e522 | the commit that adds `runs/release_1_5.rst` | SIGNOFF PASS, 28 pass; SIGNOFF PASS, 29 pass | yes |
+| 1.5 | 270e522 | 509e58e (DRC draws completed in the next commit) | SIGNOFF PASS, 28 pass; SIGNOFF PASS, 29 pass | yes |
 
 A first clean run of release 1.5, of commit 084c2a6, failed sign-off on two faults of the new spare stage and is
 recorded in `runs/release_1_5.rst`; it is not a release run.
@@ -58,7 +58,7 @@ own targets, set for release 1.4, are in the second table, and the spare cells' 
 | leakage at TT by Vt class | reported before and after recovery; after, at most 154.1 uW plus the spares and the clock buffers that the third attempt adds | cells 181.8 uW before (LVT 89.3, RVT 0.4, SLVT 92.1), 157.6 uW after (LVT 60.3, RVT 3.4, SLVT 93.9), of which spares 1.1 uW and clock tree 89.5 uW (release 1.4: 84.6); bar 154.1 + 1.1 + 4.9 = 160.1 uW; recovery's spread between databases about 3 uW; macros 1,160 uW (estimate) | `make leakage-report` | met |
 | power on the sign-off workload | at most 116.15 mW plus the spares' share | 116.79 mW at TT (estimate): clock network 12.80, registers 14.25, combinational cells 10.12, macros 79.62; the spare cells' own share 0.14 mW, so the bar is 116.29 mW | sign-off `power`, `make power-groups` | missed by 0.50 mW (clock network 0.69 mW above release 1.4) |
 | hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | all built; the views check passes, largest model difference -0.72 ps at SS | `make views`, `make views-check` | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass; at the release bars SIGNOFF PASS, with 29 checks passing (the record among them, 16 of 16 figures). Notes printed: `rtl` and `equiv` compare only with scan_en = 0 and test_mode = 0 and leave the eight `scan_out` outputs out; `rtl`: "not a full proof: 1 of 33832 compare points rest on 20000 random cycles (state_read_address_a_4)"; `drc` ran on 69 of the die's 345 windows, and nine other draws are in the release record | `make signoff`, `signoff run --release` | met: signed off |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass; at the release bars SIGNOFF PASS, with 29 checks passing (the record among them, 16 of 16 figures). Notes printed: `rtl` and `equiv` compare only with scan_en = 0 and test_mode = 0 and leave the eight `scan_out` outputs out; `rtl`: "not a full proof: 1 of 33832 compare points rest on 20000 random cycles (state_read_address_a_4)"; `drc` ran on 69 of the die's 345 windows; with nine other seeds, all passing, 214 windows (62%) were read | `make signoff`, `signoff run --release` | met: signed off |
 
 Clock tree targets of release 1.4, from the tree report on the final database of each release run
 (`make tree-report-final`). Release 1.4 made two attempts at them (the rebuilt tree and its trials,
@@ -247,7 +247,7 @@ best 115.3 ps in release 1.4, target 80), skew 140.0 ps at SS (best 86.3, target
 and the free branch over 50 ps, latest insertion 446.2 ps (best 424.6, target 400), six of nine SRAM macros
 outside 20 to 40 ps early at one corner, setup before the ECO stage 0.5 ps short of -15 ps, 388 hold buffers on
 SRAM inputs (at most 371), and power on the workload 0.50 mW over release 1.4's figure plus the spares' share.
-The drc item has read the windows listed in the release record, not the whole die. Seen and left alone: the
+Over the release run's draw and nine other seeds, each passing, the drc item read 214 of the die's 345 windows (62%), not the whole die. Seen and left alone: the
 SLVT tree's leakage (89.5 uW of the cells' 157.6 uW at TT); the `rtl` item rests one compare point on random
 cycles, and four mutants survive the locked bench (`runs/mutants.rst`); `duplicates` finds the placed and final
 spare-report recipes of `flow/flow.mk` alike in shape, left as they are in the release commit. The design is
