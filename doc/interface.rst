@@ -146,23 +146,32 @@ of the base matrix. Entry n = 24r + k belongs to row r and block column k, and b
 
 .. list-table:: Packet beat c
    :header-rows: 1
-   :widths: 35 65
+   :widths: 30 55 15
 
    * - Bits of s_axis_tdata
      - Content
+     - Revision
    * - [11m+4 : 11m], m = 0 to 7
      - shift of entry 8c + m (0 to 31)
+     - A0, A1
    * - [11m+10 : 11m+5], m = 0 to 7
      - coefficient of entry 8c + m (1 to 63)
+     - A0, A1
    * - [91:88] of beat 0
      - iteration limit (1 to 15)
+     - A0
+   * - [91:88] of beat 0
+     - iteration limit (1 to 15), or 0 for the default limit 8
+     - A1
    * - all other bits
      - ignored
+     - A0, A1
 
 A valid packet applies from the next frame. A packet is rejected when it is short (TLAST before beat 5),
-long (no TLAST on beat 5), has TUSER low on a later beat, or has any of the 48 coefficients or the limit
-equal to 0. A long packet, or one with TUSER low on a later beat, extends to the next TLAST, and every beat
-up to it is part of the rejected packet. A rejected packet changes nothing and is reported in bit 7 of the next status word.
+long (no TLAST on beat 5), has TUSER low on a later beat, or has any of the 48 coefficients equal to 0.
+Revision A0 also rejects a packet whose limit is 0. A long packet, or one with TUSER low on a later beat,
+extends to the next TLAST, and every beat up to it is part of the rejected packet. A rejected packet changes
+nothing and is reported in bit 7 of the next status word.
 
 Frame errors
 ------------
@@ -196,24 +205,38 @@ Status word
 
 .. list-table:: Status beat, m_axis_tdata
    :header-rows: 1
-   :widths: 15 85
+   :widths: 15 70 15
 
    * - Bits
      - Content
+     - Revision
    * - [3:0]
      - iterations used, 1 to 15, or 0 when the frame was not decoded
+     - A0, A1
    * - [4]
      - pass: the frame was decoded and all 64 check syndromes of the decoded word are zero
+     - A0, A1
    * - [5]
      - frame length error
+     - A0, A1
    * - [6]
      - TUSER changed inside the frame
+     - A0, A1
    * - [7]
      - a configuration packet was rejected since the previous status beat
+     - A0, A1
    * - [11:8]
      - iteration limit in force for this frame
+     - A0, A1
+   * - [12]
+     - the limit in force for this frame came from a packet with limit field 0
+     - A1
    * - [63:12]
      - 0
+     - A0
+   * - [63:13]
+     - 0
+     - A1
 
 A frame that reaches the limit without becoming a codeword reports the limit in bits 3:0 and pass 0.
 
@@ -290,10 +313,28 @@ The reset has these effects at the ports:
 * An output frame in progress ends without its remaining beats and without TLAST. The receiver must drop the
   beats of that frame when it sees the reset.
 * The reset configuration and the limit 8 apply to the next frame, and bit 7 of the next status word is 0
-  unless a packet is rejected after the reset.
+  unless a packet is rejected after the reset. At revision A1, bit 12 of the next status word is 0 unless a
+  packet with limit field 0 is accepted after the reset.
 
 With ``test_mode`` high the synchronizer is bypassed: the internal reset and both slice copies follow ``rst_n``
 directly, so both ports close as soon as ``rst_n`` is low and s_axis_tready is high right after it rises.
+
+
+Revision A1
+===========
+
+Revision A1 of the block has the same ports and the same timing at every port as revision A0. It changes
+one rule of the input stream and one bit of the status word, for controllers that write 0 in the limit field
+of a packet to mean the default limit.
+
+At revision A1 a packet with limit field 0 is valid when nothing else rejects it. The frames that follow it
+decode with its table and the limit 8, and their status words have bit 12 set. The next valid packet with a
+limit of 1 to 15 clears bit 12 again, and so does a reset. A rejected packet changes neither the limit nor
+bit 12, whatever its limit field holds. An error frame reports bit 12 for the limit in force, as it reports
+the limit.
+
+Every other beat, bit and cycle is the same as at revision A0. The packet and status tables above give the
+fields of both revisions.
 
 
 Concurrent requests

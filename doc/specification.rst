@@ -517,30 +517,43 @@ frame. A data frame has 192 beats with TLAST on the last one.
 
 .. list-table:: Error cases
    :header-rows: 1
-   :widths: 35 65
+   :widths: 30 58 12
 
    * - Case
      - Outcome
+     - Revision
    * - Short frame, TLAST before beat 191
      - Not decoded. At its TLAST it gives an output frame of 66 zero payload beats and a status word with the
        length flag, iterations 0 and fail.
+     - A0, A1
    * - Long frame, no TLAST on beat 191
      - The block keeps accepting and discarding beats up to and including the next TLAST, then answers as
        for a short frame.
+     - A0, A1
    * - Frame with TUSER high on a later beat
      - Answered as a short frame but with the TUSER flag. A frame with both faults sets both flags.
+     - A0, A1
    * - Short packet, TLAST before beat 5
      - Rejected.
+     - A0, A1
    * - Long packet, no TLAST on beat 5
      - The block discards beats up to and including the next TLAST. Rejected.
+     - A0, A1
    * - Packet with TUSER low on a later beat
      - That beat and the rest up to TLAST belong to the packet. Rejected.
+     - A0, A1
    * - Packet with any of the 48 coefficients 0
      - Rejected.
+     - A0, A1
    * - Packet with limit 0
      - Rejected.
+     - A0
+   * - Packet with limit 0
+     - Valid when nothing else rejects it. It applies the limit 8 and sets bit 12 of the status word.
+     - A1
    * - Data frame before any packet
      - Not an error. It decodes with the reset configuration.
+     - A0, A1
 
 A shift cannot be out of range, since 5 bits hold 0 to 31. Bits of a packet that carry no field are ignored.
 The status word of an error frame reports the limit in force and the sticky packet flag like any other.
@@ -572,7 +585,8 @@ does the following:
 * It aborts any frame or packet in flight, whether loading, decoding or unloading. Beats already accepted
   are lost, and the rest of an output frame in progress is never sent.
 * It discards a staged packet and clears the sticky packet flag.
-* It restores the reset configuration and the limit 8.
+* It restores the reset configuration and the limit 8. At revision A1 it also clears the flag behind bit 12
+  of the status word.
 * It leaves the macro contents as they are. No later frame depends on them, because the load writes every
   posterior before it is read, an edge FIFO entry is written before it is read, and the first iteration
   ignores the check state.
@@ -819,6 +833,72 @@ spare buffer in series, taken from clusters along the path. A spare flop hangs o
 on another leaf than its driver's, so a link into or out of it may need one delay cell.
 
 
+Revision A1
+===========
+
+Revision A1 is the first change of function made in metal alone, on the base layers of revision A0, the
+layout of release 1.5. It is a second sign-off level of the same block, ``ldpc_decoder_a1``, with the same
+top module ``ldpc_decoder`` and the same ports, and its layout starts from the A0 final database. Revision A0
+stays as it is and is still signed off as ``ldpc_decoder``. The A1 RTL is the A0 RTL with one patch applied,
+and the reference model takes the revision as an option.
+
+Controllers of the previous generation write 0 in the limit field of a configuration packet to mean the
+default limit. Revision A0 rejects such a packet, so its whole table is dropped and the next frames decode
+with the old one. Revision A1 accepts it with the limit 8 and reports this in bit 12 of the status word. The
+rules at the ports are given in *ldpc_decoder interface*, sections Configuration packets, Status word and
+Revision A1. Every other output bit is the same as at revision A0, cycle for cycle.
+
+Change in the RTL
+-----------------
+
+The change is kept small in gates, so that the spare cells can carry it:
+
+* ``llr_converter`` drops the limit term from the packet reject.
+* ``config_table`` loads bit 3 of ``staging_limit`` with field[3] | (field == 0), so limit field 0 stages
+  the limit 8.
+* ``ldpc_decoder`` adds two flags, given in the table below.
+* ``output_packer`` drives bit 12 of the status beat from ``active_zero_limit``.
+
+.. list-table:: Registers added at revision A1, in ``ldpc_decoder``
+   :header-rows: 1
+   :widths: 22 10 28 15 25
+
+   * - Register
+     - Clock
+     - Enable
+     - Reset
+     - Loads
+   * - ``staging_zero_limit``
+     - ``clk``
+     - input_clock_enable & limit_write
+     - none
+     - limit field == 0
+   * - ``active_zero_limit``
+     - ``clk``
+     - input_clock_enable & (rst | commit)
+     - 0 while ``rst`` is high
+     - ``staging_zero_limit`` on commit
+
+Both flags stand beside ``staging_limit`` and ``active_limit``, which sit on ``config_clock``. The flags are
+clocked by ``clk`` instead, because the spare flops hang on the ungated branch and the clock tree of A0 is
+frozen. Their enables take input_clock_enable, the enable of ``u_config_clock_gate``, so that each flag loads
+and resets at exactly the edges at which its neighbour in ``config_table`` does. This matters for two
+reasons. ``commit`` comes from a register on the gated converter clock and can stay high while that gate is
+closed, and the flag must not load again at those edges. The enable is also forced high while ``rst`` is
+high, so ``active_zero_limit`` clears at every edge at which ``active_limit`` returns to 8. Like
+``staging_limit``, ``staging_zero_limit`` has no reset, because a commit follows only a packet that has
+written it.
+
+Bit 12 is not captured with the other status fields at the start of the unload. The input is closed from a
+frame's last beat until its status beat has been sent, so the limit in force cannot change between the frame's
+load and its status beat, and ``active_zero_limit`` gives the frame's value directly. Bit 12 carries payload
+on the other output beats, so the flag joins the beat select of that bit as one AND-OR term.
+
+No pipeline stage is added, no other register changes, and the cycle count of every frame is that of A0.
+The layout change must build each flag from a spare flop with these enable terms, so that it matches the RTL
+register for register.
+
+
 Power grid
 ==========
 
@@ -1025,6 +1105,36 @@ at most 12 runs, under 40 s together.
      - The cases of several runs in one stream with random flow, and the reset cases again with
        ``test_mode`` high, where the reset acts on the ports at once and s_axis_tready is high in the first
        cycle after rst_n rises, with the latency checks of the resets run at zero edges.
+
+Revision A1 is tested by the same bench and the same twelve runs, reading its cases from ``tests/cases_a1``
+through the plusarg ``+cases=tests/cases_a1``. The model writes them at revision A1
+(``make a1-cases``). Every A0 case is written again there, and the cases below carry extra items that show
+the A1 rules. The A0 cases stay as they are, and the generator writes them unchanged at revision A0.
+
+.. list-table:: Items added at revision A1
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Case
+     - Added items and what the frames after them show
+   * - packet_errors
+     - The frame after the zero-limit packet is encoded under that packet's table and reports limit 8 and
+       bit 12. Then a zero-coefficient and a short packet, both with limit field 0, leave the table, the limit
+       and bit 12 as they are. A valid packet with limit 6 clears bit 12, and a zero-coefficient packet and a
+       TUSER-low packet, both with limit field 0, change nothing while it is clear. The TUSER-low packet of
+       A0 falls between the two and leaves bit 12 set, and the frame after it, encoded under the earlier
+       table, runs to limit 8.
+   * - frame_errors
+     - A zero-limit packet with the reset table after the first good frame, so that the long and the TUSER
+       error frames report bit 12 and limit 8.
+   * - limits
+     - A zero-limit packet after the limit-1 frame and another after the limit-15 frame, each followed by a
+       frame that runs to limit 8 with bit 12 set. The limit-15 packet between them clears bit 12.
+   * - reset_idle, reset_idle_before_edge
+     - A zero-limit packet and a frame with bit 12 set before the reset. The frame after the reset has
+       bit 12 clear.
+   * - the other eight reset cases
+     - A zero-limit packet before the frame that the reset cuts. The frame after the reset has bit 12 clear.
 
 The message generator has a bench of its own at ENTRIES 6, 8 and 10. Its directed cases give basis entries of
 equal reliability on different edges, basis entries of the edge itself, short bases, and the example of

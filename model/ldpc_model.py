@@ -17,6 +17,8 @@ FRAME_BEATS = 192
 PACKET_BEATS = 6
 PAYLOAD_BEATS = 66
 INVALID_EDGE = 31
+LIMIT_DEFAULT = 8
+REVISIONS = ("A0", "A1")
 
 EXP = [0] * 126
 LOG = [0] * SYMBOLS
@@ -51,17 +53,19 @@ def message_basis(entries):
 class Config:
     shift: list
     coefficient: list
-    limit: int = 8
+    limit: int = LIMIT_DEFAULT
+    zero_limit: bool = False
 
     def copy(self):
-        return Config([row[:] for row in self.shift], [row[:] for row in self.coefficient], self.limit)
+        return Config([row[:] for row in self.shift], [row[:] for row in self.coefficient], self.limit,
+                      self.zero_limit)
 
 
 def default_config():
     shift = [[k for k in range(COLUMNS)], [(2 * k) % CIRCULANT for k in range(COLUMNS)]]
     coefficient = [[EXP[k % 63] for k in range(COLUMNS)],
                    [EXP[(3 * k + 7) % 63] for k in range(COLUMNS)]]
-    return Config(shift, coefficient, 8)
+    return Config(shift, coefficient, LIMIT_DEFAULT)
 
 
 def check_symbols(config, row, check):
@@ -309,8 +313,10 @@ def packet_beats(config):
     return beats
 
 
-def parse_packet(beats):
-    """The configuration of a packet, or None if it is rejected."""
+def parse_packet(beats, revision="A0"):
+    """The configuration of a packet, or None if it is rejected.
+
+    Revision A0 rejects limit field 0, and revision A1 takes it as the default limit with zero_limit set."""
     if len(beats) != PACKET_BEATS or any(tuser == 0 for tuser, _, _ in beats[1:]):
         return None
     shift = [[0] * COLUMNS for _ in range(ROWS)]
@@ -323,8 +329,12 @@ def parse_packet(beats):
             shift[row][column] = field_value & 0x1F
             coefficient[row][column] = field_value >> 5
     limit = beats[0][2] >> 88 & 0xF
-    if limit == 0 or any(c == 0 for row in coefficient for c in row):
+    if any(c == 0 for row in coefficient for c in row):
         return None
+    if limit == 0 and revision == "A0":
+        return None
+    if limit == 0:
+        return Config(shift, coefficient, LIMIT_DEFAULT, True)
     return Config(shift, coefficient, limit)
 
 
@@ -349,9 +359,9 @@ def output_beats(hard, status):
     return beats
 
 
-def status_word(iterations, passed, length_error, user_error, rejected, limit):
+def status_word(iterations, passed, length_error, user_error, rejected, limit, zero_limit=False):
     return (iterations | int(passed) << 4 | int(length_error) << 5 | int(user_error) << 6
-            | int(rejected) << 7 | limit << 8)
+            | int(rejected) << 7 | limit << 8 | int(zero_limit) << 12)
 
 
 # Whole-block behaviour
@@ -364,9 +374,14 @@ def converter_posteriors(llrs, entries):
 class Decoder:
     """Transaction-level model of the block: input units in, output beats out."""
     entries: int = 8
+    revision: str = "A0"
     config: Config = field(default_factory=default_config)
     rejected: bool = False
     results: list = field(default_factory=list)
+
+    def __post_init__(self):
+        if self.revision not in REVISIONS:
+            raise ValueError(f"unknown revision {self.revision}")
 
     def reset(self):
         self.config = default_config()
@@ -375,7 +390,7 @@ class Decoder:
     def unit(self, beats):
         """One packet or frame, ending at TLAST. Returns the output beats it causes."""
         if beats[0][0] == 1:
-            parsed = parse_packet(beats)
+            parsed = parse_packet(beats, self.revision)
             if parsed is None:
                 self.rejected = True
             else:
@@ -384,14 +399,15 @@ class Decoder:
         length_error = len(beats) != FRAME_BEATS
         user_error = any(tuser for tuser, _, _ in beats[1:])
         limit = self.config.limit
+        zero_limit = self.config.zero_limit
         if length_error or user_error:
-            status = status_word(0, False, length_error, user_error, self.rejected, limit)
+            status = status_word(0, False, length_error, user_error, self.rejected, limit, zero_limit)
             self.rejected = False
             self.results.append(None)
             return output_beats(None, status)
         posteriors = converter_posteriors(beats_to_llrs(beats), self.entries)
         result = decode(posteriors, self.config, self.entries)
         self.results.append(result)
-        status = status_word(result.iterations, result.passed, False, False, self.rejected, limit)
+        status = status_word(result.iterations, result.passed, False, False, self.rejected, limit, zero_limit)
         self.rejected = False
         return output_beats(result.hard, status)
