@@ -7,8 +7,9 @@ the floorplan, timing budgets across boundaries and corners, the clock, reset an
 hazards of the design itself. Rows DR-1 to DR-10 are faults in the plan as first written, rows R2-1 to
 R2-4 faults in the plan after those fixes, rows RP-1 to RP-5 faults in the plan for the registered stream
 ports of release 1.1, rows SC-1 to SC-5 faults in the plan for the sign-off closure of release 1.2, and
-rows CT-1 to CT-5 faults in the plan for the clock tree and hold recovery of release 1.4, and rows SP-1 to
-SP-5 faults in the plan for the spare cells and the third tree attempt of release 1.5.
+rows CT-1 to CT-5 faults in the plan for the clock tree and hold recovery of release 1.4, rows SP-1 to
+SP-5 faults in the plan for the spare cells and the third tree attempt of release 1.5, and rows SE-1 to SE-5
+faults in the plan for revision A1, the metal-only change of release 1.6.
 Each fix is part of *ldpc_decoder specification* and *ldpc_decoder interface*. The bench runs are named as in the test plan of the specification.
 
 .. list-table::
@@ -360,3 +361,49 @@ Each fix is part of *ldpc_decoder specification* and *ldpc_decoder interface*. T
      - ``make leakage-report`` on the release build; the release record's leakage table. Release 1.5 run: cell leakage 157.6 uW after
        recovery against a bar of 160.1 uW (154.1, plus 1.1 for the spares and 4.9 for the added clock cells), with
        the spread of about 3 uW stated beside it.
+   * - SE-1
+     - The flags, written beside the staging and active limit, sit behind the configuration table's clock gate in
+       the A1 netlist, while the spare flops that take them hang on the ungated branch, which the frozen clock
+       tree keeps. The final netlist then loads the active flag whenever commit is high, and from enable 0,
+       reset 0, commit 1 its next state differs from the RTL's, so ``equiv`` and ``rtl`` fail on both flags.
+     - high
+     - The A1 RTL puts both flags on the ungated clock with the gate's enable (``input_clock_enable``) in their
+       enables, so that the patch's hold terms match the RTL register for register.
+     - Sign-off ``equiv`` and ``rtl`` of ``ldpc_decoder_a1``, and the A1 bench on the final netlist (``gatesim``).
+       The bench cannot see the enable term, because commit and the limit write come only while the gate is
+       open; the register comparison holds it.
+   * - SE-2
+     - A tapped net, such as beat data bit 91 from the west slice to the staging limit or the buffered commit
+       net, is routed anew on M1 to M5 with its wires destroyed, so any A0 segment it had on M6 or M7
+       disappears and the target of unchanged M6 and M7 fails.
+     - high
+     - Each cut point is tapped on an equal A0 net whose A0 wiring lies on M1 to M5 alone, the nearest to its
+       loads among the nets proved equal; the assignment names any changed net with A0 wiring on M6 or above,
+       and the routing stage fails rather than reroute such a net.
+     - ``make mask-report`` (A1 against A0 by layer) and sign-off ``frozen`` (nets rerouted).
+   * - SE-3
+     - Cones cut only at registers: cutting the limit term changes the next state of four registers whose
+       cones reach 48 beat data bits and the beat index. Copied whole, the patch needs tens of gates where each
+       cluster holds one NAND2 and one NOR2, and some fifty long nets change.
+     - medium
+     - The patch is found on the A0 netlist itself: for each differing next state, the pin or net whose new
+       function, built from A0 nets of equal signature or from A1 logic cut at such nets, mends it, taking the
+       pin that mends most with the fewest gates and levels. The limit term is cut by tying one gate input.
+     - The patch stage's list of edits and gates (``make a1-patch``), the assignment's list of spares used, and
+       sign-off ``equiv`` of A1.
+   * - SE-4
+     - The GDS writer stamps the date into the file header, so a rebuild of the release commit never has the
+       recorded GDS digest, and the ECO chain stops at its first check.
+     - medium
+     - The DEF is compared by digest at the release run's thread count, the GDS by the merged shapes of every
+       layer.
+     - ``make a0-start-check`` on the rebuilt A0, and ``make a0-start-check-bad-input`` on a copy with one
+       Active shape moved, which must fail.
+   * - SE-5
+     - The model writes its cases to the locked case folder, where A1's packet error case differs from the
+       locked copy, so ``lock`` fails; and A0's design file already uses the bench's twelve runs, so a new case
+       as a thirteenth run is refused.
+     - medium
+     - A1's cases go to ``tests/cases_a1``, read with ``+cases=`` in the same twelve runs; the new rows are frames
+       inside existing cases.
+     - Sign-off ``lock``, ``design`` and ``bench`` of A1 in CI (``make a1-bench``).

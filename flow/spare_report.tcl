@@ -16,7 +16,7 @@ proc quoted {text} {
   return "\"[string map {\\ \\\\ \" \\\"} $text]\""
 }
 
-# Describe a pin: its net, the net's drivers and its number of loads
+# Describe a pin: its net, the net's drivers, its number of loads and an output's loads by name
 proc pin_entry {iterm} {
   set net [$iterm getNet]
   set name [quoted [[$iterm getMTerm] getName]]
@@ -25,21 +25,32 @@ proc pin_entry {iterm} {
   }
   set drivers {}
   set loads 0
+  set sinks {}
   set routed [expr {[$net getWire] ne "NULL" ? "true" : "false"}]
   foreach other [$net getITerms] {
     if {[$other isOutputSignal]} {
       lappend drivers [quoted "[[$other getInst] getName] [[[$other getInst] getMaster] getName]"]
     } else {
       incr loads
+      lappend sinks [quoted "[[$other getInst] getName]/[[$other getMTerm] getName]"]
     }
   }
   foreach bterm [$net getBTerms] {
     if {[$bterm getIoType] eq "INPUT"} {
       lappend drivers [quoted "port [$bterm getName]"]
+    } else {
+      lappend sinks [quoted "port [$bterm getName]"]
     }
   }
-  return [format {%s: {"net": %s, "type": %s, "drivers": [%s], "loads": %d, "routed": %s}} $name \
-    [quoted [$net getName]] [quoted [$net getSigType]] [join $drivers {, }] $loads $routed]
+
+  # Name the loads of output pins alone
+  # An input's net is a clock, scan enable or tie net, whose load lists would fill the dump for nothing.
+  set sink_list ""
+  if {[$iterm isOutputSignal]} {
+    set sink_list [join $sinks {, }]
+  }
+  return [format {%s: {"net": %s, "type": %s, "drivers": [%s], "loads": %d, "sinks": [%s], "routed": %s}} $name \
+    [quoted [$net getName]] [quoted [$net getSigType]] [join $drivers {, }] $loads $sink_list $routed]
 }
 
 set macros {}

@@ -17,6 +17,13 @@ spares by region, their area, and the coverage of every other cell, and fails on
 - a spare flop whose D is not tied, whose clock is not on a clock net, or (stage final) whose scan input and
   output are not in a chain.
 
+Revision A1 (--used, the ECO chain's 7_1_patch.json): the spares that its list "assigned" names are reported as
+used, with their kind and what they drive, and are held to every rule above but the ties and open outputs; a
+used flop keeps its clock, scan enable and chain. Every other spare is held to every rule, and the counts by
+region and the coverage count the unused spares alone. It also fails on a spare that is wired in but not
+listed, on a listed spare that is still tied or drives nothing, and on a listed name or cell that the database
+does not have.
+
 Regions, from the macros: each of the three macro channels (the gap between two macros that face each other
 8 to 30 um apart, from 12 um below their common south edge to the core's north edge), then, below the banks'
 south edge less 10 um, south west and south east of the core's middle, and above it west of bank 0, east of
@@ -103,12 +110,35 @@ def find_regions(dump):
     return region
 
 
+def read_used(path):
+    report = json.loads(path.read_text())
+    if not isinstance(report.get("assigned"), list):
+        raise Failure(f"{path} has no list 'assigned'")
+    used = {}
+    for entry in report["assigned"]:
+        missing = {"spare", "master", "pins", "serves"} - set(entry)
+        if missing:
+            raise Failure(f"{path}: an assigned entry lacks {', '.join(sorted(missing))}: {entry}")
+        if entry["spare"] in used:
+            raise Failure(f"{path} assigns {entry['spare']} twice")
+        used[entry["spare"]] = entry
+    return used
+
+
 def net_tied_to(pin, tie_name):
     return pin is not None and pin["drivers"] == [f"{tie_name} TIELOx1_ASAP7_75t_R"] or (
         pin is not None and len(pin["drivers"]) == 1 and pin["drivers"][0].split()[0] == tie_name)
 
 
-def check(table, dump, cells_path, stage, report):
+def is_output(pin_name):
+    return pin_name.startswith("Y") or pin_name == "QN"
+
+
+def tied(pin):
+    return pin is not None and any(driver.split()[-1].startswith("TIELO") for driver in pin["drivers"])
+
+
+def check(table, dump, cells_path, stage, report, used=None, used_path=None):
     failures = []
 
     def expect(condition, message):
@@ -137,9 +167,13 @@ def check(table, dump, cells_path, stage, report):
         role = entry["role"]
         spare["role"] = role
         spare["cluster"] = int(match.group(1))
+        spare["kind"] = kind
+        spare["region"] = region(spare["x"], spare["y"])
+        spare["used"] = used is not None and spare["name"] in used
         clusters.setdefault(spare["cluster"], {})[kind] = spare
         by_role[role].append(spare)
-        counts[region(spare["x"], spare["y"])][role] += 1
+        if not spare["used"]:
+            counts[spare["region"]][role] += 1
         area += spare["area_um2"]
     area += sum(tie["area_um2"] for tie in scan_ties)
 
@@ -147,11 +181,21 @@ def check(table, dump, cells_path, stage, report):
     expect(not mismatched, f"every spare cell is the spare table's cell ({len(mismatched)} differ"
            + (f": {'; '.join(mismatched[:5])})" if mismatched else ")"))
 
+    # Used spares
+    if used is not None:
+        check_used(spares, used, used_path, expect, report)
+
     # Counts by region
-    print("spares: region                 gates  delay  flops", file=report)
+    if used is None:
+        print("spares: region                 gates  delay  flops", file=report)
+    else:
+        print("spares: region after use       gates  delay  flops   used", file=report)
     for name in REGIONS:
         c = counts[name]
-        print(f"spares:   {name:20s} {c['gate']:6d} {c['delay']:6d} {c['flop']:6d}", file=report)
+        line = f"spares:   {name:20s} {c['gate']:6d} {c['delay']:6d} {c['flop']:6d}"
+        if used is not None:
+            line += f" {sum(1 for spare in spares if spare.get('used') and spare['region'] == name):6d}"
+        print(line, file=report)
     for name in REGIONS:
         short = [f"{c} {counts[name][role]} < {REGION_MINIMUM[role]}" for role, c in
                  (("gate", "gates"), ("delay", "delay cells"), ("flop", "flops")) if counts[name][role] < REGION_MINIMUM[role]]
@@ -159,6 +203,11 @@ def check(table, dump, cells_path, stage, report):
                f"{counts[name]['flop']} flops" + (f" ({', '.join(short)})" if short else ""))
 
     # Ties, open outputs and dont_touch
+    # The A1 database is read back from DEF, which holds no dont_touch. When no spare carries it, the rule is
+    # skipped with a line of its own rather than failed on every cell.
+    check_dont_touch = used is None or any(spare["dont_touch"] for spare in spares)
+    if not check_dont_touch:
+        print(f"spares: skip dont_touch: none of the {len(spares)} spares carries it in {dump['design']}", file=report)
     bad_ties = []
     for spare in spares:
         role = spare.get("role")
@@ -169,7 +218,7 @@ def check(table, dump, cells_path, stage, report):
             missing = {"D", "CLK", "SE", "SI", "QN"} - set(spare["pins"])
             if missing:
                 bad_ties.append(f"{spare['name']} has no pin {', '.join(sorted(missing))} in the dump")
-        if role in ("gate", "delay", "tie") and not spare["dont_touch"]:
+        if role in ("gate", "delay", "tie") and not spare["dont_touch"] and check_dont_touch:
             bad_ties.append(f"{spare['name']} is not dont_touch")
         if spare["net_of_same_name"]:
             bad_ties.append(f"{spare['name']} shares its name with a net, which Verilog cannot read")
@@ -180,6 +229,8 @@ def check(table, dump, cells_path, stage, report):
                 if pin is not None and pin["loads"] > 0 and not pin["routed"]:
                     bad_ties.append(f"{spare['name']}/{pin_name} is on {pin['net']}, which has no wire")
         for pin_name, pin in spare["pins"].items():
+            if spare["used"] and (role != "flop" or pin_name == "D"):
+                continue
             if role in ("gate", "delay"):
                 if pin_name in ("Y", "YN", "QN") or pin_name.startswith("Y"):
                     if pin is not None and pin["loads"] > 0:
@@ -202,7 +253,8 @@ def check(table, dump, cells_path, stage, report):
                   for index, kinds in sorted(clusters.items()) if set(kinds) != set(table)]
     expect(not bad_ties, f"inputs tied in their cluster, outputs open, gates dont_touch, supplies on VDD and VSS, "
            f"names apart from nets, flops in the tree and chains, (final) every loaded net routed "
-           f"({len(bad_ties)} faults" + (f": {'; '.join(bad_ties[:5])})" if bad_ties else ")"))
+           + ("(used spares: no ties or open outputs) " if used is not None else "")
+           + f"({len(bad_ties)} faults" + (f": {'; '.join(bad_ties[:5])})" if bad_ties else ")"))
     expect(not incomplete, f"{len(clusters)} clusters, each with every cell of the table"
            + (f" ({'; '.join(incomplete[:5])})" if incomplete else ""))
 
@@ -210,7 +262,7 @@ def check(table, dump, cells_path, stage, report):
     bucket = RADIUS_UM
     grid = {}
     for spare in spares:
-        if spare.get("role") in COVER:
+        if spare.get("role") in COVER and not spare["used"]:
             grid.setdefault((int(spare["x"] // bucket), int(spare["y"] // bucket)), []).append(spare)
     rows = {}
     for x0, y0, x1, y1 in dump["rows"]:
@@ -252,7 +304,8 @@ def check(table, dump, cells_path, stage, report):
               + (f" (first {off_rows[0]})" if off_rows else ""), file=report)
     else:
         expect(not off_rows, f"every cell on a row ({len(off_rows)} off" + (f", first {off_rows[0]})" if off_rows else ")"))
-    expect(not uncovered, f"every placed cell has {COVER['gate']} gates, {COVER['delay']} delay cell and "
+    expect(not uncovered, ("after use, " if used is not None else "")
+           + f"every placed cell has {COVER['gate']} gates, {COVER['delay']} delay cell and "
            f"{COVER['flop']} flop within {RADIUS_UM:.0f} um (fewest: {least['gate']} gates, {least['delay']} delay "
            f"cells, {least['flop']} flops; {len(uncovered)} cells short" + (f", first {uncovered[0]})" if uncovered else ")"))
 
@@ -262,9 +315,83 @@ def check(table, dump, cells_path, stage, report):
         "ties": len(by_role["tie"]) + len(scan_ties), "area_um2": round(area, 3), "cells_covered": cells - len(uncovered),
         "cells": cells, "fewest_within_20um": least, "regions": counts, "failures": failures,
     }
+    if used is not None:
+        summary["used"] = [{"name": spare["name"], "kind": spare["kind"], "master": spare["master"],
+                            "region": spare["region"]} for spare in spares if spare["used"]]
+        summary["regions_after_use"] = summary.pop("regions")
     print(f"spares: info {len(clusters)} clusters: {len(by_role['gate'])} gates, {len(by_role['delay'])} delay cells, "
           f"{len(by_role['flop'])} flops, {summary['ties']} ties, spare area {area:.1f} um2", file=report)
     return failures, summary
+
+
+def check_used(spares, used, used_path, expect, report):
+    found = {spare["name"]: spare for spare in spares if "role" in spare}
+    unknown = [f"{name} is listed in {used_path} but is no spare of the database" for name in sorted(used)
+               if name not in found]
+    for name, entry in sorted(used.items()):
+        if name in found and entry["master"] != found[name]["master"]:
+            unknown.append(f"{name} is {found[name]['master']}, {used_path} says {entry['master']}")
+        if name in found and found[name]["role"] == "tie":
+            unknown.append(f"{name} is a tie cell, which no assignment may use")
+    expect(not unknown, f"every spare listed in {used_path} is a spare of the database with its cell "
+           f"({len(unknown)} differ" + (f": {'; '.join(unknown[:5])})" if unknown else ")"))
+
+    # Used spares by the wiring, listed or not
+    unlisted = []
+    wiring = []
+    for spare in spares:
+        role = spare.get("role")
+        if role not in ("gate", "delay", "flop"):
+            continue
+        tie_name = f"spare_{spare['cluster']}_tie"
+        wired = []
+        for pin_name, pin in spare["pins"].items():
+            if role == "flop" and pin_name != "D":
+                continue
+            if is_output(pin_name) and pin is not None and pin["loads"] > 0:
+                wired.append(f"{pin_name} drives {pin['net']}")
+            elif not is_output(pin_name) and not net_tied_to(pin, tie_name):
+                wired.append(f"{pin_name} on {pin['net'] if pin else 'no net'}")
+        if wired and not spare["used"]:
+            unlisted.append(f"{spare['name']} is used ({', '.join(wired[:3])}) but not listed in {used_path}")
+        if not spare["used"]:
+            continue
+
+        # Listed spares: every pin of the assignment wired, and the output loaded
+        entry = used[spare["name"]]
+        for pin_name in sorted(entry["pins"]):
+            pin = spare["pins"].get(pin_name)
+            if is_output(pin_name):
+                if pin is None or pin["loads"] == 0:
+                    wiring.append(f"{spare['name']}/{pin_name} is listed as used in {used_path} but drives nothing")
+            elif pin is None:
+                wiring.append(f"{spare['name']}/{pin_name} is listed as used in {used_path} but is on no net")
+            elif tied(pin):
+                wiring.append(f"{spare['name']}/{pin_name} is listed as used in {used_path} but still tied to "
+                              f"{pin['drivers'][0].split()[0]}")
+
+        # Report the spare with what it drives
+        outputs = [(pin_name, pin) for pin_name, pin in spare["pins"].items()
+                   if is_output(pin_name) and pin is not None]
+        drives = "; ".join(f"{pin_name} drives {pin['net']} ({pin['loads']} load{'' if pin['loads'] == 1 else 's'}: "
+                           f"{', '.join(pin.get('sinks', [])[:4])}{', ...' if len(pin.get('sinks', [])) > 4 else ''})"
+                           for pin_name, pin in outputs) or "no output on a net"
+        serves = list(dict.fromkeys(entry["serves"]))
+        print(f"spares: used {spare['name']:18s} {spare['role']:5s} {spare['kind']:7s} {spare['master']:22s} "
+              f"{spare['region']:20s} {drives}; serves {', '.join(serves[:2])}"
+              + (f" and {len(serves) - 2} more" if len(serves) > 2 else ""), file=report)
+    roles = {role: sum(1 for spare in spares if spare.get("used") and spare["role"] == role) for role in COVER}
+    kinds = {}
+    for spare in spares:
+        if spare.get("used"):
+            kinds[spare["kind"]] = kinds.get(spare["kind"], 0) + 1
+    print(f"spares: info {len(used)} spares used by {used_path}: {roles['gate']} gates, {roles['delay']} delay cells, "
+          f"{roles['flop']} flops ({', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items()))})",
+          file=report)
+    expect(not unlisted, f"every wired spare is listed in {used_path} ({len(unlisted)} unlisted"
+           + (f": {'; '.join(unlisted[:5])})" if unlisted else ")"))
+    expect(not wiring, f"every listed spare is wired as assigned, off its tie and driving a load ({len(wiring)} faults"
+           + (f": {'; '.join(wiring[:5])})" if wiring else ")"))
 
 
 def main():
@@ -274,11 +401,13 @@ def main():
     parser.add_argument("--table", type=pathlib.Path, default=pathlib.Path("flow/spare_table.tsv"))
     parser.add_argument("--stage", choices=("placed", "final"), required=True)
     parser.add_argument("--json", type=pathlib.Path, help="summary to write")
+    parser.add_argument("--used", type=pathlib.Path, help="A1 assignment of spares, 7_1_patch.json")
     arguments = parser.parse_args()
     try:
         table = read_table(arguments.table)
         dump = json.loads(arguments.dump.read_text())
-        failures, summary = check(table, dump, arguments.cells, arguments.stage, sys.stdout)
+        used = read_used(arguments.used) if arguments.used else None
+        failures, summary = check(table, dump, arguments.cells, arguments.stage, sys.stdout, used, arguments.used)
     except (OSError, ValueError, KeyError, TypeError, IndexError, Failure) as error:
         print(f"spares: FAIL, report unreadable: {error!r}")
         return 1
