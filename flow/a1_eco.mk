@@ -5,7 +5,13 @@ A1_ECO := $(A1_DIR)/eco
 A1_LOGS := $(A1_DIR)/logs
 A1_REPORTS := $(A1_DIR)/reports
 ECO_REACH_UM ?= 40
-OPENROAD_PYTHON = $(OPENROAD) -python -no_init -threads $(THREADS) -exit
+ECO_BUFFER_UM ?= 30
+
+# Thread count of the ECO stages
+# The detailed router's result follows its thread count, so the stages after the assignment run on a fixed
+# count, whatever THREADS the A0 flow takes.
+ECO_THREADS := 6
+OPENROAD_PYTHON = $(OPENROAD) -python -no_init -threads $(ECO_THREADS) -exit
 
 .PHONY: a1-synth a1-patch a1-layout a1-final
 
@@ -41,7 +47,7 @@ $(A1_DIR)/7_1_patch.odb: $(A1_ECO)/patch_mapped.json $(BUILD)/6_final.odb $(BUIL
   $(call A1_STAMP,a1_assign)
 	@echo "a1: spare assignment and edits, log in $(A1_LOGS)/7_1_patch.log"
 	@ECO_DB=$(BUILD)/6_final.odb ECO_DEF=$(BUILD)/6_final.def ECO_PATCH=$< ECO_OUT=$@ \
-	  ECO_DEF_OUT=$(A1_DIR)/7_1_patch.def ECO_REPORT=$(A1_REPORTS)/7_1_patch.json ECO_REACH_UM=$(ECO_REACH_UM) \
+	  ECO_DEF_OUT=$(A1_DIR)/7_1_patch.def ECO_REPORT=$(A1_REPORTS)/7_1_patch.json ECO_REACH_UM=$(ECO_REACH_UM) ECO_BUFFER_UM=$(ECO_BUFFER_UM) \
 	  $(OPENROAD_PYTHON) scripts/eco_assign.py > $(A1_LOGS)/7_1_patch.log 2>&1 \
 	  || { grep '^eco_assign' $(A1_LOGS)/7_1_patch.log; tail -5 $(A1_LOGS)/7_1_patch.log; exit 1; }
 	@grep '^eco_assign' $(A1_LOGS)/7_1_patch.log
@@ -54,7 +60,7 @@ $(A1_DIR)/7_2_route.def: $(A1_DIR)/7_1_patch.def $(A1_REPORTS)/7_1_patch.json $(
 	@rm -f $(A1_REPORTS)/eco_route_extra.json
 	@for attempt in 1 2 3; do \
 	  status=0; ECO_DEF_IN=$(A1_DIR)/7_1_patch.def ECO_REPORT=$(A1_REPORTS)/7_1_patch.json \
-	    ECO_DEF_OUT=$(A1_DIR)/7_2_scratch.def ECO_WORK=$(A1_REPORTS) THREADS=$(THREADS) \
+	    ECO_DEF_OUT=$(A1_DIR)/7_2_scratch.def ECO_WORK=$(A1_REPORTS) THREADS=$(ECO_THREADS) \
 	    $(OPENROAD_PYTHON) scripts/eco_route.py > $(A1_LOGS)/7_2_route_$$attempt.log 2>&1 || status=$$?; \
 	  grep -E '^eco_route: [0-9a-z]' $(A1_LOGS)/7_2_route_$$attempt.log | grep -v 'changed net'; \
 	  if [ $$status -eq 0 ]; then break; fi; \
@@ -68,7 +74,8 @@ a1-layout: $(A1_DIR)/7_2_route.def
 STAGE_INPUTS_a1_final := flow/a1_final.tcl flow/platform.tcl flow/parasitics.tcl
 $(A1_DIR)/6_final.odb: $(A1_DIR)/7_2_route.def $(call A1_STAMP,a1_final)
 	@echo "a1: final database, log in $(A1_LOGS)/6_final.log"
-	@A1_BUILD=$(A1_DIR) $(OPENROAD_RUN) flow/a1_final.tcl > $(A1_LOGS)/6_final.log 2>&1 \
+	@A1_BUILD=$(A1_DIR) THREADS=$(ECO_THREADS) $(OPENROAD) -no_init -threads $(ECO_THREADS) -exit flow/a1_final.tcl \
+	  > $(A1_LOGS)/6_final.log 2>&1 \
 	  || { tail -20 $(A1_LOGS)/6_final.log; exit 1; }
 	@grep '^flow:' $(A1_LOGS)/6_final.log
 $(A1_DIR)/6_final.def $(A1_DIR)/6_final.v $(A1_DIR)/6_final.spef: $(A1_DIR)/6_final.odb

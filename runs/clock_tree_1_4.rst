@@ -14,7 +14,7 @@ they read higher than the tree stage's own aim figures, which take the midpoint 
 Release 1.3 measured
 --------------------
 
-The release 1.3 build was made again from tag v1.3 (``make build/flow/6_final.odb THREADS=8`` in a clone), and
+The release 1.3 build was made again from its record commit 9e89574 (``make build/flow/6_final.odb THREADS=8`` in a clone), and
 the report read its three databases. On the final database it gives the release record's figures exactly.
 
 .. list-table:: Release 1.3 tree by stage (ps, um, counts)

@@ -101,7 +101,7 @@ Clock tree figures
 ------------------
 
 Read from the release build while the release run's checks went on; nothing in the flow changed.
-``clock_tree_figures.tcl`` (in this folder at tag v1.3; the flow's ``flow/clock_tree_report.tcl`` took its place in release 1.4) reads ``6_final.odb``, the flow's extraction ``6_final.spef`` and
+``clock_tree_figures.tcl`` (in this folder at commit 9e89574; the flow's ``flow/clock_tree_report.tcl`` took its place in release 1.4) reads ``6_final.odb``, the flow's extraction ``6_final.spef`` and
 the functional constraints with one corner's Liberty loaded, so no figure mixes corners::
 
     BUILD=build/flow CORNER=TT OUT=ct_TT.txt openroad -exit -threads 2 runs/clock_tree_figures.tcl

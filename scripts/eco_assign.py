@@ -273,7 +273,7 @@ log("%d moves and swaps shortened the patch wire to %.0f um" % (
 
 # Buffer long patch nets with a spare buffer at their driver
 # A spare gate has the drive of the smallest sizes, so a net longer than this is driven through a buffer.
-buffer_um = float(os.environ.get("ECO_BUFFER_UM", "20"))
+buffer_um = float(os.environ.get("ECO_BUFFER_UM", "30"))
 buffer_master = "BUFx4_ASAP7_75t_L"
 for item in list(objects):
     net = item["pins"][item["output"]]

@@ -120,7 +120,7 @@ fixed in 270e522 and checked by the spare report.
 Release 1.4 rebuilds the clock tree and the scan stitching on the frozen RTL, testbench, constraints, outline
 and locked limits (`runs/release_1_4.rst`, trials and working runs in `runs/clock_tree_1_4.rst`). The release
 commit is b923fb8, from which the release run was made in a clean clone beside the working checkout with an
-empty build folder and an empty `signoff/pending`; the annotated tag v1.4 marks the commit that records it.
+empty build folder and an empty `signoff/pending`; commit fc51afe records it.
 The verdicts, as they came out: SIGNOFF PASS, with 28 checks passing; then, at the release bars, SIGNOFF PASS,
 with 29 checks passing, the record among them. **The design is signed off.** Against release 1.3 the tree
 stage
@@ -162,7 +162,7 @@ release bars, SIGNOFF PASS, with 29 checks passing (the record among them, 16 of
 signed off.** The sign-off `rtl` item is not a full proof for one compare point, `state_read_address_a_4`,
 which rests on 20,000 random cycles, and neither `rtl` nor `equiv` compares the scan outputs or the test modes;
 the own shift simulation of the final netlist covers the shifting of the chains. The commits after 22f11e7 change only `runs/`,
-the README and the documents. The annotated tag `v1.3` marks the commit that records this release.
+the README and the documents. Commit 9e89574 records this release.
 
 The release record also gives the clock tree by branch at SS and TT, the worst clock transitions, the buffers
 farthest from their sinks, the hold buffers by endpoint, and where the skew rose from release 1.1, read from the
@@ -192,7 +192,7 @@ Commit 6c7d907 makes the ECO stage swap the drivers of such a gate's inputs to S
 clone of 6c7d907, on a copy of the release build and rerun from extraction, left no pin over the limit; it ended
 SIGNOFF FAIL on the pending row of that miss, under which nothing failed, and on its outdated copy of the
 record, both updated since. That run is not a clean one, so a clean run of the current commit is the next step
-to sign-off. `signoff/pending` is empty. The annotated tag `v1.2` marks the commit that records this release.
+to sign-off. `signoff/pending` is empty. Commit 22f11e7 records this release.
 
 ## Release 1.1
 
@@ -212,7 +212,7 @@ at the release bars, SIGNOFF FAIL, with 25 checks passing (the record among them
 corner (20.5 ps at SS against 44.45 ps).
 
 After the release, the ECO stage gained a hold repair by flavour swaps (commit 5a056d8) and the views check was
-changed for the scan ports (commit 9f1141a). `make signoff` in a clean clone of commit d7cadba, on a copy of the release build, reran the flow from the ECO stage: SIGNOFF OPEN, with 26 checks passing, slack among them (hold +8.8 ps at FF), and crossings, clocks and electrical open under the rows of `signoff/pending`. That run is not a clean one, since its stages up to detailed routing are those of the release run. The annotated tag `v1.1` marks the commit that records
+changed for the scan ports (commit 9f1141a). `make signoff` in a clean clone of commit d7cadba, on a copy of the release build, reran the flow from the ECO stage: SIGNOFF OPEN, with 26 checks passing, slack among them (hold +8.8 ps at FF), and crossings, clocks and electrical open under the rows of `signoff/pending`. That run is not a clean one, since its stages up to detailed routing are those of the release run. Commit 9e6d242 records
 this release. The release run's design files are those of commit cad9e8e; the commits after it change the ECO
 stage, the views check, the pending list and the records.
 
@@ -222,7 +222,7 @@ leaf at TT, 76.8 ps against 60 ps; and the missing buffers at the eight `scan_ou
 
 ## Release 1.0
 
-Release 1.0 is commit 25bd120, which the annotated tag `v1.0` marks. Its design files are those of
+Release 1.0 is recorded by commit 957a15f, with a README note in commit 25bd120. Its design files are those of
 commit 3b73562, from which the release run was made (`runs/release.rst`): `make signoff THREADS=8
 SIGNOFF_CORES=4 SIGNOFF_FLAGS=--record` in a fresh clone with an empty build folder (1 h 37 min on this
 machine), then `signoff run signoff/ldpc_decoder.toml --release` on that build. The verdicts, as they came
