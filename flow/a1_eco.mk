@@ -80,7 +80,7 @@ $(A1_DIR)/6_final.odb: $(A1_DIR)/7_2_route.def $(call A1_STAMP,a1_final)
 	@grep '^flow:' $(A1_LOGS)/6_final.log
 $(A1_DIR)/6_final.def $(A1_DIR)/6_final.v $(A1_DIR)/6_final.spef: $(A1_DIR)/6_final.odb
 
-$(A1_DIR)/6_final.gds: $(A1_DIR)/6_final.def flow/stream_gds.py
+$(A1_DIR)/6_final.gds: $(A1_DIR)/6_final.def $(A1_DIR)/6_final.odb flow/stream_gds.py
 	@echo "a1: GDS stream-out, log in $(A1_LOGS)/6_gds.log"
 	@$(KLAYOUT_PYTHON) flow/stream_gds.py $< $@ > $(A1_LOGS)/6_gds.log 2>&1 || { tail -20 $(A1_LOGS)/6_gds.log; exit 1; }
 	@tail -1 $(A1_LOGS)/6_gds.log

@@ -41,28 +41,16 @@ extra = json.load(open(extra_file)) if os.path.exists(extra_file) else []
 if extra:
     log("held nets routed again from an earlier attempt: " + " ".join(extra))
 
-# Find the boxes of the changed nets
-margin = 5 * block.getDbUnitsPerMicron()
-boxes = []
+# Check the changed nets
 for name in sorted(changed):
-    net = block.findNet(name)
-    if net is None:
+    if block.findNet(name) is None:
         raise SystemExit("eco_route: changed net %s is not in the DEF" % name)
-    box = net.getTermBBox()
-    boxes.append((box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin))
-    log("changed net %s spans %.1f x %.1f um" % (name, box.dx() / block.getDbUnitsPerMicron(),
-                                                box.dy() / block.getDbUnitsPerMicron()))
-
-
-def near(box):
-    return any(not (box.xMax() < other[0] or box.xMin() > other[2] or box.yMax() < other[1] or box.yMin() > other[3])
-               for other in boxes)
 
 
 # Hold every other net as special wiring
-# The router moves regular wires of other nets, whatever their wire type, so each held net inside the
-# boxes of the changed nets becomes a special net with its shapes as special wires. Held nets away from them
-# lose their wires in this scratch copy only, since just the changed nets' routing is taken from it.
+# The router moves regular wires of other nets, whatever their wire type, so every held net becomes a special
+# net with its shapes as special wires. A held net left without its wires would let a changed net's detour
+# cross it unseen, which LVS reads as a short.
 held = 0
 converted = 0
 shapes = 0
@@ -83,26 +71,25 @@ for net in block.getNets():
         iterm.setSpecial()
     if wire is None:
         continue
-    if near(net.getTermBBox()):
-        converted += 1
-        special = odb.dbSWire_create(net, "ROUTED")
-        iterator = odb.dbWirePathItr()
-        iterator.begin(wire)
-        while iterator.getNextPath(path):
-            while iterator.getNextShape(path_shape):
-                shape = path_shape.shape
-                shapes += 1
-                if shape.isVia():
-                    x, y = shape.getViaXY()
-                    if shape.getTechVia() is not None:
-                        odb.dbSBox_create(special, shape.getTechVia(), x, y, "NONE")
-                    else:
-                        odb.dbSBox_create(special, shape.getVia(), x, y, "NONE")
+    converted += 1
+    special = odb.dbSWire_create(net, "ROUTED")
+    iterator = odb.dbWirePathItr()
+    iterator.begin(wire)
+    while iterator.getNextPath(path):
+        while iterator.getNextShape(path_shape):
+            shape = path_shape.shape
+            shapes += 1
+            if shape.isVia():
+                x, y = shape.getViaXY()
+                if shape.getTechVia() is not None:
+                    odb.dbSBox_create(special, shape.getTechVia(), x, y, "NONE")
                 else:
-                    odb.dbSBox_create(special, shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(),
-                                      shape.yMax(), "NONE")
+                    odb.dbSBox_create(special, shape.getVia(), x, y, "NONE")
+            else:
+                odb.dbSBox_create(special, shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(),
+                                  shape.yMax(), "NONE")
     odb.dbWire_destroy(wire)
-log("%d nets held, %d near the changed nets as %d special shapes" % (held, converted, shapes))
+log("%d nets held, %d with wiring as %d special shapes" % (held, converted, shapes))
 
 # Route the changed nets on M2 to M5
 # A held net in a violation that the router cannot clear joins the changed nets and is routed again, where its
