@@ -342,6 +342,42 @@ The status word 0x812 reports two iterations, pass and the limit 8. To check a c
 the captured input beats in the order accepted and compare the output beats.
 
 
+Revisions
+=========
+
+Revision A1 is a metal-only change of revision A0 (release 1.5). It is signed off as the level
+``ldpc_decoder_a1`` with the top module ``ldpc_decoder`` and the same views, which ``make signoff`` writes
+into ``build/a1``. Only the wiring on M1 to M5 and the vias V1 to V4 differ, so an instance of either
+revision drops into the same place in the parent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - A0 (``ldpc_decoder``)
+     - A1 (``ldpc_decoder_a1``)
+   * - Ports, pin shapes, pin order, outline, blockages and supply straps
+     - as in `Placement`_ and `Pins and straps`_
+     - unchanged from A0
+   * - Configuration packet with limit field 0
+     - rejected, bit 7 of the next status word set
+     - accepted with limit 8
+   * - Status word bit 12
+     - always 0
+     - 1 while the limit in force came from a packet with limit field 0
+   * - Base layers, M6 to M9 and their vias
+     - as built
+     - unchanged from A0
+   * - Hand-off views
+     - ``build/flow/6_final.*``
+     - ``build/a1/6_final.*``
+
+The change adds logic in front of the register of ``m_axis_tdata[12]`` and of its skid slot, on the path
+from ``m_axis_tready``; every other port path is A0's. Use A1's own timing models, which ``make a1-views``
+writes and ``make a1-views-check`` checks as for A0.
+
+
 Figures of the current build
 ============================
 

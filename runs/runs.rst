@@ -352,3 +352,33 @@ propagated, and the full pass gives its slack after the ECO on extracted parasit
      - 0 after detailed routing; sign-off drc passes
      - 17,647 (55.62%) without fill
      - release_1_5.rst; SIGNOFF PASS, 28 pass; --release SIGNOFF PASS, 29 pass
+   * - release 1.6, A0
+     - as release 1.5, commit 03bf4b2, clean clone, empty build
+     - GDS and sign-off
+     - -15.5 routed, +10.0 after the ECO (sign-off: met at every corner)
+     - -41.2 routed, 0 after the ECO
+     - +7.5 ps at FF routed, +8.3 ps in sign-off
+     - 0
+     - 0 after detailed routing; sign-off drc passes
+     - 17,647 (55.62%) without fill
+     - release_1_6.rst; SIGNOFF PASS, 28 pass; --release SIGNOFF PASS, 29 pass; final DEF digest as recorded
+   * - release 1.6, revision A1
+     - ECO chain of 03bf4b2 on the A0 final database, same run
+     - GDS and sign-off
+     - +10.0 in sign-off (met at every corner)
+     - 0
+     - +8.2 ps in sign-off
+     - 0 (scratch route of the changed nets)
+     - routing 50 and drc 19 violations in sign-off, lvs 3 shorts
+     - unchanged from A0 (33 spares used)
+     - release_1_6.rst; SIGNOFF FAIL, 26 pass (routing, drc, lvs)
+   * - A1 working build, commit c151d49
+     - ECO chain with every held net as special wiring, working build
+     - GDS and sign-off items named
+     - +10.0 (slack passes)
+     - 0
+     - passes
+     - 0 (scratch route)
+     - routing 42 and drc 19 violations in sign-off; lvs passes
+     - unchanged from A0
+     - release_1_6.rst; not a clean run

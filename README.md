@@ -26,6 +26,7 @@ release run was made in a clean clone with an empty build folder, and by the com
 | 1.3 | 22f11e7 | 9e89574 | SIGNOFF PASS, 28 pass; SIGNOFF PASS, 29 pass | yes |
 | 1.4 | b923fb8 | fc51afe | SIGNOFF PASS, 28 pass; SIGNOFF PASS, 29 pass | yes |
 | 1.5 | 270e522 | 509e58e (DRC draws completed in the next commit) | SIGNOFF PASS, 28 pass; SIGNOFF PASS, 29 pass | yes |
+| 1.6 (A0 and revision A1) | 03bf4b2 | RECORD_COMMIT | A0: SIGNOFF PASS, 28 pass; SIGNOFF PASS, 29 pass. A1: SIGNOFF FAIL, 26 pass (routing, drc, lvs); SIGNOFF FAIL, 27 pass | A0 yes; A1 no |
 
 A first clean run of release 1.5, of commit 084c2a6, failed sign-off on two faults of the new spare stage and is
 recorded in `runs/release_1_5.rst`; it is not a release run.
@@ -35,7 +36,9 @@ recorded in `runs/release_1_5.rst`; it is not a release run.
 Figures come from the release 1.5 run: `make signoff` in a clean clone of commit 270e522 with an empty build
 folder, and `signoff run --release` on that build (`runs/release_1_5.rst`, record in `runs/signoff.csv`). Every
 SRAM timing, power and IR figure rests on the macros' typical-only views and is an estimate. The clock tree's
-own targets, set for release 1.4, are in the second table, and the spare cells' in the third.
+own targets, set for release 1.4, are in the second table, and the spare cells' in the third. The release 1.6
+run of commit 03bf4b2 rebuilt A0 with the recorded final DEF digest and the same sign-off figures. Revision A1's
+targets are in the last table.
 
 | target | required | measured | source | state |
 |---|---|---|---|---|
@@ -87,6 +90,42 @@ section Spare cells):
 | spares in each region | 40 gates, 4 delay cells, 4 flops | fewest: check-state channel 50, 10, 5; east 90, 18, 9 | met |
 | spares whose cell differs from the spare table | none | none | met |
 | spare area and leakage | stated | 97 clusters: 970 gates, 194 delay cells, 97 flops, 97 ties; 141.4 um2 (0.45% of the core); 1.1 uW at TT | stated |
+
+Revision A1 targets, from the release 1.6 run of commit 03bf4b2 unless a row names the working build of
+commit c151d49 (`runs/release_1_6.rst`).
+
+| target | required | measured | source | state |
+|---|---|---|---|---|
+| base layers, pins, pin order, outline, ports, clock tree, V7 to M9 | unchanged; cells added, removed, resized, moved 0 | all 0; frozen passes | sign-off `frozen` | met |
+| masks changed | only M1 to M5 and V1 to V4 | M1, M2, V1, V2, M3, V3, M4, V4, M5 changed; V5, M6, V6, M7 and above unchanged | `make mask-report` | met |
+| nets rerouted | the changed nets and the fewest others, stated | 73 routed by the ECO (29 patch nets, 44 A0 nets that gained or lost a pin), none with A0 wiring on M6 or above; sign-off counts 77 nets rerouted | `7_1_patch.json`, sign-off `frozen` | met |
+| spares used | stated by kind and name, the rest tied, coverage after use | 33 (8 BUFx4, 6 INVx1, 5 NOR2, 4 NAND2, 4 OAI21, 3 AOI21, 1 AO22, 2 flops); every other spare tied; every cell keeps 10 gates, 2 delay cells and a flop within 20 um | `make a1-spare-report` | met |
+| setup and hold, both modes, SS, TT and FF | the sign-off bars | setup +10.0 ps at SS, hold +8.2 ps at FF (A0: +10.0, +8.3) | sign-off `slack` | met |
+| routing and DRC | no violation | 42 routing and 19 DRC spacing violations between ECO-routed and held nets (working build of c151d49) | sign-off `routing`, `drc` | missed; in `signoff/pending` |
+| A1 at the release bars | SIGNOFF PASS | SIGNOFF FAIL, 27 pass (record 16 of 16); routing, drc and lvs fail | `signoff run signoff/ldpc_decoder_a1.toml --release` | missed |
+
+## Release 1.6
+
+Release 1.6 adds revision A1, a change of function in metal alone on the release 1.5 layout (revision A0):
+a configuration packet with limit field 0 is accepted with limit 8, and bit 12 of the status word reports
+such a limit (`runs/release_1_6.rst`, picture `runs/a1_final.png` with the used spares ringed). A0 keeps its
+RTL, tests, constraints and flow; A1's RTL is a patch in `eco/`, signed off as the level `ldpc_decoder_a1` from
+the A0 final database by the ECO chain of `flow/a1_eco.mk`. The release commit is 03bf4b2, from which the
+release run was made in a clean clone with an empty build folder and an empty `signoff/pending`.
+
+- A0 signs off as in release 1.5: SIGNOFF PASS, 28 checks passing; at the release bars SIGNOFF PASS, 29 checks passing. Its rebuilt final DEF has
+  the recorded digest and its GDS the recorded shapes on all 43 layers.
+- A1 is not signed off. In the release run it gave SIGNOFF FAIL, with 26 checks passing (27 at the release bars, the record among them) (frozen, equiv, rtl,
+  bench, gatesim, slack among them: setup +10.0 ps, hold +8.2 ps, cells added, removed, resized and moved 0)
+  and routing, drc and lvs failing: the scratch copy in which the ECO routes held only the nets near the
+  changed ones, so a detour crossed held nets unseen (5 shorts), and the router does not hold new wires to
+  corner-spacing and end-of-line rules against special wiring (42 violations). Commit c151d49 mends the
+  first; the second stands in `signoff/pending`. The patch cuts the limit term by tying one gate input and
+  uses 33 spares (23 gates, 8 buffers, 2 flops); the masks change on M1 to M5 and V1 to V4 alone, and 73 nets
+  are routed anew. Its own checks pass: the A0 start check, the mask report, the refused patches, the spare
+  report after use, the chains, the reset and the views.
+
+![revision A1 with the used spares](runs/a1_final_small.png)
 
 ## Release 1.5
 
@@ -237,11 +276,17 @@ at ENTRIES 6 with the stream slices and the three-level reset synchronizer, the 
 against the model, with exact reset latencies at both ports), coverage and mutants in CI, the constraints of both
 modes with every exception listed in the specification, and a flow from synthesis to GDS and the hand-off views.
 
-Signed off: the release 1.5 run of commit 270e522 passes every sign-off check, in the run (SIGNOFF PASS, 28
-pass) and at the release bars (SIGNOFF PASS, 29 pass); the own checks pass, the spare report among them.
-Releases 1.3 and 1.4 stay buildable from their release commits (table above).
+Signed off: `ldpc_decoder` (A0). The release 1.6 run of commit 03bf4b2 passes every sign-off check of A0, in the
+run (SIGNOFF PASS, 28 pass) and at the release bars (SIGNOFF PASS, 29 pass), with the same figures as release 1.5; the
+own checks pass, the spare report among them. Releases 1.3 to 1.5 stay buildable from their release commits.
 
-Open: nothing in `signoff/pending`, which lists the misses of a release run. Missed targets, with their best
+Revision A1 (`ldpc_decoder_a1`) is not signed off. Its function, bench (twelve runs, 12 pass), coverage,
+mutants, equivalence with its RTL, frozen layout (cells added, removed, resized and moved 0), masks (M1 to M5 and
+V1 to V4 alone), slack, lvs and spare report pass on the working build of commit c151d49; sign-off's routing and
+drc items fail there on 42 and 19 spacing violations between ECO-routed and held nets, which stand in
+`signoff/pending`. The release run of 03bf4b2 gave SIGNOFF FAIL for A1, 26 passing and routing, drc and lvs failing (`runs/release_1_6.rst`).
+
+Open for A0: nothing in `signoff/pending`. Missed targets of A0, unchanged since release 1.5, with their best
 figures and limits in `runs/release_1_5.rst`: clock-net transition (134.7 ps on the free branch's top net;
 best 115.3 ps in release 1.4, target 80), skew 140.0 ps at SS (best 86.3, target 80) with the converter, unit A
 and the free branch over 50 ps, latest insertion 446.2 ps (best 424.6, target 400), six of nine SRAM macros
@@ -279,11 +324,12 @@ checks run together: unconstrained endpoints in both modes, constraints that mat
 supply connections, the floorplan targets, the spare report by region with a copy that lacks one region's spares, and the scan check (every flop a scan flop on scan_en, eight
 complete chains from a trial stitching, lengths within one flop, the synchronizer pair at the end of its chain),
 each with a bad input that must fail. The trial stitching stands in for the chains that the tree stage
-stitches, which CI does not build.
+stitches, which CI does not build. After the mutants, CI runs revision A1's lock, design and bench
+(`make a1-bench`) and `signoff run --early` on A1's synthesized netlist (`make a1-early`).
 CI ran it on the landing of commit 25bd120 and passed in 563 s at CI's ten threads. `.ci/run` in a fresh clone
 of commit 7f3a99d, with an empty HOME, passed in 8 minutes 52 seconds on this machine with no other run going.
 `make ci THREADS=4 SIGNOFF_CORES=3` in a fresh clone of commit 6984240, with an empty HOME, passed in 8 min 24 s
-beside a detailed route. CI passed on the landing of commit 22f11e7 in 597 s. `.ci/run` in a fresh clone of commit 9e89574, with an empty HOME, passed in 10 min 11 s on a newly set up machine with no other run going. `.ci/run` in a fresh clone of commit ede423e, with an empty HOME, passed in 10 min 56 s beside a working run's sign-off. `.ci/run` in a fresh clone of commit b923fb8, the release commit, with an empty HOME, passed in 8 min 28 s beside two DRC runs. `.ci/run` in a fresh clone of commit 270e522, the release 1.5 commit, with an empty HOME, passed in 6 min 51 s beside the release run's tree stage.
+beside a detailed route. CI passed on the landing of commit 22f11e7 in 597 s. `.ci/run` in a fresh clone of commit 9e89574, with an empty HOME, passed in 10 min 11 s on a newly set up machine with no other run going. `.ci/run` in a fresh clone of commit ede423e, with an empty HOME, passed in 10 min 56 s beside a working run's sign-off. `.ci/run` in a fresh clone of commit b923fb8, the release commit, with an empty HOME, passed in 8 min 28 s beside two DRC runs. `.ci/run` in a fresh clone of commit 270e522, the release 1.5 commit, with an empty HOME, passed in 6 min 51 s beside the release run's tree stage. `.ci/run` in a fresh clone of commit 03bf4b2, the release 1.6 commit, with an empty HOME, passed in 8 min 13 s beside the release run's synthesis and floorplan.
 
 | target | what it does |
 |---|---|
@@ -301,7 +347,13 @@ beside a detailed route. CI passed on the landing of commit 22f11e7 in 597 s. `.
 | `make views` | GDS, abstract LEF, timing models at SS and FF, constraints of both modes, netlist and SPEF |
 | `make views-check`, `make views-check-bad-input` | the check of the views against the block's own timing, and its three broken copies |
 | `make pin-table` | regenerates the pin table of the integration notes from the abstract |
-| `make signoff` | the flow to GDS, then the sign-off command beside the own checks |
+| `make signoff` | the flow to GDS, then the sign-off command beside the own checks, for A0 and then for revision A1 |
+| `make a1-source`, `a1-bench`, `a1-coverage`, `a1-mutants`, `a1-cases` | revision A1's RTL (the patch `eco/a1_rtl.patch` applied to a copy in `build/a1/src`), its bench, coverage and mutants under `signoff`, and its cases from the model |
+| `make a0-start-check`, `a0-start-check-bad-input` | the rebuilt A0 layout against its record `eco/a0_start.tsv` (DEF digest, GDS shapes by layer), and a copy with one shape moved |
+| `make a1-synth`, `a1-patch`, `a1-layout`, `a1-final` | the A1 ECO chain under `build/a1`: synthesis, functional patch and its mapping onto spare kinds, assignment and routing of the changed nets, final database and GDS |
+| `make a1-patch-bad-input` | the assignment on a patch with a kind that no cluster holds and with a reach of 1 um, which must refuse |
+| `make mask-report`, `mask-report-bad-input` | A1 against A0 by GDS layer, changes allowed on M1 to M5 and V1 to V4 alone, and a copy with one M6 shape moved |
+| `make a1-spare-report`, `a1-views`, `a1-views-check`, `a1-image` | the spare report after use, the A1 hand-off views and their check, and the picture with the used spares |
 | `make targets`, `make leakage-report`, `make clock-report-final` | the own measurements of the targets |
 | `make power-groups`, `make power-groups-bad-input` | power at TT on the workload by group, from sign-off's per-instance table after `make signoff`, and its broken copy |
 | `make power-sources` | the IR analysis's feed points from the bump plan (`BUMP_SHIFT` moves both arrays) |
@@ -333,10 +385,11 @@ beside a detailed route. CI passed on the landing of commit 22f11e7 in 597 s. `.
 | `macros/` | simulation models of the three SRAM macros |
 | `tb/` | the top-level bench and the message-cut bench |
 | `model/` | the reference model, the channel and encoder, the case generators and their tests |
-| `tests/` | generated bench inputs (`cases/`), unit benches, the scan, reset and flow checks |
+| `tests/` | generated bench inputs (`cases/`, and `cases_a1/` for revision A1), unit benches, the scan, reset and flow checks |
+| `eco/` | revision A1's RTL patch and the record of the A0 layout that its ECO starts from |
 | `constraints/` | one SDC for each mode, `func` and `shift` |
 | `flow/` | the Yosys and OpenROAD scripts and their make files |
-| `scripts/` | the floorplan, target and view checks, the pin table and the IR tile map |
-| `signoff/` | the sign-off configuration, the locked limits, the power sources and the pending list |
+| `scripts/` | the floorplan, target and view checks, the pin table, the IR tile map, the GDS layer digests and the A1 ECO stages (`eco_*.py`) |
+| `signoff/` | the sign-off configurations of `ldpc_decoder` and `ldpc_decoder_a1`, the locked limits, the power sources and the pending list |
 | `doc/` | specification, interface, integration notes and the review table |
 | `runs/` | the table of runs, a record of each run that decided something, and layout pictures |
