@@ -26,7 +26,7 @@ release run was made in a clean clone with an empty build folder, and by the com
 | 1.3 | 22f11e7 | 9e89574 | SIGNOFF PASS, 28 pass; SIGNOFF PASS, 29 pass | yes |
 | 1.4 | b923fb8 | fc51afe | SIGNOFF PASS, 28 pass; SIGNOFF PASS, 29 pass | yes |
 | 1.5 | 270e522 | 509e58e (DRC draws completed in the next commit) | SIGNOFF PASS, 28 pass; SIGNOFF PASS, 29 pass | yes |
-| 1.6 (A0 and revision A1) | 03bf4b2 | RECORD_COMMIT | A0: SIGNOFF PASS, 28 pass; SIGNOFF PASS, 29 pass. A1: SIGNOFF FAIL, 26 pass (routing, drc, lvs); SIGNOFF FAIL, 27 pass | A0 yes; A1 no |
+| 1.6 (A0 and revision A1) | 03bf4b2 | 9f1e234 | A0: SIGNOFF PASS, 28 pass; SIGNOFF PASS, 29 pass. A1: SIGNOFF FAIL, 26 pass (routing, drc, lvs); SIGNOFF FAIL, 27 pass | A0 yes; A1 no |
 
 A first clean run of release 1.5, of commit 084c2a6, failed sign-off on two faults of the new spare stage and is
 recorded in `runs/release_1_5.rst`; it is not a release run.
