@@ -128,10 +128,12 @@ Each fix is part of *ldpc_decoder specification* and *ldpc_decoder interface*. T
      - A valid packet waits in the staging copy while a frame decodes. A second packet overwrites part of
        the staging copy and is rejected, and the commit at the end of the frame applies a mix of both.
      - medium
-     - s_axis_tready is low from the last beat of a frame until its status beat is accepted, so packets
-       arrive only between frames, and each valid packet is copied in the cycle after its last beat.
+     - s_axis_tready is low from the last beat of a frame until the second edge after its status beat is
+       accepted, so packets arrive only between frames, and each valid packet is copied in the cycle after
+       its last beat.
      - packets run (a packet offered right behind the last beat of a frame), flow_control run (s_axis_tready
-       low until the status beat), and a rejected packet right behind a valid one: passes on the RTL.
+       low until the second edge after the status beat), and a rejected packet right behind a valid one:
+       passes on the RTL.
    * - R2-4
      - The sign of the input LLRs was not defined. A generator that sends ln(P(1)/P(0)) inverts every hard
        bit and every frame fails, while the bench and the model still agree with each other.

@@ -100,11 +100,12 @@ Ports
      - scan chain outputs, driven 0 in the RTL
 
 A beat transfers at a rising edge of ``clk`` at which TVALID and TREADY are both high. The block keeps
-m_axis_tdata and m_axis_tlast stable, and m_axis_tvalid high, until its beat is accepted. Each stream passes
-a register slice at its edge of the block. Every stream input goes only into registers of its slice, and
-every stream output comes from a register of its slice. The handshake outputs pass an AND gate with the
-slice's copy of the internal reset, so no output depends on an input in the same cycle. m_axis_tlast is low
-whenever m_axis_tvalid is low. The port timing is given in *ldpc_decoder specification*, section Timing plan.
+m_axis_tdata and m_axis_tlast stable, and m_axis_tvalid high, until its beat is accepted. Each stream passes a
+register slice at its edge of the block. Every stream input goes only into registers of its slice, and every
+stream output comes from a register of its slice. The handshake outputs pass an AND gate with the slice's copy
+of the internal reset, so with ``test_mode`` low no output depends on an input in the same cycle. m_axis_tlast
+is low whenever m_axis_tvalid is low. The port timing is given in *ldpc_decoder specification*, section Timing
+plan.
 
 
 Input stream
@@ -179,7 +180,8 @@ Frame errors
 A data frame is not decoded when it is short (TLAST before beat 191), long (no TLAST on beat 191), or has
 TUSER high on a later beat. A long frame extends to the next TLAST, and the block accepts and discards every
 beat up to it. Such a frame still gives one output frame at its TLAST, with 66 zero payload beats and a
-status word that has bit 5 (length) or bit 6 (TUSER) or both set, iterations 0 and pass 0.
+status word that has bit 5 (length) or bit 6 (TUSER) or both set, iterations 0 and pass 0. With m_axis_tready
+high, its status beat is accepted 202 cycles after its TLAST.
 
 A data frame sent before any packet decodes with the reset configuration given in *ldpc_decoder
 specification*, section Code and field.
@@ -261,8 +263,8 @@ the internal reset is active. A packet is therefore never accepted while a frame
      - s_axis_tready low after that edge
    * - edge that accepts the status beat
      - s_axis_tready high after the second edge that follows
-   * - edge that accepts an output beat, with the next beat ready
-     - next beat valid after that edge
+   * - edge that accepts an output beat held at five edges or more
+     - next beat of the frame valid after that edge
    * - internal reset rising at an edge
      - s_axis_tready and m_axis_tvalid low after that edge
    * - internal reset falling at an edge

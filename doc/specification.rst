@@ -444,8 +444,8 @@ D = 53 would give 7,391. The iteration rate without the drains is 768 cycles. Th
 only after the status beat of the current one has been accepted, so these phases do not overlap.
 
 The bench measures this budget as the figure ``codeword_cycles``: the largest cycle count of a codeword that
-ran eight iterations, from its first accepted input beat to its accepted status beat, with the input never
-idle and the output never held.
+ran eight iterations, from its first accepted input beat to its accepted status beat, counting the cycles of
+both acceptances, with the input never idle and the output never held.
 
 
 Memories
@@ -503,10 +503,10 @@ Configuration packets
 A configuration packet is six beats with TUSER high. It carries the 48 shifts and coefficients and the
 iteration limit in the layout given in *ldpc_decoder interface*. The parser writes it into a staging copy of
 the table. A valid packet is copied to the active table in the cycle after its last beat and applies from the
-next frame. s_axis_tready is low from a frame's last beat until its status beat is accepted, so packets
-arrive only between frames and never change the table of a frame in flight. A rejected packet changes
-nothing. It sets a sticky flag that the next status word reports and that clears when that status beat is
-sent.
+next frame. s_axis_tready is low from a frame's last beat until the second edge after its status beat is
+accepted, so packets arrive only between frames and never change the table of a frame in flight. A rejected
+packet changes nothing. It sets a sticky flag that the next status word reports and that clears when that
+status beat is sent.
 
 
 Errors
@@ -565,7 +565,7 @@ Reset
 ``rst_n`` is asynchronous and active low, and must stay low for at least three clock cycles. ``reset_sync``
 passes both its assertion and its release through two flops, ``stage_first`` and ``stage_second``, and loads
 the internal reset register ``internal_reset`` from the second stage, so the internal reset ``rst`` is active
-high, registered, and changes only at a clock edge, three edges after the edge that captures ``rst_n``. The
+high, registered, and changes only at a clock edge, two edges after the edge that captures ``rst_n``. The
 first stage feeds the second stage and nothing else. With ``test_mode`` high the synchronizer is bypassed and
 ``rst`` follows ``rst_n`` inverted. Each flop that needs a reset takes ``rst`` as a synchronous reset. No flop
 has an asynchronous reset, so every flop can be a scan flop.
@@ -890,9 +890,10 @@ high, so ``active_zero_limit`` clears at every edge at which ``active_limit`` re
 written it.
 
 Bit 12 is not captured with the other status fields at the start of the unload. The input is closed from a
-frame's last beat until its status beat has been sent, so the limit in force cannot change between the frame's
-load and its status beat, and ``active_zero_limit`` gives the frame's value directly. Bit 12 carries payload
-on the other output beats, so the flag joins the beat select of that bit as one AND-OR term.
+frame's last beat until the second edge after its status beat is accepted, so the limit in force cannot change
+between the frame's load and its status beat, and ``active_zero_limit`` gives the frame's value directly. Bit
+12 carries payload on the other output beats, so the flag joins the beat select of that bit as one AND-OR
+term.
 
 No pipeline stage is added, no other register changes, and the cycle count of every frame is that of A0.
 The layout change must build each flag from a spare flop with these enable terms, so that it matches the RTL
