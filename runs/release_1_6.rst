@@ -221,7 +221,20 @@ routing and drc items still fail on it::
     FAIL  drc      rule/M2.S.6: 3, rule/M3.S.6: 14, rule/M4.S.2: 2 ("stock blocks have none")
 
 Each routing violation lies between a changed net and a held net, at spacings that the router does not hold a
-new wire to against special wiring. These two items stand in ``signoff/pending`` for ``ldpc_decoder_a1``. The
+new wire to against special wiring.
+
+A rebuild of commit e6d28b6 in the working checkout, with an empty build folder (A0 flow at 8 threads, then
+``make a1-final``), passed the A0 start check (final DEF digest and 43 GDS layers as recorded) and ran the A1
+chain. ``signoff run signoff/ldpc_decoder_a1.toml --only routing,drc`` on it, with the pending rows as they now
+stand, gave the same items and counts::
+
+    OPEN  drc      3 of 6 items passed: rule/M2.S.6: 3, rule/M3.S.6: 14, rule/M4.S.2: 2 (69 of 345 windows)
+    OPEN  routing  5 of 9 items passed: rules/Corner_Spacing/M2: 13, rules/Corner_Spacing/M3: 25,
+                   rules/Lef58EolKeepOut/M4: 3, rules/Lef58SpacingEndOfLine/M4: 1
+    SIGNOFF PARTIAL ldpc_decoder_a1 (not signed off): 0 passed; open: routing, drc
+
+These seven items stand in ``signoff/pending`` for ``ldpc_decoder_a1``, a row each keyed by its item, with its
+count and cause. Any other item of routing or drc, a short or an open among them, fails sign-off. The
 next step is a repair of the last violations on the spliced database: the router's own check there, and the
 held nets in its markers routed again with the changed ones where their A0 wiring lies on M1 to M5. A1 is
 not signed off, and no clean run of c151d49 was made.

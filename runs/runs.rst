@@ -382,3 +382,13 @@ propagated, and the full pass gives its slack after the ECO on extracted parasit
      - routing 42 and drc 19 violations in sign-off; lvs passes
      - unchanged from A0
      - release_1_6.rst; not a clean run
+   * - A1 rebuild, commit e6d28b6
+     - A0 flow and ECO chain of c151d49, working checkout, empty build
+     - GDS; sign-off routing and drc
+     - not measured
+     - not measured
+     - not measured
+     - 0 (scratch route)
+     - routing 42 and drc 19 violations, the seven items of ``signoff/pending``, open
+     - unchanged from A0
+     - release_1_6.rst; not a clean run

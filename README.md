@@ -91,8 +91,8 @@ section Spare cells):
 | spares whose cell differs from the spare table | none | none | met |
 | spare area and leakage | stated | 97 clusters: 970 gates, 194 delay cells, 97 flops, 97 ties; 141.4 um2 (0.45% of the core); 1.1 uW at TT | stated |
 
-Revision A1 targets, from the release 1.6 run of commit 03bf4b2 unless a row names the working build of
-commit c151d49 (`runs/release_1_6.rst`).
+Revision A1 targets, from the release 1.6 run of commit 03bf4b2 unless a row names the build of commit
+e6d28b6 (`runs/release_1_6.rst`).
 
 | target | required | measured | source | state |
 |---|---|---|---|---|
@@ -101,7 +101,7 @@ commit c151d49 (`runs/release_1_6.rst`).
 | nets rerouted | the changed nets and the fewest others, stated | 73 routed by the ECO (29 patch nets, 44 A0 nets that gained or lost a pin), none with A0 wiring on M6 or above; sign-off counts 77 nets rerouted | `7_1_patch.json`, sign-off `frozen` | met |
 | spares used | stated by kind and name, the rest tied, coverage after use | 33 (8 BUFx4, 6 INVx1, 5 NOR2, 4 NAND2, 4 OAI21, 3 AOI21, 1 AO22, 2 flops); every other spare tied; every cell keeps 10 gates, 2 delay cells and a flop within 20 um | `make a1-spare-report` | met |
 | setup and hold, both modes, SS, TT and FF | the sign-off bars | setup +10.0 ps at SS, hold +8.2 ps at FF (A0: +10.0, +8.3) | sign-off `slack` | met |
-| routing and DRC | no violation | 42 routing and 19 DRC spacing violations between ECO-routed and held nets (working build of c151d49) | sign-off `routing`, `drc` | missed; in `signoff/pending` |
+| routing and DRC | no violation | routing: Corner_Spacing/M2 13, Corner_Spacing/M3 25, Lef58EolKeepOut/M4 3, Lef58SpacingEndOfLine/M4 1; drc: M2.S.6 3, M3.S.6 14, M4.S.2 2; each between an ECO-routed and a held net (build of e6d28b6) | sign-off `routing`, `drc` | missed; these seven items in `signoff/pending`, a row each |
 | A1 at the release bars | SIGNOFF PASS | SIGNOFF FAIL, 27 pass (record 16 of 16); routing, drc and lvs fail | `signoff run signoff/ldpc_decoder_a1.toml --release` | missed |
 
 ## Release 1.6
@@ -120,7 +120,7 @@ release run was made in a clean clone with an empty build folder and an empty `s
   and routing, drc and lvs failing: the scratch copy in which the ECO routes held only the nets near the
   changed ones, so a detour crossed held nets unseen (5 shorts), and the router does not hold new wires to
   corner-spacing and end-of-line rules against special wiring (42 violations). Commit c151d49 mends the
-  first; the second stands in `signoff/pending`. The patch cuts the limit term by tying one gate input and
+  first; the second stands in `signoff/pending`, a row for each routing item and DRC rule that it breaks. The patch cuts the limit term by tying one gate input and
   uses 33 spares (23 gates, 8 buffers, 2 flops); the masks change on M1 to M5 and V1 to V4 alone, and 73 nets
   are routed anew. Its own checks pass: the A0 start check, the mask report, the refused patches, the spare
   report after use, the chains, the reset and the views.
@@ -282,9 +282,11 @@ own checks pass, the spare report among them. Releases 1.3 to 1.5 stay buildable
 
 Revision A1 (`ldpc_decoder_a1`) is not signed off. Its function, bench (twelve runs, 12 pass), coverage,
 mutants, equivalence with its RTL, frozen layout (cells added, removed, resized and moved 0), masks (M1 to M5 and
-V1 to V4 alone), slack, lvs and spare report pass on the working build of commit c151d49; sign-off's routing and
-drc items fail there on 42 and 19 spacing violations between ECO-routed and held nets, which stand in
-`signoff/pending`. The release run of 03bf4b2 gave SIGNOFF FAIL for A1, 26 passing and routing, drc and lvs failing (`runs/release_1_6.rst`).
+V1 to V4 alone), slack, lvs and spare report pass on the working build of commit c151d49. Sign-off's routing
+and drc items fail on spacing between ECO-routed and held nets, measured on the build of commit e6d28b6: routing
+on rules/Corner_Spacing/M2 (13), rules/Corner_Spacing/M3 (25), rules/Lef58EolKeepOut/M4 (3) and
+rules/Lef58SpacingEndOfLine/M4 (1), drc on rule/M2.S.6 (3), rule/M3.S.6 (14) and rule/M4.S.2 (2). These seven
+items stand in `signoff/pending`, a row each; any other item of routing or drc, a short among them, fails. The release run of 03bf4b2 gave SIGNOFF FAIL for A1, 26 passing and routing, drc and lvs failing (`runs/release_1_6.rst`).
 
 Open for A0: nothing in `signoff/pending`. Missed targets of A0, unchanged since release 1.5, with their best
 figures and limits in `runs/release_1_5.rst`: clock-net transition (134.7 ps on the free branch's top net;
