@@ -331,7 +331,7 @@ stitches, which CI does not build. After the mutants, CI runs revision A1's lock
 CI ran it on the landing of commit 25bd120 and passed in 563 s at CI's ten threads. `.ci/run` in a fresh clone
 of commit 7f3a99d, with an empty HOME, passed in 8 minutes 52 seconds on this machine with no other run going.
 `make ci THREADS=4 SIGNOFF_CORES=3` in a fresh clone of commit 6984240, with an empty HOME, passed in 8 min 24 s
-beside a detailed route. CI passed on the landing of commit 22f11e7 in 597 s. `.ci/run` in a fresh clone of commit 9e89574, with an empty HOME, passed in 10 min 11 s on a newly set up machine with no other run going. `.ci/run` in a fresh clone of commit ede423e, with an empty HOME, passed in 10 min 56 s beside a working run's sign-off. `.ci/run` in a fresh clone of commit b923fb8, the release commit, with an empty HOME, passed in 8 min 28 s beside two DRC runs. `.ci/run` in a fresh clone of commit 270e522, the release 1.5 commit, with an empty HOME, passed in 6 min 51 s beside the release run's tree stage. `.ci/run` in a fresh clone of commit 03bf4b2, the release 1.6 commit, with an empty HOME, passed in 8 min 13 s beside the release run's synthesis and floorplan.
+beside a detailed route. CI passed on the landing of commit 22f11e7 in 597 s. `.ci/run` in a fresh clone of commit 9e89574, with an empty HOME, passed in 10 min 11 s on a newly set up machine with no other run going. `.ci/run` in a fresh clone of commit ede423e, with an empty HOME, passed in 10 min 56 s beside a working run's sign-off. `.ci/run` in a fresh clone of commit b923fb8, the release commit, with an empty HOME, passed in 8 min 28 s beside two DRC runs. `.ci/run` in a fresh clone of commit 270e522, the release 1.5 commit, with an empty HOME, passed in 6 min 51 s beside the release run's tree stage. `.ci/run` in a fresh clone of commit 03bf4b2, the release 1.6 commit, with an empty HOME, passed in 8 min 13 s beside the release run's synthesis and floorplan. `.ci/run` in a fresh clone of commit be8bdf6, with an empty HOME, passed in 10 min 18 s on a newly set up machine with no other run going.
 
 | target | what it does |
 |---|---|
